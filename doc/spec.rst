@@ -1,0 +1,380 @@
+Hodonin-CHEST specification
+===========================
+
+Hodonin-CHEST estimates the uplink channel of one 100 MHz, 30 kHz carrier
+(273 RBs, four receive antennas, two DMRS ports) for high-mobility PUSCH.
+For every antenna-port pair of every allocated RB it fits a four-term basis
+expansion in time to the DMRS estimates, with the basis chosen per port by a
+Doppler class, and emits the channel at all 14 symbols of the slot. The block
+is a hard macro on ASAP7, closed at 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C.
+
+This document is the plan of record. It fixes the arithmetic bit for bit, the
+slot schedule, the memories, the internal unit boundaries, the floorplan and
+the clocking. The ports, the stream formats, the register map and the
+behaviour at resets and collisions are in the interface specification. The
+Python reference model implements the arithmetic of this document, and the
+testbench compares the RTL with it bit for bit.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name or value
+   * - top level and module
+     - ``chest``
+   * - fit lane partition
+     - ``chest_lane``, hardened once and placed ``LANES`` times
+   * - clocks
+     - ``clk`` (677.9 ps), ``reg_clk`` (10 ns, asynchronous)
+   * - resets
+     - ``rst_n`` (``clk`` domain), ``reg_rst_n`` (``reg_clk`` domain), both active low
+   * - modes
+     - ``func`` and ``shift``
+   * - sizing parameter
+     - ``LANES`` in ``chest``, 3 to 8
+   * - supplies
+     - ``VDD``, ``VSS``
+
+Number formats and rounding
+---------------------------
+
+A value written Qm.n is two's complement with m integer bits including the
+sign and n fraction bits. Every complex value is a pair of 16-bit words with
+the real part (I) in the upper half.
+
+Rounding is to nearest with ties away from zero. For an integer ``v`` and a
+shift ``s`` of at least 1, ``rnd(v, s) = (v + 2^(s-1) - [v < 0]) >>> s``,
+where ``>>>`` is the arithmetic shift and ``[v < 0]`` is 1 for a negative
+``v``. ``sat16(v)`` clamps to -32768..32767, ``sat8(v)`` to -128..127 and
+``usat16(v)`` to 0..65535. Every narrowing in this document saturates.
+
+Pilot sequence
+--------------
+
+The DMRS pilot of symbol position ``l`` in slot ``n_slot`` is the Gold
+sequence ``c(n) = x1(n + 1600) xor x2(n + 1600)`` with
+
+* ``x1(n + 31) = x1(n + 3) xor x1(n)``, ``x1(0) = 1``, ``x1(1..30) = 0``
+* ``x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)``, with
+  ``x2(0..30)`` the bits of ``c_init``, least significant first
+* ``c_init = (2^17 (14 n_slot + l + 1)(2 n_id + 1) + 2 n_id) mod 2^31``
+
+Only the low 14 bits of the product matter, because of the factor 2^17 and
+the modulus. The resource element ``e`` (0 to 5) of carrier RB ``r`` uses
+``m = 6r + e`` and the sign pair ``s_re = 1 - 2 c(2m)``,
+``s_im = 1 - 2 c(2m + 1)``. The sequence counts from RB 0 of the carrier, so
+an allocation that starts at RB ``r0`` first advances the generators by
+``1600 + 12 r0`` bits. The RTL advances them 32 bits a cycle during the jump
+and two bits for each resource element.
+
+Ingest arithmetic
+-----------------
+
+For each resource element and antenna ``a`` the received sample ``y`` is
+derotated without scaling (17 bits, Q2.15)::
+
+   z_re = s_re y_re + s_im y_im
+   z_im = s_re y_im - s_im y_re
+
+The six elements of an RB form three pairs, ``n = 0, 1, 2``, of elements
+``2n`` and ``2n + 1``. The frequency OCC is despread per pair (18 bits)::
+
+   g0(n) = z(2n) + z(2n + 1)        port 0, cover [+1, +1]
+   g1(n) = z(2n) - z(2n + 1)        port 1, cover [+1, -1]
+
+The RB estimate of port ``p`` and antenna ``a`` at DMRS symbol ``j`` is, for
+each component, with ``S = gp(0) + gp(1) + gp(2)`` (20 bits)::
+
+   H = sat16(rnd(S * 3862, 15))
+
+The constant 3862 is 1/(6 sqrt 2) in Q0.15, so ``H`` is the channel in Q1.15
+for a pilot of unit power.
+
+The noise contribution of RB ``r``, port ``p`` and symbol ``j`` sums the
+absolute differences of adjacent pairs over both components and all four
+antennas, 16 terms of up to 19 bits::
+
+   c = sum over a, n = 0..1 of |gp(n+1)_re - gp(n)_re| + |gp(n+1)_im - gp(n)_im|
+   cj = usat16((c + 8) >> 4)
+
+The noise estimate of the slot is ``N(r, p) = usat16(N + cj)``, accumulated
+over the DMRS symbols in order, starting from 0 (each partial sum is
+saturated). It is computed for both ports whether or not they are allocated.
+
+Doppler classifier
+------------------
+
+The classifier uses the RB estimates rounded to Q1.7, ``u = sat8(rnd(H, 8))``
+per component. For each port, over all allocated RBs, all antennas and every
+pair of adjacent DMRS symbols ``j - 1`` and ``j``, it accumulates::
+
+   C += u_re(j-1) u_re(j) + u_im(j-1) u_im(j)           (signed, 32 bits)
+   E += u_re(j-1)^2 + u_im(j-1)^2 + u_re(j)^2 + u_im(j)^2  (unsigned, 32 bits)
+
+Neither sum can overflow. The class is the number of thresholds ``T_i``
+(``i = 0..6``, unsigned, Q1.15 of the correlation coefficient) for which
+``C * 2^16 < T_i * E``, so it counts the thresholds above the measured
+coefficient ``2C / E``. Class 0 is the slowest channel and class 7 the
+fastest. The comparison takes no divider. A port that the slot does not
+allocate, and every port of a slot with one DMRS symbol, has no
+measurement. The thresholds are the working copies, latched when the slot's
+first DMRS element is accepted.
+
+Class registers
+---------------
+
+Each port has three class registers: the holding class ``Hc``, the next class
+``Nc`` and the bound class ``Bc``. All reset to 0 with ``rst_n``.
+
+* At the end of a slot's ingest, every port with a measurement writes its
+  class into ``Hc``. A port without one keeps ``Hc``.
+* At the start of the slot's fit phase, in one cycle, ``Bc`` takes
+  ``Nc`` (or the override class of ``CLASS_CTRL`` when that port's override
+  is enabled), and ``Nc`` takes ``Hc``.
+* ``Bc`` and the other bound settings stay fixed until the slot's last
+  evaluation operation has issued.
+
+The fit phase of a slot starts only after its own ingest has ended, so slot
+``n`` always uses the class that slot ``n - 1`` measured (or the last class
+measured before it).
+
+Basis table
+-----------
+
+The basis table holds ``b[c][l][k]``, Q1.15, for class ``c`` (0 to 7), symbol
+``l`` (0 to 13) and term ``k`` (0 to 3), at entry ``14c + l`` with term ``k``
+in bits ``16k + 15 : 16k``. Entries 112 to 127 exist and are never read by
+the datapath. The table is loaded through the register port.
+
+Solve
+-----
+
+The solve forms, for each allocated RB and port, the projection ``P`` from
+the DMRS estimates to the basis coefficients. With ``d`` DMRS symbols at
+positions ``l0..l(d-1)`` the solve fits ``K = d`` coefficients (``d`` is at
+most 4). ``c`` is the port's bound class.
+
+Gram matrix, once per slot and port, for ``k, m < K``::
+
+   G[k][m] = sat16(rnd(sum over j < d of b[c][lj][k] b[c][lj][m], 18))    Q3.12
+   R[k][j] = rnd(b[c][lj][k], 3)   for k < K, j < d, else 0              Q3.12
+
+Noise loading per RB and port, with ``S`` the noise scale and ``F`` the noise
+floor (a floor of 0 is taken as 1)::
+
+   lambda = min(32767, max(F, (N(r, p) * S + 2^15) >> 16))
+
+The system is the 4 x 8 matrix ``M = [A | R]`` of 16-bit words with
+``A[k][k] = sat16(G[k][k] + lambda)`` and ``A[k][m] = G[k][m]`` for
+``k, m < K``. For ``k >= K`` the row and column of ``A`` are zero except
+``A[k][k] = 4096`` (1.0), and the row of ``R`` is zero.
+
+Gauss-Jordan elimination then runs four pivot stages, ``k = 0..3``:
+
+1. ``p = max(M[k][k], 1)``. ``e`` is the position of the leading one of ``p``
+   (0 to 14), ``q = p << (14 - e)`` and ``i = (q >> 7) & 127``.
+2. ``T = RECIP[i]`` with ``RECIP[i] = floor(2^29 / (2^14 + 128 i + 64) + 1/2)``,
+   a 128-entry table of values from 16416 to 32641.
+3. The pivot row is scaled: ``rn[j] = sat16(rnd(M[k][j] * T, 3 + e))`` for
+   ``j != k``. Then ``M[k][j] = rn[j]`` and ``M[k][k] = 4096``.
+4. Every other row ``i`` is reduced with ``f = M[i][k]`` (its value before this
+   stage): ``M[i][j] = sat16(M[i][j] - rnd(f * rn[j], 12))`` for ``j != k``,
+   and ``M[i][k] = 0``.
+
+The projection is ``P[k][j] = M[k][4 + j]`` (Q3.12) after the fourth stage.
+Its rows ``k >= K`` are zero.
+
+Fit lanes
+---------
+
+A lane operation multiplies a real row of four 16-bit values by a complex
+vector of four values and adds the products (34 bits for each component).
+A fit operation (tag 0) rounds with ``sat16(rnd(sum, 15))``, an evaluation
+operation (tag 1) with ``sat16(rnd(sum, 12))``.
+
+* Fit: the row is ``P[k][0..3]`` and the vector is ``H`` of the pair's
+  antenna at the DMRS symbols ``j = 0..3``, with the entries ``j >= d`` set to
+  zero. The result is the coefficient ``x[k]`` (Q3.12). Every pair takes four
+  fit operations, so the coefficients ``k >= K`` are exactly zero.
+* Evaluation: the row is ``b[c][l][0..3]`` and the vector is ``x[0..3]``. The
+  result is the estimate at symbol ``l`` (Q1.15).
+
+Slot schedule
+-------------
+
+A slot passes through three phases.
+
+* Ingest: the descriptor is accepted, the DMRS stream is taken at one element
+  a cycle, the DMRS buffer and the noise store are written, and the
+  classifier ends with its result.
+* Fit: once the slot's ingest has ended and the previous slot's last
+  evaluation operation has issued, the slot binds its classes and settings.
+  The solve computes the Gram matrices and then one system every 16 cycles
+  (546 for a full slot, in RB order and then port order). Each projection
+  goes to the lanes with the DMRS vectors of its four antennas. The four
+  coefficient words are written to the coefficient store. The DMRS buffer is
+  free once the last DMRS word has been read, and the next slot may start its
+  ingest then.
+* Evaluation: once every coefficient word is stored, the dispatch issues one
+  operation per pair and symbol in output order, ``LANES/2`` operations a
+  cycle on average. Every symbol starts in a new issue cycle. The output
+  packs four results into a beat.
+
+A full slot (273 RBs, two ports, four DMRS symbols) takes about
+``8,736 + 61,152/LANES`` cycles from its last DMRS element to its last
+estimate beat when the output is never stalled: 18,928 cycles (12.8 us) at six
+lanes, against the equalizer's budget of 32,450 cycles (22 us). The workload
+run prints the slowest slot's figure as ``FIGURE slot_cycles N``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - word
+     - bank and address
+   * - DMRS buffer
+     - ``fakeram_256x128``
+     - 9
+     - ``H`` of four antennas for one RB, port and DMRS symbol
+     - ``w = (2r + p) * 4 + j``, bank ``w mod 9``, address ``w div 9``
+   * - coefficient store
+     - ``fakeram_256x128``
+     - 9
+     - ``x[0..3]`` of one antenna-port pair, ``x[k]`` in bits ``32k + 31 : 32k``
+     - ``q = (2r + p) * 4 + a``, bank ``q mod 9``, address ``q div 9``
+   * - noise store
+     - ``fakeram_256x64``
+     - 1
+     - ``N`` of RBs ``2m`` and ``2m + 1``, both ports, field ``2 (r mod 2) + p``
+     - address ``m = r div 2``
+   * - basis table
+     - ``fakeram7_128x64``
+     - 1
+     - ``b[c][l][0..3]``
+     - entry ``14c + l``
+
+``r`` is the carrier RB index, ``p`` the port, ``j`` the DMRS symbol index and
+``a`` the antenna. A DMRS word holds antenna ``a`` in bits ``32a + 31 : 32a``.
+Every macro is single-port. The mappings put the four words of one system,
+consecutive ingest writes, the classifier's read of the previous symbol and
+every evaluation issue group on different banks. A wrapper registers the
+enable, write enable, address and write data of its macro, and registers the
+read data in the cycle that it arrives. A read presented at a wrapper's inputs
+in cycle ``t`` gives its data at the wrapper's output in cycle ``t + 3``.
+The wrappers clear the chip enable of an idle bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``chest``
+     - top: reset synchronizers, unit clock gates, memories, lanes, output ports
+   * - ``chest_ingest``
+     - Gold generator, derotation, despreading, RB averaging, noise, DMRS buffer and noise store writes
+   * - ``chest_gold``
+     - the pilot generator with its jump
+   * - ``chest_classifier``
+     - lag correlation and class decision
+   * - ``chest_sequencer``
+     - descriptor check, slot contexts, class registers, binding of settings
+   * - ``chest_csr``
+     - registers on ``reg_clk``, request and acknowledge crossing, resend after reset
+   * - ``chest_csr_target``
+     - the ``clk`` side of the crossing: working copies, basis access, slot status
+   * - ``chest_solve``
+     - Gram matrices, noise loading, four pivot stages (``chest_solve_stage``, ``chest_recip``)
+   * - ``chest_dispatch``
+     - fit and evaluation issue, DMRS transpose, coefficient store, broadcast to lanes
+   * - ``chest_lane``
+     - four 16x16 multipliers, one operation per two cycles
+   * - ``chest_output``
+     - beat packing and the estimate FIFO
+   * - ``chest_sram_*``
+     - macro wrappers
+   * - ``chest_clock_gate``
+     - ICG wrapper, test enable on ``scan_en``
+   * - ``chest_sync``, ``chest_reset_sync``
+     - two-flop synchronizers
+
+Internal interfaces
+-------------------
+
+All signals below are in the ``clk`` domain. A pulse is high for one cycle.
+
+Slot parameters (``slot_params``) are the decoded descriptor fields:
+``rb_start[8:0]``, ``rb_count[8:0]``, ``port_mask[1:0]``, ``dmrs_count[2:0]``
+(1 to 4), ``dmrs_pos[15:0]`` (four 4-bit positions, ``l_j`` in bits
+``4j + 3 : 4j``), ``n_slot[4:0]`` and ``n_id[15:0]``.
+
+Sequencer to ingest: ``ingest_start`` (pulse), the slot parameters, held
+until ``ingest_done``, and the working thresholds ``thresh[111:0]`` (``T_i``
+in bits ``16i + 15 : 16i``), which the ingest latches at the first DMRS
+element. Ingest to sequencer: ``ingest_done`` (pulse, after the last
+DMRS buffer and noise store write), ``class_valid[1:0]`` and
+``class_value[5:0]`` (port ``p`` in bits ``3p + 2 : 3p``), valid with
+``ingest_done``. Ingest drives the DMRS ``ready`` towards the top.
+
+Sequencer to back end (solve and dispatch): ``fit_start`` (pulse), the slot
+parameters, ``bound_class[5:0]``, ``noise_scale[15:0]`` and
+``noise_floor[14:0]``, held until ``issue_done``. Back end to sequencer:
+``dmrs_released`` (pulse, the last DMRS buffer read has been presented),
+``issue_done`` (pulse, the last evaluation operation has issued) and
+``slot_done`` (pulse, from the output, the last estimate beat accepted).
+
+Solve to dispatch: ``proj_valid`` (pulse, at most one every 16 cycles, no
+backpressure), ``proj_rb[8:0]``, ``proj_port`` and ``proj_matrix[255:0]``
+with ``P[k][j]`` in bits ``16(4k + j) + 15 : 16(4k + j)``. The dispatch must
+take every projection.
+
+Memory read and write ports are per bank: ``en``, ``we``, ``addr`` and
+``wdata`` in, ``rdata`` out three cycles after ``en``. Where two units share a
+store (the ingest and the dispatch on the DMRS buffer, the solve, the
+dispatch and the register crossing on the basis table), the top ORs their
+requests, because the schedule never lets them meet. An assertion in the
+top checks that.
+
+The lane ports are ``clk``, ``rst_n``, ``op_valid``, ``op_row[63:0]``,
+``op_vec[127:0]``, ``op_tag``, ``res_valid``, ``res_data[31:0]``,
+``res_tag``, ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``. Every port
+is registered inside the lane. A result leaves ``LANE_LATENCY`` (8) cycles
+after its operation enters, and a lane takes an operation at most every second
+cycle. ``op_vec`` holds four complex values, entry ``m`` in bits
+``32m + 31 : 32m``, and ``op_row`` four 16-bit values.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` runs at 677.9 ps in ``func`` and 5 ns in ``shift``. ``reg_clk`` runs
+at 10 ns in ``func`` and 5 ns in ``shift``, asynchronous to ``clk``. Setup
+uncertainty is 20 ps and hold uncertainty 8 ps, with 5% derates early and
+late. Setup and hold are timed at SS and FF, and TT is the power corner.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain (``chest_reset_sync``). ``scan_mode`` bypasses
+the synchronizers. Every other flop has a synchronous reset or none. Every
+ready and valid output is the AND of its flop with its domain's synchronized
+reset, so it drops in the cycle that the reset asserts. The synchronized
+reset is ORed into every clock gate's enable.
+
+Full scan uses 16 chains at the top. The ``reg_clk`` flops form a chain of
+their own, and each lane carries two chains that the top joins into its own.
+Scan flops are ASAP7 SDFH cells, which have QN only, so the chains invert.
+Synchronizer flops are not scanned. The scan ports stand in the RTL with the
+outputs tied low, and the layout flow inserts the chains.
+
+Clock gating has at most two levels on any path. A unit gate near the root
+stops each unit, each SRAM bank group and each lane while it is idle, and
+synthesis infers leaf gates on register groups of at least eight flops.
+Clock buffers and gates are LVT.

@@ -1,0 +1,61 @@
+kind = "block"
+kit = "asap7"
+cells = 91000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 1.2
+macro_mw.fakeram_256x64 = 1.2
+macro_mw.fakeram7_128x64 = 1.2
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6779
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "dmrs_*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[goal]]
+figure = "bench_slot_cycles"
+max = 32450
