@@ -1,0 +1,155 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it. Each row gives the failing case,
+its severity, the fix that the specification carries and the test or run that
+covers it. Rows R14 to R17 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a two-deep class buffer that swaps at the next slot's first DMRS
+       element, a slot that overlaps the previous slot's evaluation replaces
+       the class that the previous slot still evaluates with.
+     - serious
+     - Three class registers per port. A slot binds its class and settings at
+       fit start and keeps them until its last evaluation operation issues.
+     - bench run ``overlap`` (back-to-back slots with differing classes, bit
+       for bit)
+   * - R2
+     - At a symbol boundary the last evaluation reads of one symbol and the
+       first of the next can fall on one coefficient bank (16 RBs, two ports:
+       q = 126 and q = 0 both map to bank 0).
+     - serious
+     - Every symbol starts in a new issue cycle, and the dispatch never issues
+       two reads to one bank in a cycle.
+     - bench run ``small`` (16 and 67 RBs, one and two ports) and the bank
+       assertion in the dispatch
+   * - R3
+     - The lanes cannot stall, so a two-beat skid buffer overflows when
+       ``est_ready`` falls with eight or nine beats in flight.
+     - serious
+     - Estimate FIFO of 16 beats, and the dispatch issues only against free
+       entries.
+     - bench run ``stalls`` and the FIFO assertion in the output
+   * - R4
+     - Back-to-back slots take about ``2E + 2184`` cycles and miss the budget at
+       three and four lanes.
+     - serious at 3 or 4 lanes
+     - Throughput is measured as on air, where each slot ends before the next
+       slot's DMRS arrive. Back-to-back arrival stays legal and is checked for
+       correct output.
+     - bench runs ``workload`` (``FIGURE slot_cycles``) and ``overlap``
+   * - R5
+     - ``LANES`` set from the synthesis count misses the placed count, because
+       placement adds buffers.
+     - serious
+     - Cells are counted at the first synthesis and at the first placement, and
+       ``LANES`` is set from the placed count.
+     - first placement of both levels, recorded in the run records
+   * - R6
+     - RVT clock buffers put the far corner of the core at about 416 ps of
+       insertion and a lane's tree at 142 ps.
+     - serious
+     - LVT clock buffers and gates, 240 ps to the lane clock pins and 120 ps
+       inside a lane.
+     - insertion-delay script on every routed layout, flat across both levels
+   * - R7
+     - Five cycles before the first pivot and four stages of 14 cycles give a
+       solve latency of 61 cycles against 60.
+     - serious
+     - Each pivot stage takes at most 13 cycles.
+     - latency assertion in the solve, active in every bench run
+   * - R8
+     - Sign-off counts each lane by its outline, so the planned core reads 68%
+       there.
+     - clarified
+     - Utilization is the design's own figure (standard cells of both levels
+       plus SRAMs over the top's core), and lane outlines are sized at about
+       70%.
+     - floorplan check script in CI
+   * - R9
+     - Datapath settings copied from ``reg_clk`` to ``clk`` by an enable that no
+       synchronizer qualifies can be sampled mid-change.
+     - serious
+     - Every setting has a working copy in the ``clk`` domain written through the
+       qualified request and acknowledge crossing, and binding copies within one
+       domain.
+     - sign-off crossings check, bench run ``settings`` with writes in every phase
+   * - R10
+     - A lane whose clock gate closed as ``rst_n`` asserted keeps ``res_valid``
+       through the reset and delivers a stale result after it.
+     - serious
+     - The synchronized reset is ORed into every clock gate enable.
+     - bench run ``reset_clk`` (``rst_n`` during evaluation, first access after)
+   * - R11
+     - With ``rst_n`` held and ``reg_rst_n`` released, a basis access waits on a
+       domain in reset and ``csr_ack`` never rises.
+     - serious
+     - The ``rst_n`` state is synchronized into ``reg_clk``, and such an access
+       completes with zero data and ``ERROR.CLK_RESET``.
+     - bench run ``reset_clk`` (accesses while ``rst_n`` is held)
+   * - R12
+     - A ready output with a synchronous reset is still high at the first edge
+       after its reset asserts, so a transfer is accepted in reset.
+     - minor
+     - Ready and valid outputs are ANDed with the synchronized reset, which
+       asserts at once.
+     - port checks in the bench at every reset
+   * - R13
+     - With one DMRS symbol and no noise the Gram matrix has rank one, and a
+       later pivot is a rounding residue.
+     - minor
+     - The solve fits ``K = d`` coefficients, and the noise loading has a
+       nonzero floor (a floor of 0 is taken as 1).
+     - model and bench cases with one to four DMRS symbols and zero noise
+   * - R14
+     - Back-to-back slots: the classifier of slot ``n + 1`` overwrites the
+       holding register about 3,600 cycles before slot ``n`` finishes evaluating,
+       so slot ``n + 1`` binds its own class instead of slot ``n``'s.
+     - serious
+     - The holding class moves to the next class at each fit start, in the cycle
+       that the slot binds the old next class, and the fit starts only after its
+       own ingest has ended.
+     - bench run ``overlap`` with classes that differ in every slot
+   * - R15
+     - After a reset of one domain alone the working copies and the registers
+       disagree (``rst_n`` alone returns the copies to reset values while the
+       registers keep theirs; ``reg_rst_n`` alone does the opposite), and no
+       later access sends the value again.
+     - serious
+     - After either reset the register block sends every setting again, and no
+       slot starts until that resend ends.
+     - bench runs ``reset_clk`` and ``reset_reg`` with non-default settings
+   * - R16
+     - An ``rst_n`` state flag that asserts at once changes inside the running
+       ``reg_clk`` logic without relation to its clock, so the access state
+       machine and ``csr_ack`` can disagree and the requester hangs.
+     - serious
+     - The flag passes a two-flop synchronizer on both edges, the crossing's
+       return data has no reset, and the minimum ``rst_n`` length covers the
+       extra cycles (8 ``reg_clk`` cycles).
+     - sign-off crossings check, bench run ``reset_both`` sweeping the reset over
+       a transfer
+   * - R17
+     - A slot that cannot measure Doppler on a port (port not allocated, or one
+       DMRS symbol) still writes a class, so the next slot fits that port with
+       a meaningless class.
+     - serious
+     - A port without a measurement keeps its holding class.
+     - bench run ``small`` (a port unallocated and then allocated again, a slot
+       with one DMRS symbol)
+
+Checked and rejected during the review: the locked limit files, the port
+prefixes and the switch between ``func`` and ``shift`` gave no failing case.
+The SRAM read path, the port margins, the bank mappings for ingest and the
+fit phase, the edge pin counts and the share of the IR-drop limit between
+the levels were recomputed and hold.
