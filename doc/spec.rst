@@ -74,13 +74,14 @@ Ingest arithmetic
 -----------------
 
 For each resource element and antenna ``a`` the received sample ``y`` is
-derotated without scaling (17 bits, Q2.15)::
+derotated without scaling or narrowing (18 bits, since -32768 on both
+components gives 65536)::
 
    z_re = s_re y_re + s_im y_im
    z_im = s_re y_im - s_im y_re
 
 The six elements of an RB form three pairs, ``n = 0, 1, 2``, of elements
-``2n`` and ``2n + 1``. The frequency OCC is despread per pair (18 bits)::
+``2n`` and ``2n + 1``. The frequency OCC is despread per pair (19 bits)::
 
    g0(n) = z(2n) + z(2n + 1)        port 0, cover [+1, +1]
    g1(n) = z(2n) - z(2n + 1)        port 1, cover [+1, -1]
@@ -95,7 +96,7 @@ for a pilot of unit power.
 
 The noise contribution of RB ``r``, port ``p`` and symbol ``j`` sums the
 absolute differences of adjacent pairs over both components and all four
-antennas, 16 terms of up to 19 bits::
+antennas, 16 terms of up to 20 bits::
 
    c = sum over a, n = 0..1 of |gp(n+1)_re - gp(n)_re| + |gp(n+1)_im - gp(n)_im|
    cj = usat16((c + 8) >> 4)
