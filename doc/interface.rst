@@ -233,7 +233,7 @@ Slot descriptor
      - 0
 
 Positions beyond ``dmrs_count`` are ignored. A descriptor with an illegal
-field is accepted and dropped: it starts no slot, takes no DMRS element and
+field, nonzero reserved bits included, is accepted and dropped: it starts no slot, takes no DMRS element and
 sets ``SLOT_ERROR.DESC``.
 
 DMRS stream
@@ -354,7 +354,8 @@ the copy through the crossing, and is acknowledged once the copy is written.
 The datapath reads only the copies. Registers marked ``clk`` live in the
 ``clk`` domain and every access to them passes the crossing.
 
-A write to an even ``BASIS`` address stores the value in a staging register.
+A write to an even ``BASIS`` address stores the value in a staging register,
+which ``reg_rst_n`` clears.
 A write to an odd address writes the entry ``{wdata, staging}`` into the
 table. A read returns the addressed half of the entry.
 

@@ -121,7 +121,7 @@ Neither sum can overflow. The class is the number of thresholds ``T_i``
 coefficient ``2C / E``. Class 0 is the slowest channel and class 7 the
 fastest. The comparison takes no divider. A port that the slot does not
 allocate, and every port of a slot with one DMRS symbol, has no
-measurement. The thresholds are the working copies, latched when the slot's
+measurement. An allocated port with ``E = 0`` is a measurement of class 0. The thresholds are the working copies, latched when the slot's
 first DMRS element is accepted.
 
 Class registers
@@ -134,7 +134,8 @@ Each port has three class registers: the holding class ``Hc``, the next class
   class into ``Hc``. A port without one keeps ``Hc``.
 * At the start of the slot's fit phase, in one cycle, ``Bc`` takes
   ``Nc`` (or the override class of ``CLASS_CTRL`` when that port's override
-  is enabled), and ``Nc`` takes ``Hc``.
+  is enabled), and ``Nc`` takes ``Hc``. Both ports update at every fit start,
+  whether the slot allocates them or not.
 * ``Bc`` and the other bound settings stay fixed until the slot's last
   evaluation operation has issued.
 
@@ -178,7 +179,9 @@ Gauss-Jordan elimination then runs four pivot stages, ``k = 0..3``:
 1. ``p = max(M[k][k], 1)``. ``e`` is the position of the leading one of ``p``
    (0 to 14), ``q = p << (14 - e)`` and ``i = (q >> 7) & 127``.
 2. ``T = RECIP[i]`` with ``RECIP[i] = floor(2^29 / (2^14 + 128 i + 64) + 1/2)``,
-   a 128-entry table of values from 16416 to 32641.
+   a 128-entry table of values from 16416 to 32640. The
+   table is accurate to about 1/256, so a noiseless channel is reproduced
+   within about 0.5% of its magnitude.
 3. The pivot row is scaled: ``rn[j] = sat16(rnd(M[k][j] * T, 3 + e))`` for
    ``j != k``. Then ``M[k][j] = rn[j]`` and ``M[k][k] = 4096``.
 4. Every other row ``i`` is reduced with ``f = M[i][k]`` (its value before this
