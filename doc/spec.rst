@@ -340,7 +340,13 @@ parameters, ``bound_class[5:0]``, ``noise_scale[15:0]`` and
 Solve to dispatch: ``proj_valid`` (pulse, at most one every 16 cycles, no
 backpressure), ``proj_rb[8:0]``, ``proj_port`` and ``proj_matrix[255:0]``
 with ``P[k][j]`` in bits ``16(4k + j) + 15 : 16(4k + j)``. The dispatch must
-take every projection.
+take every projection. The solve pulses ``gram_done`` after its last basis
+read of the slot, and the basis table then belongs to the dispatch.
+
+Each pivot stage handles one column of ``M`` a cycle with four multipliers,
+one for the pivot row and three for the other rows, and takes the next
+pivot's column first, so a stage adds 8 cycles. The solve takes 45 cycles
+from a system's noise read request to its projection.
 
 Memory read and write ports are per bank: ``en``, ``we``, ``addr`` and
 ``wdata`` in, ``rdata`` out three cycles after ``en``. Where two units share a
