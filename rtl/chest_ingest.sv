@@ -64,13 +64,16 @@ module chest_ingest (
   logic               derotated_symbol_end;
   logic               derotated_slot_end;
   logic [1:0]         derotated_symbol;
-  logic signed [17:0] z [8];
 
   // resource block sums
-  logic signed [18:0] even_sum [8];
-  logic signed [18:0] odd_sum [8];
-  logic signed [18:0] even_hold [8];
-  logic signed [18:0] odd_hold [8];
+  logic [151:0]       pair_cover0;
+  logic [151:0]       pair_cover1;
+  logic signed [19:0] cover_sum0 [8];
+  logic signed [19:0] cover_sum1 [8];
+  logic signed [19:0] sum_next0 [8];
+  logic signed [19:0] sum_next1 [8];
+  logic signed [19:0] block_sum0 [8];
+  logic signed [19:0] block_sum1 [8];
   logic               block_end;
   logic [11:1]        event_stage;
   logic [1:0]         event_symbol;
@@ -112,8 +115,6 @@ module chest_ingest (
   logic               h_port;
   logic               h_half;
   logic signed [19:0] h_sum [4];
-  logic signed [23:0] h_times15 [4];
-  logic signed [23:0] h_times11 [4];
   logic signed [31:0] h_product [4];
   logic [15:0]        h_value [4];
   logic [127:0]       word;
@@ -304,23 +305,17 @@ module chest_ingest (
     end
   end
 
-  for (genvar v = 0; v < 8; v++) begin : g_unpack
-    assign z[v] = derotated[18 * v +: 18];
-  end
-
-  // sums over the block
-  always_ff @(posedge clk) begin
-    if (derotated_valid & ~derotated_element[0]) begin
-      for (int v = 0; v < 8; v++) begin
-        even_sum[v] <= ((derotated_element == 3'd0) ? 19'sd0 : even_sum[v]) + 19'(z[v]);
-      end
-    end
+  // cover sums over the block
+  for (genvar v = 0; v < 8; v++) begin : g_sum
+    assign sum_next0[v] = ((derotated_element == 3'd1) ? 20'sd0 : cover_sum0[v]) + 20'($signed(pair_cover0[19 * v +: 19]));
+    assign sum_next1[v] = ((derotated_element == 3'd1) ? 20'sd0 : cover_sum1[v]) + 20'($signed(pair_cover1[19 * v +: 19]));
   end
 
   always_ff @(posedge clk) begin
-    if (derotated_valid & derotated_element[0]) begin
+    if (derotated_valid & derotated_element[0] & ~derotated_element[2]) begin
       for (int v = 0; v < 8; v++) begin
-        odd_sum[v] <= ((derotated_element == 3'd1) ? 19'sd0 : odd_sum[v]) + 19'(z[v]);
+        cover_sum0[v] <= sum_next0[v];
+        cover_sum1[v] <= sum_next1[v];
       end
     end
   end
@@ -330,8 +325,8 @@ module chest_ingest (
   always_ff @(posedge clk) begin
     if (block_end) begin
       for (int v = 0; v < 8; v++) begin
-        even_hold[v] <= even_sum[v];
-        odd_hold[v] <= odd_sum[v] + 19'(z[v]);
+        block_sum0[v] <= sum_next0[v];
+        block_sum1[v] <= sum_next1[v];
       end
       event_symbol <= derotated_symbol;
       event_symbol_end <= derotated_symbol_end;
@@ -354,6 +349,8 @@ module chest_ingest (
     .element_valid (derotated_valid),
     .element       (derotated_element),
     .derotated     (derotated),
+    .pair_cover0   (pair_cover0),
+    .pair_cover1   (pair_cover1),
     .noise_valid   (noise_valid),
     .noise_port0   (noise_port0),
     .noise_port1   (noise_port1)
@@ -450,39 +447,21 @@ module chest_ingest (
   assign access_fresh = access_symbol == 2'd0;
   assign word_complete = rb_odd | rb_last;
 
-  // estimate per component, S 3862 as S 15 2^8 + S 11 2
-  assign h_step = event_stage[4:1];
+  // estimate per component, four lanes, late enough that the holds stay put
+  assign h_step = event_stage[6:3];
   assign h_port = h_step[2] | h_step[3];
   assign h_half = h_step[1] | h_step[3];
 
   always_ff @(posedge clk) begin
     if (|h_step) begin
       for (int l = 0; l < 4; l++) begin
-        if (h_port) begin
-          h_sum[l] <= 20'(even_hold[4 * h_half + l]) - 20'(odd_hold[4 * h_half + l]);
-        end
-        else begin
-          h_sum[l] <= 20'(even_hold[4 * h_half + l]) + 20'(odd_hold[4 * h_half + l]);
-        end
+        h_sum[l] <= h_port ? block_sum1[4 * h_half + l] : block_sum0[4 * h_half + l];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|event_stage[5:2]) begin
-      for (int l = 0; l < 4; l++) begin
-        h_times15[l] <= (24'(h_sum[l]) <<< 4) - 24'(h_sum[l]);
-        h_times11[l] <= (24'(h_sum[l]) <<< 3) + (24'(h_sum[l]) <<< 1) + 24'(h_sum[l]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|event_stage[6:3]) begin
-      for (int l = 0; l < 4; l++) begin
-        h_product[l] <= (32'(h_times15[l]) <<< 8) + (32'(h_times11[l]) <<< 1) + 32'sd16383 + {31'd0, ~h_times15[l][23]};
-      end
-    end
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    assign h_product[l] = 32'(h_sum[l]) * 32'sd3862 + 32'sd16383 + {31'd0, ~h_sum[l][19]};
   end
 
   always_ff @(posedge clk) begin

@@ -286,12 +286,15 @@ module chest_solve (
       front_gram_q[0] <= read_valid_q[3];
       front_tag_q[0] <= read_tag_q[3];
       if (read_valid_q[3]) begin
+        // rows past the slot's last DMRS symbol are never loaded, so both
+        // operands are forced to zero to keep unknown table words out
         if ({1'b0, read_term} < dmrs_terms) begin
           front_a_q <= 17'(signed'(basis_rdata[16*pair_row(read_pair) +: 16]));
+          front_b_q <= 17'(signed'(basis_rdata[16*pair_column(read_pair) +: 16]));
         end else begin
           front_a_q <= '0;
+          front_b_q <= '0;
         end
-        front_b_q <= 17'(signed'(basis_rdata[16*pair_column(read_pair) +: 16]));
       end else begin
         front_a_q <= {1'b0, noise_value};
         front_b_q <= {1'b0, noise_scale};
