@@ -278,8 +278,9 @@ The register port is a four-phase handshake on ``reg_clk``. The requester
 raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
 and holds them until ``csr_ack`` rises. The block raises ``csr_ack`` when the
 access is done, with the read data on ``csr_rdata``. The requester then drops
-``csr_req``, and the block drops ``csr_ack`` in the next cycle. A new request
-may start once ``csr_ack`` is low.
+``csr_req``, and the block drops ``csr_ack`` at the second ``reg_clk`` edge
+after that, because ``csr_req`` is registered at the port. A new request may
+start once ``csr_ack`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +391,9 @@ Resets
      - Once both domains are out of reset, the ``reg_clk`` side sends every
        setting to its working copy again. From the reset's assertion until that
        resend ends, the settings are not valid and no slot starts (``slot_ready``
-       is low), so no slot binds a stale setting.
+       is low), so no slot binds a stale setting. After ``reg_rst_n`` asserts,
+       ``slot_ready`` falls within four ``clk`` cycles (the synchronizer and two
+       registers).
 
 The ``rst_n`` state reaches the ``reg_clk`` domain through a two-flop
 synchronizer on both edges, and the crossing's return data has no reset, so
