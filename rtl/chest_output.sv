@@ -1,0 +1,148 @@
+module chest_output #(
+  parameter int DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       result_valid,
+  input  logic [3:0][31:0] result_data,
+  input  logic             result_last,
+  output logic             beat_accepted,
+
+  output logic             est_valid,
+  input  logic             est_ready,
+  output logic [127:0]     est_data,
+  output logic             est_last,
+  output logic             slot_done
+);
+
+  // the fill pointer is five bits wide, so DEPTH is at most 32
+  localparam logic [4:0] LAST_ENTRY = 5'(DEPTH - 1);
+  localparam logic [5:0] FULL = 6'(DEPTH);
+
+  logic [DEPTH-1:0][3:0][31:0] entry_data;
+  logic [DEPTH-1:0]            entry_last;
+  logic [4:0]                  fill;
+  logic [4:0]                  fill_next;
+  logic [1:0]                  fill_position;
+  logic [DEPTH-1:0]            head;
+  logic [5:0]                  complete_count;
+
+  // placement of up to four results
+  logic [2:0]       result_count;
+  logic [2:0]       fill_total;
+  logic             beat_complete;
+  logic [3:0][31:0] placed;
+  logic [3:0]       write_current;
+  logic [3:0]       write_following;
+  logic [1:0]       source;
+
+  always_comb begin
+    result_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      result_count = result_count + {2'b00, result_valid[s]};
+    end
+    fill_total = {1'b0, fill_position} + result_count;
+    beat_complete = fill_total[2];
+    fill_next = (fill == LAST_ENTRY) ? 5'd0 : fill + 5'd1;
+    for (int i = 0; i < 4; i++) begin
+      source = 2'(i) - fill_position;
+      placed[i] = result_data[source];
+      write_current[i] = (2'(i) >= fill_position) & (3'(i) < fill_total);
+      write_following[i] = 3'(i) + 3'd4 < fill_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int i = 0; i < 4; i++) begin
+        if ((write_current[i] & (fill == 5'(e))) | (write_following[i] & (fill_next == 5'(e)))) begin
+          entry_data[e][i] <= placed[i];
+        end
+      end
+      if (beat_complete & (fill == 5'(e))) begin
+        entry_last[e] <= result_last;
+      end
+    end
+  end
+
+  // output register
+  // est_ready only enables this register and picks the next count, so its
+  // input path stays short, and credits return through the registered copy.
+  logic       take;
+  logic       ready_q;
+  logic       valid_delay;
+  logic       last_delay;
+
+  logic [5:0] count_kept;
+  logic [5:0] count_taken;
+
+  assign count_kept = complete_count + {5'd0, beat_complete};
+  assign count_taken = count_kept - 6'd1;
+  assign take = (complete_count != 6'd0) & (~est_valid | est_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 5'd0;
+      fill_position <= 2'd0;
+      head <= DEPTH'(1);
+      complete_count <= 6'd0;
+      est_valid <= 1'b0;
+      ready_q <= 1'b0;
+      valid_delay <= 1'b0;
+      last_delay <= 1'b0;
+      slot_done <= 1'b0;
+    end else begin
+      fill_position <= fill_total[1:0];
+      if (beat_complete) begin
+        fill <= fill_next;
+      end
+      if (take) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      complete_count <= take ? count_taken : count_kept;
+      if (~est_valid | est_ready) begin
+        est_valid <= complete_count != 6'd0;
+      end
+      ready_q <= est_ready;
+      valid_delay <= est_valid;
+      last_delay <= est_last;
+      slot_done <= ready_q & valid_delay & last_delay;
+    end
+  end
+
+  logic [127:0] head_data;
+  logic         head_last;
+
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | ({128{head[e]}} & entry_data[e]);
+      head_last = head_last | (head[e] & entry_last[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      est_data <= head_data;
+      est_last <= head_last;
+    end
+  end
+
+  assign beat_accepted = ready_q & valid_delay;
+
+  // the dispatch issues only against free entries, so a new beat always finds one
+  logic [5:0] entries_used;
+  logic       new_entry;
+
+  assign entries_used = complete_count + {5'd0, fill_position != 2'd0};
+  assign new_entry = ((fill_position == 2'd0) & (result_count != 3'd0)) | (fill_total > 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst_n & new_entry) begin
+      assert (entries_used < FULL);
+    end
+  end
+
+endmodule
