@@ -1,0 +1,106 @@
+BUILD := build
+IMAGE_STAGE ?= 6_place
+LEVELS := chest_lane chest
+
+include flow/kit.mk
+include tools/tools.mk
+
+.PHONY: all FORCE
+all: chest-place
+
+# sources
+# The design files name the RTL when they exist, else every file under rtl/.
+rtl_files = $(shell python3 scripts/design_files.py $(1) 2>/dev/null)
+TOP_RTL := $(or $(call rtl_files,design.json),$(sort $(wildcard rtl/*.sv)))
+LANE_RTL := $(or $(call rtl_files,designs/chest_lane.json),rtl/chest_lane.sv rtl/chest_lane_multiplier.sv)
+
+# content stamps
+# A stage runs again when the content of what it reads changes, not its date.
+stamp = @mkdir -p $(dir $@); sha256sum $(filter-out FORCE,$^) > $@.new; \
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# settings handed to the layout scripts
+export BUILD_DIR := $(abspath $(BUILD))
+export KIT_DIR KIT_TECH_LEF KIT_RC KIT_RCX_RULES KIT_LAYER_MAP
+export KIT_CELL_LEFS := $(KIT_CELL_LEFS)
+export KIT_CELL_GDS := $(KIT_CELL_GDS)
+export KIT_LIBS_SS := $(KIT_LIBS_SS)
+export KIT_LIBS_TT := $(KIT_LIBS_TT)
+export KIT_LIBS_FF := $(KIT_LIBS_FF)
+export SRAM_LEFS := $(SRAM_LEFS)
+export SRAM_LIBS := $(SRAM_LIBS)
+
+# lane views read by the top
+LANE_VIEW_STAGE ?= 6_place
+LANE_VIEWS := $(BUILD)/chest_lane/chest_lane.lef \
+	$(foreach corner,SS TT FF,$(BUILD)/chest_lane/chest_lane_$(corner).lib)
+export LANE_VIEW_STAGE
+
+# synthesis
+$(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools/synth.tcl flow/kit.mk FORCE
+	$(stamp)
+$(BUILD)/chest_lane/synth.v: $(BUILD)/chest_lane/synth.sum
+	$(call synth_recipe,chest_lane,$(LANE_RTL),constraints/chest_lane.func.sdc,,)
+
+# The top takes the lane's SS view once the lane is placed, and reads it as a
+# black box without timing before that.
+TOP_BOX_LIB := $(wildcard $(BUILD)/chest_lane/chest_lane_SS.lib)
+$(BUILD)/chest/synth.sum: $(TOP_RTL) constraints/chest.func.sdc tools/synth.tcl flow/kit.mk $(TOP_BOX_LIB) FORCE
+	$(stamp)
+$(BUILD)/chest/synth.v: $(BUILD)/chest/synth.sum
+	$(call synth_recipe,chest,$(TOP_RTL),constraints/chest.func.sdc,chest_lane,$(SRAM_LIBS) $(TOP_BOX_LIB))
+
+# cells by unit, from a run that keeps the modules
+chest-units: $(BUILD)/chest/synth.v
+	$(call synth_recipe,chest,$(TOP_RTL),constraints/chest.func.sdc,chest_lane,$(SRAM_LIBS) $(TOP_BOX_LIB),$(BUILD)/chest/units,1)
+.PHONY: chest-units
+
+# layout stages
+# Each stage reads the database of the one before it and writes its own.
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_route 9_final
+FLOW_COMMON := flow/common.tcl flow/kit.mk
+
+define level_rules
+$(BUILD)/$(1)/%.sum: flow/%.tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).func.sdc constraints/$(1).shift.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
+	$$(call pnr_recipe,$(1),flow/$$*.tcl)
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$(stage).odb
+)
+$(1)-floorplan: $(1)-1_floorplan
+$(1)-pdn: $(1)-2_pdn
+$(1)-scan: $(1)-5_scan_stitch
+$(1)-place: $(1)-6_place
+$(1)-cts: $(1)-7_cts
+$(1)-route: $(1)-8_route
+$(1)-final: $(1)-9_final
+$(1)-check:
+	python3 scripts/check_floorplan.py $(1)
+$(1)-image: $(BUILD)/$(1)_$(IMAGE_STAGE).png
+.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-floorplan $(1)-pdn $(1)-scan \
+  $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(BUILD)/chest_lane/1_floorplan.sum: $(BUILD)/chest_lane/synth.v
+$(BUILD)/chest/1_floorplan.sum: $(BUILD)/chest/synth.v $(LANE_VIEWS)
+$(foreach level,$(LEVELS),$(foreach index,2 3 4 5 6 7 8 9,$(eval \
+  $(BUILD)/$(level)/$(word $(index),$(STAGES)).sum: $(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
+
+# lane views for the top, one session a corner
+$(BUILD)/chest_lane/views.sum: flow/views.tcl constraints/chest_lane.views.sdc $(BUILD)/chest_lane/$(LANE_VIEW_STAGE).odb FORCE
+	$(stamp)
+$(LANE_VIEWS) &: $(BUILD)/chest_lane/views.sum
+	$(call pnr_recipe,chest_lane,flow/views.tcl,SS)
+	$(call pnr_recipe,chest_lane,flow/views.tcl,TT)
+	$(call pnr_recipe,chest_lane,flow/views.tcl,FF)
+chest_lane-views: $(LANE_VIEWS)
+.PHONY: chest_lane-views
+
+# pictures, drawn by OpenROAD from the DEF
+$(BUILD)/%_$(IMAGE_STAGE).png: $(BUILD)/%/$(IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_splash -no_init -threads $(THREADS) \
+	  -exit flow/image.tcl > $(BUILD)/$*/logs/image_$(IMAGE_STAGE).log 2>&1
+
+FORCE:

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+plan_grid
+pdngen
+
+save_stage

@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 4_global_place
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_width [expr {[$core xMax] - $core_x0}]
+
+proc output_net {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set inst [$term getInst]
+    set net [odb::dbNet_create $::block "scan_[$inst getName]_[[$term getMTerm] getName]"]
+    $term connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Buffers and ties whose outputs lost every load go, until none is left.
+proc remove_dangling {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match TIE* $master]} {
+        continue
+      }
+      set loads 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL"} {
+          incr loads [expr {[$net getITermCount] - 1 + [$net getBTermCount]}]
+        }
+      }
+      if {$loads == 0} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {[$term isOutputSignal] && $net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        set removed 1
+      }
+    }
+  }
+}
+
+# chain elements
+# Each element is {domain x y weight scan_in scan_out}: a scan flop, or one
+# chain of a hardened block, which counts with its own length.
+set elements {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  if {[string match SDFH* [$master getName]]} {
+    set domain [clock_source [$inst findITerm CLK]]
+    lappend elements [list $domain $x $y 1 [$inst findITerm SI] [$inst findITerm QN]]
+  } elseif {[$master getName] in $blocks} {
+    set domain [clock_source [$inst findITerm clk]]
+    foreach chain [block_chains [$master getName]] {
+      lassign $chain index length
+      lappend elements [list $domain $x $y $length \
+        [$inst findITerm "scan_in\[$index\]"] [$inst findITerm "scan_out\[$index\]"]]
+    }
+  }
+}
+
+# chains by location
+# The elements of a domain are walked in columns, up one and down the next,
+# and cut into chains of equal length. Each chain then takes about two
+# columns, so both its ends lie near the scan pins on the south edge.
+set report [open [stage_file $stage.scan_chains txt] w]
+foreach {domain chains} [scan_domains] {
+  set members [lsearch -all -inline -index 0 $elements $domain]
+  set total 0
+  foreach member $members {
+    incr total [lindex $member 3]
+  }
+  set columns [expr {2 * [llength $chains]}]
+  set ordered {}
+  foreach member $members {
+    lassign $member - x y
+    set column [expr {min($columns - 1, int(($x - $core_x0) * $columns / double($core_width)))}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend ordered [list $column $along $member]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+
+  set share [expr {double($total) / [llength $chains]}]
+  set walked 0
+  set chain_index 0
+  set chain [lindex $chains 0]
+  set previous [port_net "scan_in\[$chain\]"]
+  set length 0
+  set count 0
+  foreach entry $ordered {
+    set member [lindex $entry 2]
+    lassign $member - - - weight scan_in scan_out
+    if {[$scan_in getNet] ne "NULL"} {
+      $scan_in disconnect
+    }
+    $scan_in connect $previous
+    set previous [output_net $scan_out]
+    incr length $weight
+    incr walked $weight
+    incr count
+    set last [expr {$count == [llength $ordered]}]
+    if {$last || ($walked >= ($chain_index + 1) * $share && $chain_index < [llength $chains] - 1)} {
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      set old [$out getNet]
+      if {$old ne "NULL"} {
+        $out disconnect
+      }
+      $out connect $previous
+      puts $report "chain $chain $domain $length"
+      incr chain_index
+      if {!$last} {
+        set chain [lindex $chains $chain_index]
+        set previous [port_net "scan_in\[$chain\]"]
+        set length 0
+      }
+    }
+  }
+}
+close $report
+remove_dangling
+
+save_stage

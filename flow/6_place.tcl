@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 5_scan_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Every port that switches gets a buffer of its own.
+buffer_ports -buffer_cell $port_buffer
+
+global_placement -timing_driven -skip_initial_place -density $place_density -skip_io
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage
+save_stage

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Count standard cells by unit and by Vt in a netlist or a DEF."""
+import argparse
+import collections
+import re
+import sys
+
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+(\\?\S+)")
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\b")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+
+def cells(path):
+    pattern = DEF_COMPONENT if path.endswith(".def") else CELL
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if not match:
+                continue
+            if pattern is CELL:
+                master, vt, name = match.group(1), match.group(2), match.group(3)
+            else:
+                name, master, vt = match.group(1), match.group(2), match.group(3)
+            if master.startswith(PHYSICAL):
+                continue
+            yield name.lstrip("\\").replace("\\", ""), master, vt
+
+
+def unit(name):
+    head = re.split(r"[./]", name, maxsplit=1)
+    return head[0] if len(head) > 1 and head[0].startswith("u_") else "(top)"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--units", action="store_true", help="count by unit too")
+    arguments = parser.parse_args()
+
+    by_unit = collections.Counter()
+    by_vt = collections.Counter()
+    flops = 0
+    gates = 0
+    for name, master, vt in cells(arguments.netlist):
+        by_unit[unit(name)] += 1
+        by_vt[vt] += 1
+        if master.startswith(("DFF", "SDF")):
+            flops += 1
+        if master.startswith("ICG"):
+            gates += 1
+    total = sum(by_vt.values())
+    if total == 0:
+        sys.exit("no standard cells in " + arguments.netlist)
+
+    print(f"cells {total}")
+    print(f"flops {flops}")
+    print(f"clock_gates {gates}")
+    for vt in ("L", "R", "SL"):
+        print(f"vt_{vt} {by_vt[vt]} {100.0 * by_vt[vt] / total:.1f}%")
+    if arguments.units:
+        for name, count in sorted(by_unit.items(), key=lambda item: -item[1]):
+            print(f"unit {name} {count}")
+
+
+if __name__ == "__main__":
+    main()
