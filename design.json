@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=overlap",
+      "+test=small",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=workload",
+      "+test=settings",
+      "+test=traffic",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

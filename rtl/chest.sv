@@ -1,5 +1,5 @@
 module chest #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

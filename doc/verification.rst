@@ -1,0 +1,190 @@
+Verification
+============
+
+The top-level testbench ``chest_tb`` (``tb/chest_tb.sv``) drives ``chest``
+at its ports only and compares every estimate beat with the reference model
+bit for bit. Stimulus and expected beats come from the generated cases in
+``tests/cases``, whose format is described beside them. The bench is written
+from the interface specification and the specification, not from the RTL.
+
+Each run is selected by ``+test=NAME``. ``+case=NAME`` replaces the run's
+default case and ``+seed=N`` seeds the random stalls. ``+period_ns`` sets the
+``clk`` period (677.9 ps in every sign-off run) and ``reg_clk`` runs at 10 ns.
+A run ends with ``BENCH PASS`` only when every check passed and every expected
+beat arrived; the first failed check prints ``BENCH FAIL`` with the time, the
+slot, the beat and the expected and seen values, and stops the run.
+``+keep_going`` prints every failure and carries on, for diagnosis only.
+
+Checks in every run
+-------------------
+
+These checks run at the ports throughout, whatever the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - estimate
+     - every accepted beat equals the case's beat, ``est_last`` included; a
+       beat with no slot expecting it fails; ``est_valid`` stays high and
+       ``est_data`` and ``est_last`` stay unchanged until the beat is accepted;
+       no unknown bit in a valid beat
+   * - DMRS and descriptor
+     - no DMRS element is taken before its slot's descriptor (an element taken
+       in the same cycle as the descriptor counts as early)
+   * - register port
+     - ``csr_ack`` rises only on a request, stays high while ``csr_req`` is
+       high and is low by the second ``reg_clk`` edge after ``csr_req`` falls;
+       ``csr_rdata`` is 0 except while ``csr_ack`` acknowledges a read; every
+       access is acknowledged within 200 ``reg_clk`` cycles
+   * - resets
+     - ``dmrs_ready``, ``slot_ready`` and ``est_valid`` are low 1 ps after
+       ``rst_n`` falls and at every ``clk`` edge while it is low; ``csr_ack``
+       likewise for ``reg_rst_n``; ``slot_ready`` is low at every ``clk`` edge
+       while ``reg_rst_n`` is low, because the settings are not valid
+   * - watchdog
+     - a run fails after 60,000 ``clk`` cycles without a transfer while a slot
+       is pending, and after a limit scaled to the case's size
+
+Before the first slot every run applies the power-up reset, reads ``ID``
+(``LANES`` from 3 to 8), writes ``setup.hex`` and checks that ``ERROR`` is 0
+and ``SLOT_STATUS`` reads 4. The bench also checks each case against the
+descriptor fields: the element and beat counts, and the ``last`` markers.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it does and checks
+     - design review
+   * - ``workload``
+     - ``workload``
+     - Full slots in on-air order: each slot's descriptor and DMRS elements
+       follow the previous slot's last beat, at one element per cycle, with
+       ``est_ready`` always high. Prints ``FIGURE slot_cycles``, the slowest
+       slot's cycles from its last accepted DMRS element to its last accepted
+       beat, and fails over 32,450.
+     - R4
+   * - ``partial``
+     - ``partial``
+     - 68-RB slots on port 0 in on-air order, for the partial-load activity.
+     -
+   * - ``idle``
+     - ``workload``
+     - Set-up only, then one window with no slot: ``est_valid`` and
+       ``dmrs_ready`` stay low and ``slot_ready`` is high. Every register and
+       every word of the basis table is then read back.
+     -
+   * - ``overlap``
+     - ``overlap``
+     - Slots back to back whenever the case allows: the next descriptor and its
+       elements are offered as soon as the block takes them. At least one slot
+       must start its ingest before the previous slot's last beat.
+     - R1, R4, R14
+   * - ``small``
+     - ``small``
+     - 16 and 67 RBs, one RB at either end of the carrier, one to four DMRS
+       symbols with no noise, a port unallocated and then allocated again, and
+       an illegal descriptor, after which ``SLOT_ERROR.DESC`` must be set, kept
+       by a write of 0 and cleared by a write of 1.
+     - R2, R13, R17
+   * - ``stalls``
+     - ``overlap``; ``workload`` with seed 2
+     - As ``overlap``, with ``est_ready`` random, low for up to 3,000 cycles and
+       high for up to 600, gaps in ``dmrs_valid`` of up to 1,500 cycles, short
+       random gaps in ``slot_valid``, and random data on the idle inputs. No beat may be lost,
+       repeated or changed while it waits.
+     - R3
+   * - ``settings``
+     - ``settings``
+     - The case's register writes between slots. In the ingest, fit and
+       evaluation of each slot the bench reads ``BASIS`` (0 expected),
+       ``SLOT_STATUS`` (phase bits checked where the phase is certain), every
+       other register and every setting, and writes every setting with its
+       current value. After a slot in which a ``BASIS`` access certainly fell,
+       ``ERROR.BASIS_BUSY`` must be set, kept by a write of 0 and cleared by a
+       write of 1.
+     - R9
+   * - ``traffic``
+     - ``workload``
+     - As ``settings`` on full slots, which are long enough for ``BASIS`` writes
+       of inverted data to entries of every class. The entries must read back
+       unchanged after the slot, and the next slot's beats show that the table
+       was not touched.
+     - R9
+   * - ``reset_clk``
+     - ``partial``
+     - ``rst_n`` held while ``reg_clk`` runs: a ``BASIS`` read and write, a
+       setting write and read and each ``clk`` register read take at most two
+       cycles more than an ``ID`` read, return 0 and set ``ERROR.CLK_RESET``; the
+       setting written so reads its new value once the reset ends. Then
+       ``rst_n`` alone in the ingest (with a read in flight, which must still
+       be acknowledged), in the fit and in the evaluation at eight consecutive
+       cycles. After each reset the first slot is offered from the first
+       ``clk`` cycle and checked again from its first beat, and the register
+       port is used from the first ``reg_clk`` cycle (classes and
+       ``SLOT_ERROR`` read 0). The rest of the case follows.
+     - R10, R11, R12, R15
+   * - ``reset_reg``
+     - ``partial``
+     - ``reg_rst_n`` alone in the evaluation with a setting write in flight
+       (the access is abandoned) and in the fit. The slot in flight finishes
+       bit for bit; the registers read their reset values and ``ID`` is read in
+       the first ``reg_clk`` cycle after the reset. The settings are then
+       written again and the next slot is checked.
+     - R12, R15
+   * - ``reset_both``
+     - ``small``
+     - Resets at their minimum length (``rst_n`` 8 ``reg_clk`` cycles,
+       ``reg_rst_n`` 4, which cover the 32 ``clk`` cycles), alone and together,
+       asserted in each ``reg_clk`` cycle of a register transfer (a setting
+       write, a ``SLOT_STATUS`` read or a ``BASIS`` read) at a varying phase to
+       ``clk``. An access cut by ``rst_n`` alone must still be acknowledged with
+       its data or 0. After each reset the port is used in the first cycle, the
+       settings must become valid again, registers hit by ``reg_rst_n`` read
+       their reset values, and a table entry reads back unchanged. The whole
+       case then runs and is checked.
+     - R12, R16
+
+The sign-off plusargs are ``+test=workload``, ``+test=partial``,
+``+test=idle``, ``+test=overlap``, ``+test=small``, ``+test=stalls +seed=1``,
+``+test=stalls +seed=2 +case=workload``, ``+test=settings``,
+``+test=traffic``, ``+test=reset_clk``, ``+test=reset_reg`` and
+``+test=reset_both``. Together they take about 3 s of processor time at RTL.
+
+Power windows
+-------------
+
+The ``workload``, ``partial`` and ``idle`` runs print ``FIGURE power_from_ns``
+and ``FIGURE power_to_ns``. Every window has the same length,
+``6552 + 8736 + 61152 / LANES + 600`` ``clk`` cycles (26,080 at six lanes),
+which holds one full slot from its first DMRS element to its last beat. In
+``workload`` and ``partial`` the window starts at the first accepted element
+of the second slot, and the next slot waits for the window to end. In
+``idle`` it starts 200 cycles after set-up.
+
+Decisions and limits
+--------------------
+
+Where the specification leaves room, the bench takes these readings.
+
+* ``csr_ack`` may stay high for two ``reg_clk`` edges after ``csr_req`` falls,
+  because the request is registered at the input and the acknowledge comes
+  from a flop.
+* A ``BASIS`` access is taken to fall within a slot when its request rises after
+  the descriptor is accepted and its acknowledge is sampled at least one
+  ``clk`` cycle before the slot's last beat. Reads near either end must return
+  0 or the table's value.
+* ``SLOT_STATUS`` phase bits are checked only more than 100 cycles away from a
+  phase change.
+* ``reg_rst_n`` is not asserted in the ingest, because a slot binds its noise
+  settings at its fit start and would then take the resent reset values.
+
+The bench does not check internal events. The solve latency (R7), bank
+conflicts (R2) and the FIFO level (R3) are checked by assertions in the RTL,
+which run in every bench run.
