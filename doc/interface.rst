@@ -249,6 +249,8 @@ other place is a protocol error whose outcome is not specified.
 
 ``dmrs_ready`` is high only while a slot is in ingest and the pilot
 generator is ready, so elements that arrive before their descriptor wait.
+A slot's first element also waits while the settings are not valid, because
+it latches the thresholds.
 
 Estimate stream
 ---------------

@@ -343,6 +343,7 @@ module chest #(
     .n_slot       (ingest_n_slot),
     .n_id         (ingest_n_id),
     .thresh       (thresh),
+    .settings_valid (settings_valid),
     .ingest_done  (ingest_done),
     .class_valid  (class_valid),
     .class_value  (class_value),

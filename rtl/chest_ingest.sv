@@ -14,6 +14,7 @@ module chest_ingest (
   input  logic [4:0]        n_slot,
   input  logic [15:0]       n_id,
   input  logic [111:0]      thresh,
+  input  logic              settings_valid,
   output logic              ingest_done,
   output logic [1:0]        class_valid,
   output logic [5:0]        class_value,
@@ -195,7 +196,9 @@ module chest_ingest (
   assign accept = dmrs_valid & ready_q;
   assign symbol_close = accept & (symbol_remaining == 11'd1);
   assign slot_close = symbol_close & (symbols_left == 3'd1);
-  assign ready_next = accept_open & ~slot_close & base_ready & (symbol_close ? gold_prepared : gold_running_next);
+  // The first element latches the thresholds, so it waits while a resend of
+  // the settings after a register reset is still under way.
+  assign ready_next = accept_open & ~slot_close & base_ready & (symbol_close ? gold_prepared : gold_running_next) & (~first_pending | settings_valid);
   assign dmrs_ready = ready_q;
 
   always_ff @(posedge clk) begin
