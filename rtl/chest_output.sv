@@ -126,6 +126,14 @@ module chest_output #(
   always_ff @(posedge clk) begin
     if (take) begin
       est_data <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_last <= 1'b0;
+    end
+    else if (take) begin
       est_last <= head_last;
     end
   end

@@ -1,0 +1,103 @@
+import argparse
+import os
+import re
+
+from verdict import line, missing
+
+NAMES = ["power_idle_ratio", "power_partial_ratio"]
+RUNS = ("workload", "partial", "idle")
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+window = commands.add_parser("window")
+window.add_argument("log")
+window.add_argument("output")
+judge = commands.add_parser("judge")
+judge.add_argument("folder")
+judge.add_argument("--idle-limit", type=float, default=0.15)
+judge.add_argument("--partial-limit", type=float, default=0.40)
+args = parser.parse_args()
+
+
+def figures(path):
+    with open(path) as file:
+        text = file.read()
+    found = dict(re.findall(r"^FIGURE (power_from_ns|power_to_ns) (\S+)", text, re.M))
+    return text, found
+
+
+def write_window():
+    if not os.path.exists(args.log):
+        missing(NAMES, "-", f"power: no run log {args.log}")
+    text, found = figures(args.log)
+    if "BENCH PASS" not in text or len(found) != 2:
+        missing(NAMES, "-", f"power: {args.log} has no passing run with a power window")
+    start, end = float(found["power_from_ns"]), float(found["power_to_ns"])
+    with open(args.output, "w") as file:
+        file.write(f"{start:.3f} {end:.3f} {round(start * 1000)}\n")
+
+
+def cell_power(report):
+    # Standard cells only: the SRAMs' figure is the macro group, which the
+    # limits leave out.
+    groups = {}
+    with open(report) as file:
+        for text in file:
+            words = text.split()
+            if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad"):
+                groups[words[0]] = float(words[4])
+    return 1e3 * sum(groups.get(name, 0.0) for name in ("Sequential", "Combinational", "Clock")), \
+        1e3 * groups.get("Macro", 0.0)
+
+
+def judge_runs():
+    rows = {}
+    trusted = True
+    for run in RUNS:
+        paths = {kind: os.path.join(args.folder, f"{run}.{kind}") for kind in ("window", "log", "txt", "rpt")}
+        for path in paths.values():
+            if not os.path.exists(path):
+                missing(NAMES, "-", f"power: no {path}")
+        start, end, _ = open(paths["window"]).read().split()
+        text, found = figures(paths["log"])
+        closed = re.search(r"^POWER window closed at (\S+)", text, re.M)
+        # The netlist run must open its window where the window was taken from.
+        if found.get("power_from_ns") is None or abs(float(found["power_from_ns"]) - float(start)) > 0.01 \
+                or not closed or abs(float(closed.group(1)) - float(end)) > 0.01:
+            print(f"power: the {run} run on the netlist opened its window at {found.get('power_from_ns')} ns "
+                  f"and closed it at {closed.group(1) if closed else None} ns, against {start} to {end} ns")
+            trusted = False
+        summary = dict(zip(*[iter(open(paths["txt"]).read().split())] * 2))
+        if summary.get("parasitics") != "extracted":
+            trusted = False
+        cells, macros = cell_power(paths["rpt"])
+        rows[run] = (float(start), float(end), cells, macros, summary.get("parasitics"))
+
+    full = rows["workload"][2]
+    if full <= 0:
+        missing(NAMES, "-", "power: no full-load power")
+    print(f"{'run':<9} {'from ns':>10} {'to ns':>10} {'cells mW':>9} {'SRAM mW':>8} {'of full':>8} parasitics")
+    for run in RUNS:
+        start, end, cells, macros, parasitics = rows[run]
+        print(f"{run:<9} {start:>10.1f} {end:>10.1f} {cells:>9.3f} {macros:>8.3f} {cells / full:>8.3f} {parasitics}")
+    # The testbench counts the idle window in clock edges and the others in
+    # time, and its clock edges fall on whole picoseconds, so the lengths may
+    # differ by a few cycles.
+    lengths = [end - start for start, end, _, _, _ in rows.values()]
+    if max(lengths) > 1.001 * min(lengths):
+        print(f"power: the windows differ in length: {min(lengths):.1f} to {max(lengths):.1f} ns")
+        trusted = False
+
+    idle = rows["idle"][2] / full
+    partial = rows["partial"][2] / full
+    passed = all([
+        line("power_idle_ratio", f"{idle:.3f}", args.idle_limit, idle <= args.idle_limit and trusted),
+        line("power_partial_ratio", f"{partial:.3f}", args.partial_limit, partial <= args.partial_limit and trusted),
+    ])
+    raise SystemExit(0 if passed else 1)
+
+
+if args.command == "window":
+    write_window()
+else:
+    judge_runs()

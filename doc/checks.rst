@@ -1,0 +1,240 @@
+Project checks
+==============
+
+The sign-off command judges each level of Hodonin-CHEST on its own: the top
+is timed against the lane's Liberty views, and its power is that of the
+workload run alone. The targets that need both levels at once, or several
+runs side by side, are measured by the project's own checks in ``checks/``.
+Each is a make target, prints one line per figure::
+
+    CHECK name value limit PASS|FAIL
+
+and exits non-zero when a figure misses its limit or an input is missing.
+A check that cannot build its inputs prints ``none`` as its value and fails.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - limit
+     - measured on
+   * - ``check-insertion``
+     - ``insertion_flat``: latest clock arrival at any flop, SRAM or lane
+       flop clock pin, counted from the ``clk`` pin, at SS
+     - 380 ps
+     - both levels' databases
+   * - ``check-insertion``
+     - ``insertion_lane_pins``: latest arrival at a lane's ``clk`` pin
+     - 240 ps
+     - the top's database
+   * - ``check-insertion``
+     - ``insertion_in_lane``: latest arrival inside a lane, from its ``clk``
+       pin
+     - 120 ps
+     - the lane's database
+   * - ``check-flat-timing``
+     - ``flat_setup_wns`` and ``flat_hold_worst``: worst setup and hold slack
+       of the flat design over ``func`` and ``shift`` at SS and FF
+     - 0 ps
+     - both netlists and SPEF files
+   * - ``check-cells``
+     - ``slvt_share``: SLVT cells among the standard cells of both levels,
+       each lane counted once per instance, taps, fill and decap excluded
+     - at most 28%
+     - both netlists
+   * - ``check-cells``
+     - ``gated_flop_share``: flops whose clock pin traces back through
+       buffers and inverters to a clock gate output
+     - at least 85%
+     - both netlists
+   * - ``check-power``
+     - ``power_idle_ratio`` and ``power_partial_ratio``: standard-cell power
+       at TT of the idle and partial-load windows over that of full load
+     - 0.15 and 0.40
+     - both netlists, SPEF files and the activity of three runs
+   * - ``check-scan``
+     - ``scan_chains_chest_lane`` and ``scan_chains_chest``: chains that
+       flush a pattern without error
+     - every chain (2 and 16)
+     - each level's netlist
+   * - ``check-xprop``
+     - ``xprop_controls``: samples at which ``dmrs_ready``, ``slot_ready``,
+       ``est_valid``, ``est_last`` or ``csr_ack`` is unknown after both
+       resets
+     - 0
+     - the RTL
+
+Inputs
+------
+
+The checks read the layout databases ``build/LEVEL/STAGE.odb`` and never
+start a layout stage themselves. The stage is the flow's last,
+``FINAL_STAGE`` (``9_final``, or ``10_eco`` after an ECO round), unless make
+is given another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``CHECK_STAGE``
+     - ``FINAL_STAGE``
+     - stage of both levels
+   * - ``CHECK_LANE_STAGE``, ``CHECK_TOP_STAGE``
+     - ``CHECK_STAGE``
+     - stage of one level, while the levels are at different stages
+   * - ``CHECK_PARASITICS``
+     - 1
+     - 0 runs flat timing and power without SPEF, for a trial before
+       routing; both checks then fail whatever their figures
+
+For each level, the place-and-route tool writes the netlist
+(``build/checks/LEVEL/final.v``) from the database and, when the database is
+routed, extracts its parasitics with the kit's RC rules into
+``final.spef``. ASAP7 has one RC set, so one SPEF serves every corner. The
+scan chains are those of the flow's chain report,
+``build/LEVEL/5_scan_stitch.scan_chains.txt``.
+
+Gate-level runs use models of the kit's cells that Yosys writes from the TT
+Liberty files, and clock gate models written by ``checks/cell_models.py``,
+because the Liberty files describe the gates by attribute only. The SRAM
+models in ``checks/sram_models.sv`` write plainly and hold their last read
+word while idle, where the kit's models OR each write into the old word and
+drive unknown data. Everything generated is written under ``build/checks/``.
+
+Clock insertion delay
+---------------------
+
+``checks/insertion.tcl`` opens one level's database at SS with its ``func``
+constraints and the clock propagated. A routed database is extracted, and
+an earlier one is estimated from placement. The on-chip variation of the
+constraints is set to 1.0, so the figure is the nominal SS delay. Every
+flop clock pin of ``clk``, every SRAM ``clk`` pin and, at the top, every
+lane ``clk`` pin is listed with its latest and earliest arrival less the
+arrival at the ``clk`` port. ``checks/insertion.py`` adds each lane
+instance's arrival at its pin to the lane's own arrivals and prints the
+maximum and minimum for the top's sinks, the lane pins, the inside of a lane
+and the flat design.
+
+The lane is timed from an ideal edge at its ``clk`` pin, so the slew that
+the top's tree brings to that pin is not carried into the lane's figure.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` reads both netlists, links the top, reads the
+top's SPEF and the lane's SPEF once for each instance under its path, and
+sources ``constraints/chest.MODE.sdc``. Each mode and corner has a session
+of its own, so that no corner's values mix into another. Each session
+writes its worst setup slack, total negative slack and worst hold slack to
+``build/checks/flat/MODE_CORNER.txt``, with the three worst paths of each
+kind beside it. Both figures must be zero or more.
+
+Cell counts
+-----------
+
+``checks/cells.py`` reads both netlists. A flop is gated when its clock pin
+leads back, through buffers and inverters only, to the ``GCLK`` output of a
+clock gate. A lane flop that reaches the lane's ``clk`` port takes the state
+of that lane instance's ``clk`` pin at the top, where each lane has a unit
+gate. The reset synchronizer flops count, ungated, among the flops.
+
+Power
+-----
+
+Each window opens at the first DMRS element of the measured slot and lasts
+the testbench's length of a full slot (ingest, solve and evaluation at
+``LANES`` lanes, and 600 cycles more), which covers the full slot to its last
+estimate beat. The partial and idle runs use windows of the same length. The
+testbench prints each window as ``FIGURE power_from_ns`` and ``FIGURE
+power_to_ns``.
+
+Activity comes from a simulation of the netlists themselves, not of the RTL,
+so every net of the netlist, the synthesized clock gates and the clock tree
+included, has its own toggle count and no name needs mapping. The netlist
+run is long, so each window is first taken from a run of the same testbench
+on the RTL (``build/checks/power/RUN.window``). The netlist run then records
+activity into ``RUN.saif`` from the window's start, and
+``checks/power_window.sv``, a second top, stops it at the window's end. The
+check fails when the netlist run opens its window at another time than the
+RTL run did, which shows that the netlists are not the RTL's. Power is then
+reported at TT with the parasitics and the ``func`` constraints, and the
+ratios use the sequential, combinational and clock groups, without the
+SRAMs.
+
+Every activity file is rebuilt by make from the committed RTL, testbench,
+test cases and check scripts, and from the netlists of the databases. A
+netlist run takes 6 to 20 minutes with 4 threads, so ``make -j3
+check-power`` runs the three side by side.
+
+Scan
+----
+
+``checks/scan.py`` writes a testbench for each level that holds
+``scan_en`` and ``scan_mode`` at 1 and both resets released, runs both
+clocks at 200 MHz and shifts a pseudo-random pattern into every chain for
+the chain's length plus 200 cycles. Each SDFH flop has only ``QN``, so a
+chain of odd length returns the pattern inverted and one of even length
+returns it true. Every bit after the first full pass is compared. The top's
+chains hold the lanes' chains, so the top's flush also passes through every
+lane instance.
+
+Reset run
+---------
+
+``checks/xprop_tb.sv`` runs the RTL in four states from unknown registers.
+Both resets are asserted together at the start and released after exactly
+their minimum lengths, counted in edges of both clocks (``rst_n`` 32
+``clk`` and 8 ``reg_clk`` edges, ``reg_rst_n`` 32 and 4). From the later
+release, the control outputs are sampled between the edges of their clocks
+for 400 ``clk`` cycles and through one register read, which must be
+acknowledged.
+
+Failing inputs
+--------------
+
+Each check was seen to fail on a bad input, with the files under
+``build/checks/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - insertion
+     - ``CHECK_TOP_STAGE=6_place CHECK_LANE_STAGE=7_cts``: the top has no
+       tree yet
+     - ``insertion_flat`` and ``insertion_lane_pins`` fail
+   * - flat timing
+     - the same stages with ``CHECK_PARASITICS=0``
+     - both figures fail
+   * - cells
+     - both netlists with every LVT cell renamed SLVT
+       (``build/checks/bad/``)
+     - ``slvt_share`` 40.1, fails
+   * - scan
+     - ``CHECK_STAGE=4_global_place``: chains not yet stitched
+     - every chain fails
+   * - reset run
+     - the RTL as it stands, whose ``est_last`` register has no reset
+     - 575 unknown samples, fails
+   * - power
+     - ``CHECK_PARASITICS=0`` on the same stages
+     - both ratios fail (idle 0.010, partial 0.153, unextracted)
+   * - every check
+     - the default stage before it exists
+     - ``none``, fails
+
+Running
+-------
+
+``make check-insertion check-flat-timing check-cells check-scan
+check-xprop check-power`` runs them all once both levels are final. Until
+then, ``check-xprop`` needs only the RTL, and the others run on earlier
+stages with the variables above.
