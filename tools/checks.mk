@@ -1,0 +1,140 @@
+CHECK_DIR := $(BUILD)/checks
+CHECK_STAGE ?= $(or $(FINAL_STAGE),9_final)
+CHECK_LANE_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
+CHECK_PARASITICS ?= 1
+
+# The layout's databases are named by absolute path, so that make takes them
+# as sources here and never starts a layout stage for a check.
+check_db = $(abspath $(BUILD))/$(1)/$(if $(filter chest_lane,$(1)),$(CHECK_LANE_STAGE),$(CHECK_TOP_STAGE)).odb
+check_chains = $(abspath $(BUILD))/$(1)/5_scan_stitch.scan_chains.txt
+$(abspath $(BUILD))/%.odb:
+	@echo "missing $@"; false
+$(abspath $(BUILD))/%.txt:
+	@echo "missing $@"; false
+$(abspath $(BUILD))/%.lib:
+	@echo "missing $@"; false
+
+check_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+check_missing = { python3 checks/verdict.py $(1); exit 1; }
+check_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1 || (tail -20 $(1); false)
+check_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+
+CHECK_RTL := $(TOP_RTL)
+CHECK_CASES := $(wildcard tests/cases/*/*)
+
+# simulation models of the kit's cells and the SRAMs
+CHECK_CELLS := $(CHECK_DIR)/cells/cells.v $(CHECK_DIR)/cells/clock_gates.v
+$(CHECK_DIR)/cells/cells.v: flow/kit.mk
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(KIT_LIBS_TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+$(CHECK_DIR)/cells/clock_gates.v: checks/cell_models.py flow/kit.mk
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py $@ $(KIT_LIBS_TT) --lefs $(KIT_CELL_LEFS)
+
+# netlist and parasitics of each level's database
+# database.txt names the database in use, so that a change of stage rebuilds
+# what was read from the other one.
+define check_netlist_rule
+$(CHECK_DIR)/$(1)/database.txt: FORCE
+	@mkdir -p $$(@D); echo $(call check_db,$(1)) > $$@.new; cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+$(CHECK_DIR)/$(1)/final.v: $(call check_db,$(1)) $(CHECK_DIR)/$(1)/database.txt checks/netlist.tcl
+	@mkdir -p $(CHECK_DIR)/$(1)
+	CHECK_LEVEL=$(1) CHECK_DB=$$< CHECK_OUT=$(CHECK_DIR)/$(1) \
+	  $$(call check_pnr,$(CHECK_DIR)/$(1)/netlist.log,checks/netlist.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_netlist_rule,$(level))))
+CHECK_NETLISTS := $(CHECK_DIR)/chest_lane/final.v $(CHECK_DIR)/chest/final.v
+
+# insertion delay
+$(CHECK_DIR)/insertion/%.txt: checks/insertion.tcl constraints/chest.func.sdc constraints/chest_lane.func.sdc
+	@mkdir -p $(@D)
+	CHECK_LEVEL=$* CHECK_DB=$(call check_db,$*) CHECK_TABLE=$@ \
+	  $(call check_pnr,$(CHECK_DIR)/insertion/$*.log,checks/insertion.tcl)
+$(CHECK_DIR)/insertion/chest.txt: $(call check_db,chest) $(CHECK_DIR)/chest/database.txt \
+  $(abspath $(BUILD))/chest_lane/chest_lane_SS.lib
+$(CHECK_DIR)/insertion/chest_lane.txt: $(call check_db,chest_lane) $(CHECK_DIR)/chest_lane/database.txt
+
+check-insertion:
+	@$(check_make) $(CHECK_DIR)/insertion/chest.txt $(CHECK_DIR)/insertion/chest_lane.txt || \
+	  $(call check_missing,insertion_flat:380 insertion_lane_pins:240 insertion_in_lane:120)
+	@python3 checks/insertion.py $(CHECK_DIR)/insertion/chest.txt $(CHECK_DIR)/insertion/chest_lane.txt
+
+# flat timing, a session for each mode and corner
+CHECK_FLAT := $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECK_DIR)/flat/$(mode)_$(corner).txt))
+$(CHECK_DIR)/flat/%.txt: $(CHECK_NETLISTS) checks/flat_timing.tcl constraints/chest.func.sdc constraints/chest.shift.sdc
+	@mkdir -p $(@D)
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_FOLDER=$(CHECK_DIR) \
+	  CHECK_RESULT=$@ CHECK_NO_PARASITICS=$(if $(filter 0,$(CHECK_PARASITICS)),1,0) \
+	  $(call check_pnr,$(CHECK_DIR)/flat/$*.log,checks/flat_timing.tcl)
+
+check-flat-timing:
+	@$(check_make) $(CHECK_FLAT) || $(call check_missing,flat_setup_wns:0 flat_hold_worst:0)
+	@python3 checks/flat_timing.py $(CHECK_FLAT)
+
+# cell counts
+check-cells:
+	@$(check_make) $(CHECK_NETLISTS) || $(call check_missing,slvt_share:28 gated_flop_share:85)
+	@python3 checks/cells.py $(CHECK_DIR)/chest/final.v $(CHECK_DIR)/chest_lane/final.v
+
+# scan flush, each level alone
+# The top's chains hold the lanes' chains, so its flush passes through every
+# lane instance as well.
+check_scan_netlists = $(if $(filter chest,$(1)),$(CHECK_NETLISTS),$(CHECK_DIR)/chest_lane/final.v)
+define check_scan_rule
+$(CHECK_DIR)/scan/$(1)/scan_tb.sv: $(CHECK_DIR)/$(1)/final.v $(call check_chains,$(1)) checks/scan.py checks/netlist.py
+	python3 checks/scan.py bench $(1) $(CHECK_DIR)/$(1)/final.v $(call check_chains,$(1)) $$@
+$(CHECK_DIR)/scan/$(1)/sim.log: $(CHECK_DIR)/scan/$(1)/scan_tb.sv $(call check_scan_netlists,$(1)) $(CHECK_CELLS) checks/sram_models.sv
+	$(check_sim) --top scan_tb -nospecify $(CHECK_CELLS) checks/sram_models.sv $(call check_scan_netlists,$(1)) \
+	  $$< > $$@ 2>&1; echo $$$$? > $(CHECK_DIR)/scan/$(1)/sim.status
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_scan_rule,$(level))))
+
+check-scan:
+	@$(check_make) $(foreach level,$(LEVELS),$(CHECK_DIR)/scan/$(level)/sim.log) || \
+	  $(call check_missing,scan_chains_chest_lane:2 scan_chains_chest:16)
+	@status=0; for level in $(LEVELS); do \
+	  python3 checks/scan.py judge $(CHECK_DIR)/scan/$$level/sim.log $(CHECK_DIR)/scan/$$level/sim.status \
+	    $(abspath $(BUILD))/$$level/5_scan_stitch.scan_chains.txt --name scan_chains_$$level || status=1; \
+	done; exit $$status
+
+# four-state run of the RTL through both resets
+$(CHECK_DIR)/xprop/sim.log: $(CHECK_RTL) checks/xprop_tb.sv checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
+	@mkdir -p $(@D)
+	$(check_sim) --top xprop_tb $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) \
+	  checks/xprop_tb.sv > $@ 2>&1; echo $$? > $(CHECK_DIR)/xprop/sim.status
+
+check-xprop:
+	@$(check_make) $(CHECK_DIR)/xprop/sim.log || $(call check_missing,xprop_controls:0)
+	@python3 checks/xprop.py $(CHECK_DIR)/xprop/sim.log $(CHECK_DIR)/xprop/sim.status
+
+# power of full load, partial load and idle
+# The window of each run is taken from the testbench on the RTL, which is
+# fast. The run on the netlists then records activity from the window's
+# start and stops at its end, and the judgement compares both windows.
+CHECK_POWER_RUNS := workload partial idle
+CHECK_BENCH := tb/chest_tb.sv $(CHECK_CASES)
+$(CHECK_DIR)/power/%.rtl.log: $(CHECK_RTL) $(CHECK_BENCH) checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
+	@mkdir -p $(@D)
+	$(check_sim) --top chest_tb $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) \
+	  tb/chest_tb.sv +test=$* > $@ 2>&1 || true
+$(CHECK_DIR)/power/%.window: $(CHECK_DIR)/power/%.rtl.log checks/power.py
+	python3 checks/power.py window $< $@
+$(CHECK_DIR)/power/%.saif: $(CHECK_DIR)/power/%.window $(CHECK_NETLISTS) $(CHECK_CELLS) checks/sram_models.sv \
+    checks/power_window.sv $(CHECK_BENCH)
+	$(check_sim) --top chest_tb --top power_window -nospecify $(CHECK_CELLS) checks/sram_models.sv $(CHECK_NETLISTS) \
+	  tb/chest_tb.sv checks/power_window.sv +test=$* +power_to_ns=$$(cut -d' ' -f2 $<) \
+	  --activity $@ --activity-scope chest_tb.dut --activity-from $$(cut -d' ' -f3 $<) \
+	  > $(CHECK_DIR)/power/$*.log 2>&1 || (tail -20 $(CHECK_DIR)/power/$*.log; rm -f $@; false)
+$(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/power.tcl constraints/chest.func.sdc
+	CHECK_FOLDER=$(CHECK_DIR) CHECK_ACTIVITY=$< CHECK_RESULT=$@ \
+	  CHECK_NO_PARASITICS=$(if $(filter 0,$(CHECK_PARASITICS)),1,0) \
+	  $(call check_pnr,$(CHECK_DIR)/power/$*.pnr.log,checks/power.tcl)
+
+check-power:
+	@$(check_make) $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_DIR)/power/$(run).txt) || \
+	  $(call check_missing,power_idle_ratio:0.15 power_partial_ratio:0.4)
+	@python3 checks/power.py judge $(CHECK_DIR)/power
+
+.PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-power
+.PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
