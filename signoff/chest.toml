@@ -23,6 +23,31 @@ lef = "build/chest_lane/chest_lane.lef"
 gds = "build/chest_lane/chest_lane.gds"
 lib = { slow = "build/chest_lane/chest_lane_SS.lib", typical = "build/chest_lane/chest_lane_TT.lib", fast = "build/chest_lane/chest_lane_FF.lib" }
 
+# drive and load at every port; scan ports carry nothing in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chest.func.sdc"]

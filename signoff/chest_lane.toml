@@ -6,6 +6,32 @@ synth = "build/chest_lane/synth.v"
 def = "build/chest_lane/9_final.def"
 gds = "build/chest_lane/chest_lane.gds"
 
+# port budgets of the lane, from the top's placement: both sides of every
+# lane port are flops, so 400 ps outside leaves the rest of the cycle inside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chest_lane.func.sdc"]

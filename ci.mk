@@ -1,0 +1,48 @@
+# continuous integration
+# Each step fails the run on its own miss. The flow runs at full size through
+# detailed routing at both levels, and its reports are held to the pending list.
+
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-lock ci-model ci-function ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
+
+ci: ci-lock ci-model ci-function ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 -B -m unittest discover -s model
+	python3 -B model/check_cases.py
+
+ci-function:
+	signoff run signoff/chest.toml --only lock,design,bench,mutants --out $(CI)/chest-function
+	signoff run signoff/chest_lane.toml --only lock,design,bench --out $(CI)/chest_lane-function
+
+ci-flow:
+	$(MAKE) chest_lane-route
+	$(MAKE) chest_lane-views
+	$(MAKE) chest-route
+
+ci-early:
+	signoff run signoff/chest_lane.toml --early $(BUILD)/chest_lane/6_place.def --out $(CI)/chest_lane-early
+	signoff run signoff/chest.toml --early $(BUILD)/chest/6_place.def --out $(CI)/chest-early
+
+# The gate reads the routed database afresh and holds its facts to the
+# pending list.
+GATE_STAGE ?= 8_route
+export GATE_STAGE
+
+ci-layout-gate: ci-gate-chest_lane ci-gate-chest
+
+ci-gate-%:
+	$(call pnr_recipe,$*,flow/gate.tcl,)
+	python3 scripts/layout_gate.py $(BUILD)/$*/gate.rpt $(BUILD)/$*/$(GATE_STAGE).drc.rpt $* signoff/pending
+
+ci-floorplan:
+	$(MAKE) chest_lane-check
+	$(MAKE) chest-check
+
+ci-equiv:
+	$(MAKE) equiv-lane
+	$(MAKE) equiv-top

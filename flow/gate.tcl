@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+set routed $::env(GATE_STAGE)
+read_views {SS FF}
+read_db [stage_file $routed]
+read_constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+
+set report [open [stage_file gate rpt] w]
+
+# endpoints and constraints
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_text [sta::redirect_string_end]
+set unconstrained 0
+foreach line [split $setup_text "\n"] {
+  if {[string trim $line] ne "" && ![string match "*endpoints*" $line]} {
+    incr unconstrained
+  }
+}
+puts $report "unconstrained_endpoints $unconstrained"
+
+# macros and placement
+set illegal 0
+if {[catch {check_placement -verbose} message]} {
+  set illegal 1
+}
+puts $report "placement_errors $illegal"
+
+# supplies
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+puts $report "unconnected_supply_pins $floating"
+
+# routing
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $report "unrouted_nets $unrouted"
+
+# timing over both corners
+sta::redirect_string_begin
+report_worst_slack -max
+report_worst_slack -min
+set slack_text [sta::redirect_string_end]
+foreach {match kind value} [regexp -all -inline {worst slack (max|min) (-?[0-9.]+)} $slack_text] {
+  puts $report "worst_slack_$kind $value"
+}
+close $report
