@@ -68,7 +68,9 @@ Runs
        follow the previous slot's last beat, at one element per cycle, with
        ``est_ready`` always high. Prints ``FIGURE slot_cycles``, the slowest
        slot's cycles from its last accepted DMRS element to its last accepted
-       beat, and fails over 32,450.
+       beat, and fails over 32,450. A full slot's 6,552 elements must be taken
+       in 6,552 consecutive cycles, because the pilot generator has every
+       next symbol ready before the current one ends.
      - R4
    * - ``partial``
      - ``partial``
@@ -78,7 +80,11 @@ Runs
      - ``workload``
      - Set-up only, then one window with no slot: ``est_valid`` and
        ``dmrs_ready`` stay low and ``slot_ready`` is high. Every register and
-       every word of the basis table is then read back.
+       every word of the basis table is then read back, first at the working
+       ``clk`` period and again with ``clk`` at 25 ns. With ``clk`` slower
+       than ``reg_clk`` a crossing acknowledge that ran ahead of its read data
+       would return a stale word, which the synchronizers hide at the working
+       periods.
      -
    * - ``overlap``
      - ``overlap``
@@ -90,8 +96,9 @@ Runs
      - ``small``
      - 16 and 67 RBs, one RB at either end of the carrier, one to four DMRS
        symbols with no noise, a port unallocated and then allocated again, and
-       an illegal descriptor, after which ``SLOT_ERROR.DESC`` must be set, kept
-       by a write of 0 and cleared by a write of 1.
+       one illegal descriptor for each rule of the descriptor table. After each
+       illegal descriptor ``SLOT_ERROR.DESC`` must be set, kept by a write of 0
+       and cleared by a write of 1, and the next legal slot must be exact.
      - R2, R13, R17
    * - ``stalls``
      - ``overlap``; ``workload`` with seed 2
@@ -108,7 +115,8 @@ Runs
        other register and every setting, and writes every setting with its
        current value. After a slot in which a ``BASIS`` access certainly fell,
        ``ERROR.BASIS_BUSY`` must be set, kept by a write of 0 and cleared by a
-       write of 1.
+       write of 1. One slot runs with two thresholds just above its measured
+       coefficients (see below), and the next slot's beats show the classes.
      - R9
    * - ``traffic``
      - ``workload``
@@ -168,6 +176,44 @@ which holds one full slot from its first DMRS element to its last beat. In
 of the second slot, and the next slot waits for the window to end. In
 ``idle`` it starts 200 cycles after set-up.
 
+Targeted cases
+--------------
+
+The ``small`` case holds one illegal descriptor for each rule of the
+descriptor table, each otherwise legal, and a legal slot follows every one or
+two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule broken
+     - descriptor
+   * - allocation past the carrier
+     - ``rb_start`` 250 and ``rb_count`` 30; 272 and 2
+   * - first RB past the carrier
+     - ``rb_start`` 300
+   * - no RB
+     - ``rb_count`` 0
+   * - no port
+     - ``port_mask`` 0
+   * - position above 13
+     - 14 as the only position; 14 as the second of two; 15 as the fourth of four
+   * - positions not ascending
+     - 8 then 3; 2, 7, 7
+   * - slot number
+     - ``n_slot`` 20
+   * - reserved bits
+     - bit 59 alone; bit 63 alone
+
+The ``settings`` case has a slot of two RBs and two DMRS symbols before which
+``THRESH0`` to ``THRESH2`` are written 0xFFFF, ``THRESH5`` and ``THRESH6`` 0,
+and ``THRESH3`` and ``THRESH4`` the smallest values that still count for port
+0 and for port 1. For these ``T E`` exceeds ``C 2^16`` by less than 2^16, so
+the class depends on the low half of the product. The next slot binds the two
+classes, and its beats differ by a whole class if the last unit of the
+comparison is lost. The generator computes ``C`` and ``E`` from the slot's own
+elements and fails if such a threshold does not exist.
+
 Decisions and limits
 --------------------
 
@@ -188,3 +234,43 @@ Where the specification leaves room, the bench takes these readings.
 The bench does not check internal events. The solve latency (R7), bank
 conflicts (R2) and the FIFO level (R3) are checked by assertions in the RTL,
 which run in every bench run.
+
+Mutants that no test reaches
+----------------------------
+
+These mutants of the sign-off draw survive every run. Each changes no value
+at the ports for inputs that the interface specification allows, for the
+reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - reason
+   * - ``rtl/chest.sv``, basis table clock gate
+     - ``fit_busy | output_busy`` stuck at 1 in the enable
+     - The gate stays open. The table wrapper holds its enable low while idle,
+       so the extra edges change only power.
+   * - ``rtl/chest_clock_gate.sv``, test enable
+     - ``SE`` inverted, so high in ``func``
+     - The gate (the ingest unit's in the draw) stays open, which changes only
+       power.
+   * - ``rtl/chest_sequencer.sv``, ``fit_tail``
+     - bit 0 of the decrement stuck at 0
+     - The tail counts 7, 6, 4, 2 instead of 7 to 1, so the fit gates close
+       three cycles sooner. They stay open for eight cycles after
+       ``dmrs_released``, and the last DMRS read needs three. The solve is
+       idle by then, because its last projection precedes the last read.
+   * - ``rtl/chest_solve.sv``, ``state_q``
+     - ``phase_q == 4'd0`` inverted in the return to ``IDLE``
+     - The solve returns to ``IDLE`` one cycle after its last system issue
+       instead of at the end of that system's 16 cycles. No other logic reads
+       the state in that time, and the next ``fit_start`` comes only after the
+       slot's last evaluation operation, thousands of cycles later.
+   * - ``rtl/chest_ingest_noise.sv``, ``pair_span``
+     - ``element != 3'd1`` becomes ``element != 3'd0``
+     - The first pair of each RB then also forms a difference, but the second
+       pair of the RB starts its port's sum afresh, so the extra term never
+       reaches the noise estimate.
+

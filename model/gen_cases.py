@@ -198,6 +198,7 @@ class Slot:
     max_delay: float = 60e-9
     csr: list = dataclasses.field(default_factory=list)
     back_to_back: bool = False
+    elements: list = None
 
 
 @dataclasses.dataclass
@@ -280,18 +281,44 @@ def overlap_case(basis):
     return Case("overlap", 303, setup, slots)
 
 
+def illegal_descriptors():
+    """One descriptor for each rule of the descriptor table, legal in every other field."""
+    positions = (2, 5, 8, 11)
+    return {
+        "allocation past the carrier": descriptor(250, 30, (0, 1), positions, 3, 0x0400),
+        "allocation one RB past the carrier": descriptor(272, 2, (0, 1), positions, 3, 0x0400),
+        "first RB past the carrier": descriptor(300, 1, (0, 1), positions, 3, 0x0400),
+        "no RB": descriptor(10, 0, (0, 1), positions, 3, 0x0400),
+        "no port": descriptor(10, 4, (), positions, 3, 0x0400),
+        "first position 14": descriptor(10, 4, (0, 1), (14,), 3, 0x0400),
+        "second position 14": descriptor(10, 4, (0, 1), (5, 14), 3, 0x0400),
+        "fourth position 15": descriptor(10, 4, (0, 1), (1, 4, 9, 15), 3, 0x0400),
+        "positions descending": descriptor(10, 4, (0, 1), (8, 3), 3, 0x0400),
+        "positions repeated": descriptor(10, 4, (0, 1), (2, 7, 7), 3, 0x0400),
+        "slot number 20": descriptor(10, 4, (0, 1), positions, 20, 0x0400),
+        "lowest reserved bit": descriptor(10, 4, (0, 1), positions, 3, 0x0400, reserved=0x01),
+        "highest reserved bit": descriptor(10, 4, (0, 1), positions, 3, 0x0400, reserved=0x10),
+    }
+
+
 def small_case(basis):
-    illegal = descriptor(250, 30, (0, 1), (2, 5, 8, 11), 3, 0x0400)
+    illegal = [Slot(word) for word in illegal_descriptors().values()]
     slots = [
         Slot(descriptor(30, 16, (0, 1), (2, 5, 8, 11), 0, 0x0400), doppler=0.085, noise=0.02),
         Slot(descriptor(100, 67, (1,), (2, 7, 11), 1, 0x0400, unused=(15,)), doppler=0.008, noise=0.02),
-        Slot(illegal),
+        *illegal[0:2],
         Slot(descriptor(272, 1, (0, 1), (2, 11), 2, 0x0400, unused=(13, 14)), doppler=0.030, noise=0.02),
+        *illegal[2:4],
         Slot(descriptor(0, 1, (0, 1), (6,), 3, 0x0400, unused=(15, 15, 1)), doppler=0.030, noise=0.02),
+        *illegal[4:6],
         Slot(descriptor(8, 4, (0, 1), (5,), 4, 0xFFFF), max_delay=0.0),
+        *illegal[6:8],
         Slot(descriptor(8, 4, (0, 1), (3, 10), 5, 0xFFFF), max_delay=0.0),
+        *illegal[8:10],
         Slot(descriptor(8, 4, (0, 1), (2, 7, 11), 6, 0xFFFF), max_delay=0.0),
+        *illegal[10:12],
         Slot(descriptor(8, 4, (0, 1), (0, 4, 9, 13), 7, 0xFFFF), max_delay=0.0),
+        *illegal[12:],
         Slot(descriptor(180, 6, (0, 1), (1, 6, 12), 8, 0x0400), doppler=0.040, noise=0.05, power=0.8),
         Slot(descriptor(60, 2, (0, 1), (2, 6, 9), 9, 0x0400), extreme=True),
     ]
@@ -314,6 +341,29 @@ def near_singular_class(rows, positions):
         if matrix[1][1] < 0:
             return candidate
     raise ValueError("no bump gives a negative pivot")
+
+
+def threshold_just_above(correlation, energy):
+    """The smallest threshold that counts, T E = C 2^16 + r with 0 < r <= E. With E below 2^16 the
+    excess r is decided by the low half of the classifier's split product alone."""
+    threshold = correlation * (1 << 16) // energy + 1
+    excess = threshold * energy - correlation * (1 << 16)
+    if not (0 < excess < 1 << 16 and 0 < threshold <= 0xFFFF):
+        raise ValueError(f"no threshold just above C {correlation} E {energy}")
+    return threshold
+
+
+def near_tie_slot(seed):
+    """A short slow slot whose thresholds 3 and 4 sit just above the measured coefficient of
+    ports 0 and 1, so its class, bound by the next slot, depends on the last unit of T E."""
+    desc = descriptor(20, 2, (0, 1), (3, 6), 8, 0x0077)
+    rng = random.Random(seed)
+    channel = Channel(rng, 0.010)
+    elements = FrontEnd().dmrs_elements(desc, channel, 0.03, rng)
+    estimates, _ = model.ingest(desc, elements)
+    ties = tuple(threshold_just_above(*model.lag_correlation(estimates, port)) for port in desc.ports)
+    thresholds = (0xFFFF,) * 3 + ties + (0, 0)
+    return Slot(desc, csr=settings_writes(thresholds=thresholds), elements=elements)
 
 
 def settings_case(basis):
@@ -342,6 +392,7 @@ def settings_case(basis):
         Slot(descriptor(20, 8, (1,), positions, 6, 0x0077), doppler=0.005, noise=0.03, power=0.3,
              csr=settings_writes(noise_floor=1, class_ctrl=class_override(port1=6))
              + class_load_writes(6, small_constant)),
+        near_tie_slot(606),
         Slot(descriptor(20, 8, (0, 1), positions, 7, 0x0077), doppler=0.020, noise=0.03,
              csr=settings_writes(noise_scale=0x0100, noise_floor=0x0010, class_ctrl=0)),
     ]
@@ -390,7 +441,9 @@ def run_case(case):
         desc = slot.descriptor
         elements = []
         channel = None
-        if desc.legal() and slot.extreme:
+        if desc.legal() and slot.elements is not None:
+            elements = slot.elements
+        elif desc.legal() and slot.extreme:
             elements = front_end.extreme_elements(desc)
         elif desc.legal():
             channel = Channel(rng, slot.doppler, power=slot.power, max_delay=slot.max_delay)

@@ -15,6 +15,7 @@ module chest_tb;
   localparam int CSR_TIMEOUT = 200;
   localparam int SAFE_CYCLES = 1500;
   localparam int PHASE_MARGIN = 100;
+  localparam real SLOW_CLK_PERIOD = 25.0;
   // csr_req is registered on the way in and csr_ack comes from a flop, so csr_ack may be seen
   // high at two edges after csr_req falls.
   localparam int ACK_FALL_EDGES = 3;
@@ -1106,6 +1107,7 @@ module chest_tb;
     int p;
     longint span;
     longint slowest;
+    longint ingest_span;
     realtime window_end;
     window = window_cycles();
     power_slot = slot_count > 1 ? 1 : 0;
@@ -1134,6 +1136,13 @@ module chest_tb;
         $display("chest_tb: slot %0d: %0d cycles from its first DMRS element to its last beat, %0d from its last DMRS element",
                  play_slot[p], play_last_est_cycle[p] - play_first_dmrs_cycle[p], span);
         if (span > slowest) slowest = span;
+        ingest_span = play_last_dmrs_cycle[p] - play_first_dmrs_cycle[p] + 1;
+        $display("chest_tb: slot %0d: %0d DMRS elements taken in %0d cycles", play_slot[p], slot_dmrs[play_slot[p]], ingest_span);
+        // a full slot is long enough for the pilot generator to prepare every next symbol in time
+        if (measure && field_rb_count(slot_word[play_slot[p]]) == 273 && ingest_span > slot_dmrs[play_slot[p]]) begin
+          fail($sformatf("slot %0d: %0d DMRS elements offered every cycle took %0d cycles", play_slot[p],
+                         slot_dmrs[play_slot[p]], ingest_span));
+        end
       end
     end
     if (measure) begin
@@ -1155,6 +1164,7 @@ module chest_tb;
   task automatic run_idle();
     int window;
     realtime start;
+    real saved_period;
     window = window_cycles();
     repeat (200) @(posedge clk);
     quiet_window = 1'b1;
@@ -1166,6 +1176,16 @@ module chest_tb;
     if (slot_ready !== 1'b1) fail("slot_ready low with no slot and valid settings");
     check_idle_registers("registers after the idle window");
     check_basis(0, 127, "table after set-up");
+
+    // with clk slower than reg_clk the synchronizers no longer hide an acknowledge
+    // that runs ahead of its read data, so the table is read again
+    saved_period = clk_period;
+    clk_period = SLOW_CLK_PERIOD;
+    repeat (4) @(posedge clk);
+    check_idle_registers("registers with clk slower than reg_clk");
+    check_basis(0, 127, "table with clk slower than reg_clk");
+    clk_period = saved_period;
+    repeat (4) @(posedge clk);
     quiet_window = 1'b0;
   endtask
 
