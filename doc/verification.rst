@@ -274,3 +274,12 @@ reason given.
        pair of the RB starts its port's sum afresh, so the extra term never
        reaches the noise estimate.
 
+
+Assertions from a random start
+------------------------------
+
+The sign-off simulations start every register at random or at all ones. A
+clock gate whose latch starts open then gives its branch a rising edge at
+time 0, before any reset has acted, and an assertion evaluated there would
+judge a random state. Every assertion in the RTL is therefore skipped at
+time 0, and concurrent ones also while their domain's reset is asserted.

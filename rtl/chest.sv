@@ -506,7 +506,7 @@ module chest #(
       .rdata (dmrs_rdata[b])
     );
 
-    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
   end
 
   // noise store
@@ -519,7 +519,7 @@ module chest #(
     .rdata (noise_rdata)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1) !(ingest_noise_en && solve_noise_en));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_noise_en && solve_noise_en));
 
   // basis table
   chest_sram_128x64 u_basis (
@@ -531,7 +531,7 @@ module chest #(
     .rdata (basis_rdata)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
 
   // scan chains are inserted by the layout flow
   logic scan_unused;

@@ -384,27 +384,27 @@ module chest_csr #(
 
   // handshake rules
   acknowledge_needs_request: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
+    @(posedge reg_clk) disable iff (!reg_rst_n || $time == 0)
     $rose(csr_ack) |-> request_q
   );
 
   acknowledge_falls_after_request: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
+    @(posedge reg_clk) disable iff (!reg_rst_n || $time == 0)
     csr_ack && !request_q |=> !csr_ack
   );
 
   read_data_only_with_acknowledge: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
+    @(posedge reg_clk) disable iff (!reg_rst_n || $time == 0)
     !csr_ack |-> csr_rdata == 32'd0
   );
 
   cross_request_after_idle: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
+    @(posedge reg_clk) disable iff (!reg_rst_n || $time == 0)
     $rose(cross_request) |-> $past(!acknowledge_seen && !cross_release)
   );
 
   cross_data_held: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
+    @(posedge reg_clk) disable iff (!reg_rst_n || $time == 0)
     cross_request |=> $stable(cross_write) && $stable(cross_address) && $stable(cross_data) && $stable(cross_staging)
   );
 

@@ -209,17 +209,17 @@ module chest_csr_target (
 
   // handshake rules
   acknowledge_needs_request: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     $rose(cross_acknowledge) |-> $past(request_seen)
   );
 
   one_operation_at_a_time: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start |-> !cross_acknowledge && !execute && read_pipe == 3'd0
   );
 
   no_table_access_in_slot: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     basis_en |-> $past(!slot_in_progress)
   );
 

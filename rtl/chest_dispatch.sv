@@ -160,7 +160,7 @@ module chest_dispatch #(
 
   always_ff @(posedge clk) begin
     if (rst_n & coef_write) begin
-      assert (read_en == 9'd0);
+      assert ($time == 0 || (read_en == 9'd0));
     end
   end
 
@@ -292,7 +292,7 @@ module chest_dispatch #(
     // a lane takes an operation at most every second cycle
     always_ff @(posedge clk) begin
       if (rst_n & lane_op_valid[i]) begin
-        assert (!take);
+        assert ($time == 0 || (!take));
       end
     end
   end

@@ -710,10 +710,10 @@ module chest_ingest (
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((dmrs_en & (dmrs_en - 9'd1)) == 9'd0);
-      assert (~port_valid | (port_last == port_symbol_end));
-      assert (noise_valid == event_stage[8]);
-      assert (~port_valid | gold_running);
+      assert ($time == 0 || ((dmrs_en & (dmrs_en - 9'd1)) == 9'd0));
+      assert ($time == 0 || (~port_valid | (port_last == port_symbol_end)));
+      assert ($time == 0 || (noise_valid == event_stage[8]));
+      assert ($time == 0 || (~port_valid | gold_running));
     end
   end
 

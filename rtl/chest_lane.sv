@@ -205,7 +205,7 @@ module chest_lane (
   end
 
   // operations at most every second cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) op_valid |=> !op_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) op_valid |=> !op_valid);
 
   assign scan_unused = ^{scan_en, scan_in};
   assign scan_out = 2'b00;

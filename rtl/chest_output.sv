@@ -149,7 +149,7 @@ module chest_output #(
 
   always_ff @(posedge clk) begin
     if (rst_n & new_entry) begin
-      assert (entries_used < FULL);
+      assert ($time == 0 || (entries_used < FULL));
     end
   end
 

@@ -299,82 +299,82 @@ module chest_sequencer (
 
   // handshake and binding rules
   bind_only_when_valid: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start_fit |-> settings_valid
   );
 
   accept_only_when_free: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     accepted |-> (context_state == CONTEXT_FREE)
   );
 
   fit_after_ingest: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start_fit |-> (context_state == CONTEXT_WAIT) && !backend_busy
   );
 
   single_acceptance: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     accepted |=> !accepted
   );
 
   ready_only_when_free: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     slot_ready |-> (context_state == CONTEXT_FREE) && buffer_free
   );
 
   ingest_done_in_ingest: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     ingest_done |-> (context_state == CONTEXT_INGEST)
   );
 
   issue_done_in_backend: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     issue_done |-> backend_busy
   );
 
   drain_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     issue_done && !slot_done |-> drain_count != 2'd3
   );
 
   holding_class_rule: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     !(ingest_done && class_valid != 2'd0) |=> $stable(class_holding)
   );
 
   holding_class_port0: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     ingest_done && class_valid[0] |=> class_holding[2:0] == $past(class_value[2:0])
   );
 
   holding_class_port1: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     ingest_done && class_valid[1] |=> class_holding[5:3] == $past(class_value[5:3])
   );
 
   next_class_taken: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start_fit |=> class_next == $past(class_holding)
   );
 
   next_class_stable: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     !start_fit |=> $stable(class_next)
   );
 
   bound_class_stable: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     !start_fit |=> $stable(bound_class) && $stable(noise_scale) && $stable(noise_floor)
   );
 
   bound_class_port0: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start_fit |=> bound_class[2:0] == ($past(setting_class_ctrl[3]) ? $past(setting_class_ctrl[2:0]) : $past(class_next[2:0]))
   );
 
   bound_class_port1: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $time == 0)
     start_fit |=> bound_class[5:3] == ($past(setting_class_ctrl[7]) ? $past(setting_class_ctrl[6:4]) : $past(class_next[5:3]))
   );
 

@@ -583,8 +583,8 @@ module chest_solve (
     end
   end
 
-  latency_bound: assert property (@(posedge clk) disable iff (!rst_n) proj_valid_q |-> (check_cycle_q - check_issue_q[check_proj_slot_q]) <= 16'd60);
-  proj_spacing: assert property (@(posedge clk) disable iff (!rst_n) proj_valid_q |-> check_since_q >= 5'd15);
-  fit_start_idle: assert property (@(posedge clk) disable iff (!rst_n) fit_start |-> state_q == IDLE);
+  latency_bound: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) proj_valid_q |-> (check_cycle_q - check_issue_q[check_proj_slot_q]) <= 16'd60);
+  proj_spacing: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) proj_valid_q |-> check_since_q >= 5'd15);
+  fit_start_idle: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) fit_start |-> state_q == IDLE);
 
 endmodule
