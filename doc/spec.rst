@@ -388,3 +388,58 @@ Clock gating has at most two levels on any path. A unit gate near the root
 stops each unit, each SRAM bank group and each lane while it is idle, and
 synthesis infers leaf gates on register groups of at least eight flops.
 Clock buffers and gates are LVT.
+
+Size and lane count
+-------------------
+
+The cells were counted at the first synthesis and again at the first
+placement, both at six lanes, without taps or fill. The top's own logic came
+out far above the first estimate, mostly in the solve (its 16 pivot
+multipliers), the dispatch and the ingest, while a lane came out smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - first synthesis
+   * - solve, with its reciprocal tables
+     - 17,000
+     - 24,661
+   * - dispatch, with the coefficient bank interface
+     - 4,500
+     - 12,779
+   * - ingest and pilot generator
+     - 7,000
+     - 13,232
+   * - Doppler classifier
+     - 3,500
+     - 3,771
+   * - SRAM wrappers
+     - 5,000
+     - 8,745
+   * - output
+     - 5,000
+     - 4,112
+   * - CSR block and crossing
+     - 2,500
+     - 1,957
+   * - sequencer
+     - 1,000
+     - 314
+   * - top glue (clock gates, reset synchronizers, store selection)
+     -
+     - 2,013
+   * - top, own logic
+     - 45,500
+     - 72,329
+   * - one lane
+     - 7,000
+     - 4,656
+
+Placement raised the top's own logic to 74,526 cells and a lane to 4,907.
+The placed count of both levels is therefore about 74,500 + 4,900 x LANES,
+which comes nearest 85,000 at ``LANES = 3`` (about 89,200). No unit was
+reduced to reach a count. At three lanes a full slot takes about
+``8,736 + 61,152/3 = 29,120`` cycles after its last DMRS element (19.7 us),
+inside the equalizer's 32,450 cycles, and the workload run measures 29,353.
