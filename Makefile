@@ -30,8 +30,12 @@ export KIT_LIBS_FF := $(KIT_LIBS_FF)
 export SRAM_LEFS := $(SRAM_LEFS)
 export SRAM_LIBS := $(SRAM_LIBS)
 
+# The last stage of each level gives its views, netlist and GDS: the ECO
+# round on the routed database, or 9_final with FINAL_STAGE=9_final.
+FINAL_STAGE ?= 10_eco
+
 # lane views read by the top
-LANE_VIEW_STAGE ?= 6_place
+LANE_VIEW_STAGE ?= $(FINAL_STAGE)
 LANE_VIEWS := $(BUILD)/chest_lane/chest_lane.lef \
 	$(foreach corner,SS TT FF,$(BUILD)/chest_lane/chest_lane_$(corner).lib)
 export LANE_VIEW_STAGE
@@ -57,7 +61,7 @@ chest-units: $(BUILD)/chest/synth.v
 
 # layout stages
 # Each stage reads the database of the one before it and writes its own.
-STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_route 9_final
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_route 9_final 10_eco
 FLOW_COMMON := flow/common.tcl flow/kit.mk
 
 define level_rules
@@ -75,21 +79,24 @@ $(1)-place: $(1)-6_place
 $(1)-cts: $(1)-7_cts
 $(1)-route: $(1)-8_route
 $(1)-final: $(1)-9_final
+$(1)-eco: $(1)-10_eco
+$(1)-gds: $(BUILD)/$(1)/$(1).gds
 $(1)-check:
 	python3 scripts/check_floorplan.py $(1)
 $(1)-image: $(BUILD)/$(1)_$(IMAGE_STAGE).png
 .PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-floorplan $(1)-pdn $(1)-scan \
-  $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image
+  $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-gds $(1)-check $(1)-image
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(BUILD)/chest_lane/1_floorplan.sum: $(BUILD)/chest_lane/synth.v
 $(BUILD)/chest/1_floorplan.sum: $(BUILD)/chest/synth.v $(LANE_VIEWS)
-$(foreach level,$(LEVELS),$(foreach index,2 3 4 5 6 7 8 9,$(eval \
+$(foreach level,$(LEVELS),$(foreach index,2 3 4 5 6 7 8 9 10,$(eval \
   $(BUILD)/$(level)/$(word $(index),$(STAGES)).sum: $(BUILD)/$(level)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
 
 # lane views for the top, one session a corner
-$(BUILD)/chest_lane/views.sum: flow/views.tcl constraints/chest_lane.views.sdc $(BUILD)/chest_lane/$(LANE_VIEW_STAGE).odb FORCE
+$(BUILD)/chest_lane/views.sum: flow/views.tcl flow/common.tcl constraints/chest_lane.views.sdc \
+  constraints/chest_lane.func.sdc $(BUILD)/chest_lane/$(LANE_VIEW_STAGE).odb FORCE
 	$(stamp)
 $(LANE_VIEWS) &: $(BUILD)/chest_lane/views.sum
 	$(call pnr_recipe,chest_lane,flow/views.tcl,SS)
@@ -98,9 +105,27 @@ $(LANE_VIEWS) &: $(BUILD)/chest_lane/views.sum
 chest_lane-views: $(LANE_VIEWS)
 .PHONY: chest_lane-views
 
+# GDS
+# The cells' layout comes from the kit's GDS and the lane's from its own.
+# The SRAM macros have no layout in the kit, so their cells stay empty.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds_merge = $(GDS_PYTHON) flow/gds_merge.py --def $(BUILD)/$(1)/$(FINAL_STAGE).def --top $(1) \
+  --tech $(KIT_LAYER_MAP) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(2) --gds $(KIT_CELL_GDS) $(3) \
+  --empty $(4) --out $(BUILD)/$(1)/$(1).gds > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; false)
+
+$(BUILD)/chest_lane/chest_lane.gds: $(BUILD)/chest_lane/$(FINAL_STAGE).odb flow/gds_merge.py
+	$(call gds_merge,chest_lane,,,)
+$(BUILD)/chest/chest.gds: $(BUILD)/chest/$(FINAL_STAGE).odb $(BUILD)/chest_lane/chest_lane.gds flow/gds_merge.py
+	$(call gds_merge,chest,$(SRAM_LEFS) $(BUILD)/chest_lane/chest_lane.lef,$(BUILD)/chest_lane/chest_lane.gds,'fakeram*')
+
 # pictures, drawn by OpenROAD from the DEF
 $(BUILD)/%_$(IMAGE_STAGE).png: $(BUILD)/%/$(IMAGE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_splash -no_init -threads $(THREADS) \
 	  -exit flow/image.tcl > $(BUILD)/$*/logs/image_$(IMAGE_STAGE).log 2>&1
 
 FORCE:
+
+# equivalence checking and continuous integration
+include tools/equiv.mk
+include ci.mk
+include tools/checks.mk

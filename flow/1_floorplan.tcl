@@ -55,4 +55,26 @@ plan_pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
 
+# Taps also land in the blocked strips between stacked SRAMs, where no cell
+# will stand and legalization rejects a fixed cell, so they are taken out.
+set blocked {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend blocked [$blockage getBBox]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach box $blocked {
+    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] \
+      && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
 save_stage

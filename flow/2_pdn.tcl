@@ -6,7 +6,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-plan_grid
+set keep_outs [plan_grid]
 pdngen
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage

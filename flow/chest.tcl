@@ -6,7 +6,7 @@ set blocks {chest_lane}
 # plus the SRAMs over the core. Each lane counts with its own cells.
 set target_utilization 0.62
 set aspect 2.0
-set core_margin 1.08
+set core_margin 2.16
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
 set macro_halo 2.0
@@ -26,6 +26,11 @@ set region_shares {ingest 0.35 solve 0.45 output 0.20}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set interface_table doc/interface.rst
+
+# clock tree
+# The skew bound is wider than the lane's, since balancing 19,000 sinks to
+# 20 ps padded every branch to the latest one.
+set clock_max_skew 40
 
 # routing
 set signal_layers M2-M7
@@ -87,9 +92,26 @@ proc plan_outline {cell_area} {
   puts "cells of both levels [format %.1f $total] um2, SRAMs [format %.1f $sram_area] um2"
   set core_area [expr {($total + $sram_area) / $::target_utilization}]
   set height [expr {sqrt($core_area / $::aspect)}]
-  set height [expr {ceil($height / $::row_height) * $::row_height}]
+  set height [expr {round($height / $::macro_step) * $::macro_step}]
   set width [expr {ceil($::aspect * $height / $::site_width) * $::site_width}]
   return [list $width $height]
+}
+
+# The SRAM and lane pins are M4 stripes 0.06 um above a multiple of the M4
+# track pitch from the macro's edge, so the router reaches them only where
+# the macro's y is a whole number of pitches. Eight rows (2.16 um) are a
+# whole number of pitches, so the core margin, the core height and the lane
+# rows go in steps of eight rows, and macros flush with the core edges stay
+# on the tracks.
+set macro_pitch 0.048
+set macro_step [expr {8 * $row_height}]
+
+proc pitch_below {y} {
+  return [expr {floor($y / $::macro_pitch + 1e-6) * $::macro_pitch}]
+}
+
+proc pitch_above {y} {
+  return [expr {ceil($y / $::macro_pitch - 1e-6) * $::macro_pitch}]
 }
 
 # SRAM columns and lanes
@@ -107,15 +129,16 @@ proc place_column {x orientation north south} {
   set bottom $y0
   if {$north ne ""} {
     lassign [size_of $north] width height
-    set top [expr {$y1 - $height}]
+    set top [pitch_below [expr {$y1 - $height}]]
     place_macro -macro_name [$north getName] -location [list $x $top] -orientation $orientation -exact
     $north setPlacementStatus FIRM
   }
   if {$south ne ""} {
     lassign [size_of $south] width height
-    place_macro -macro_name [$south getName] -location [list $x $y0] -orientation $orientation -exact
+    set bottom [pitch_above $y0]
+    place_macro -macro_name [$south getName] -location [list $x $bottom] -orientation $orientation -exact
     $south setPlacementStatus FIRM
-    set bottom [expr {$y0 + $height}]
+    set bottom [expr {$bottom + $height}]
   }
   if {$north ne "" && $south ne "" && $top - $bottom < $::blocked_strip} {
     odb::dbBlockage_create [ord::get_db_block] [expr {int($x * $unit)}] [expr {int($bottom * $unit)}] \
@@ -182,7 +205,7 @@ proc plan_macros {} {
   # facing east into the solve's region.
   lassign [size_of $basis] basis_width basis_height
   place_macro -macro_name [$basis getName] -orientation MY -exact \
-    -location [list [expr {$x + $::macro_halo}] [expr {$y1 - $basis_height}]]
+    -location [list [expr {$x + $::macro_halo}] [pitch_below [expr {$y1 - $basis_height}]]]
   $basis setPlacementStatus FIRM
   set x [expr {$x + $width(solve)}]
 
@@ -192,7 +215,7 @@ proc plan_macros {} {
   set gap [expr {($y1 - $y0 - $count * $lane_height) / $count}]
   set y [expr {$y0 + $gap / 2}]
   foreach lane $lanes {
-    set y [expr {$y0 + floor(($y - $y0) / $::row_height) * $::row_height}]
+    set y [expr {$y0 + floor(($y - $y0) / $::macro_step) * $::macro_step}]
     place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
     $lane setPlacementStatus FIRM
     set y [expr {$y + $lane_height + $gap}]
@@ -230,7 +253,7 @@ proc ports_on {edges edge patterns} {
   foreach pattern $patterns {
     dict for {port side} $edges {
       if {$side eq $edge && [string match $pattern $port]} {
-        lappend names $port $port\[*\]
+        lappend names $port "$port\\\[*\\\]"
       }
     }
   }
@@ -298,4 +321,21 @@ proc plan_grid {} {
   define_pdn_grid -name lane -voltage_domains CORE -macro -cells chest_lane \
     -halo [list $::macro_halo $::macro_halo $::macro_halo $::macro_halo]
   add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # The core's M5 and M6 straps would otherwise run through the lanes and
+  # short with their wiring and supply pins. Blockages over each lane and its
+  # halo keep them out while the grid is built, and are then removed.
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set keep_outs {}
+  foreach inst [macros_of chest_lane *] {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $keep_outs
 }

@@ -17,6 +17,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set east_pins {scan_en scan_in* scan_out* rst_n res_valid res_tag res_data* op_valid op_tag op_row* op_vec*}
 
+# clock tree
+set clock_max_skew 20
+
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
@@ -66,4 +69,5 @@ proc plan_grid {} {
   add_pdn_connect -grid lane -layers {M1 M2}
   add_pdn_connect -grid lane -layers {M2 M5}
   add_pdn_connect -grid lane -layers {M5 M6}
+  return {}
 }

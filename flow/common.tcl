@@ -21,6 +21,7 @@ proc block_views {corner} {
 }
 
 proc read_views {corners} {
+  set ::corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
@@ -44,6 +45,17 @@ proc read_constraints {{mode func}} {
   source $::env(KIT_RC)
 }
 
+# Port delays read before the tree count from the clock's edge, and those
+# read after it from a register's clock pin. The timer keeps both, and hold
+# then takes the first, unless they are removed before the second reading.
+proc clear_port_delays {} {
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    unset_input_delay -clock $name [all_inputs]
+    unset_output_delay -clock $name [all_outputs]
+  }
+}
+
 # Open the database of an earlier stage, with its views and constraints.
 proc open_stage {name {corners SS}} {
   read_views $corners
@@ -62,7 +74,37 @@ proc report_stage {} {
   report_tns >> $report
   report_wns >> $report
   report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      set file [open $report a]
+      puts $file "corner $corner"
+      close $file
+      report_check_types -max_delay -min_delay -corner $corner >> $report
+    }
+  }
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -group_path_count 5 >> $report
+}
+
+# shift paths
+# The mission-mode constraints hold scan_en at 0, so the chains get no hold
+# repair from them. A pass under the shift constraints repairs them, and the
+# mission-mode constraints are read back. Those leave the resets alone, so
+# the shift mode's case analysis on them is taken off first.
+proc repair_shift_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
+  read_sdc [file join constraints $::level.shift.sdc]
+  repair_timing -hold -hold_margin $margin
+  unset_case_analysis [get_ports -quiet {rst_n reg_rst_n}]
+  read_constraints
+}
+
+# Ends of a layer range such as M2-M7.
+proc layer_range {range} {
+  return [split $range -]
 }
 
 # Master names of the flops that have a scan twin, and that twin.
@@ -201,3 +243,16 @@ set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
+
+# ECO on the routed database
+# Its hold repair mends only ends that miss, since padding every end up to
+# the margin again added thousands of buffers and cost setup.
+set eco_rounds 2
+set eco_hold_margin 0
+
+# fill: filler cells of every Vt, and no decaps, which can break spacing to
+# the wires when they go in after routing
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

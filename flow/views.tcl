@@ -3,16 +3,25 @@ source [file join [file dirname [info script]] common.tcl]
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
 set corner $::env(CORNER)
+set view_stage $::env(LANE_VIEW_STAGE)
 read_views $corner
-read_db [stage_file $::env(LANE_VIEW_STAGE)]
+read_db [stage_file $view_stage]
+
+# The views' constraints leave out the driving cell, which would otherwise
+# be counted into every arc.
+regexp {^(\d+)_} $view_stage -> step
+set ::clock_tree_built [expr {$step >= 7}]
 read_sdc [file join constraints $level.views.sdc]
 source $::env(KIT_RC)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+
+if {$step >= 8} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+} else {
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level [stage_file ${level}_$corner lib]
 if {$corner eq "SS"} {
-  write_abstract_lef [stage_file $level lef]
+  write_abstract_lef -bloat_occupied_layers [stage_file $level lef]
 }

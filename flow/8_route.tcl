@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 7_cts {SS FF}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# global route
+# A route that ends with overflow stops the stage here.
+global_route -congestion_report_file [stage_file $stage.congestion rpt] -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# antennas
+set antennas [check_antennas]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+lassign [layer_range $signal_layers] bottom_layer top_layer
+detailed_route -output_drc [stage_file $stage.drc rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Extraction drops the router's patches, so the database is saved first.
+save_stage
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+report_stage
+set report [open [stage_file $stage rpt] a]
+puts $report "antenna violations before repair $antennas, after [check_antennas]"
+close $report

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 8_route {SS FF}
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage
+write_verilog -remove_cells [concat $filler_cells $tap_cell] [stage_file $stage v]
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+write_spef [stage_file $stage spef]
+read_spef [stage_file $stage spef]
+report_stage
+report_clock_skew >> [stage_file $stage rpt]
+report_clock_latency >> [stage_file $stage rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> [stage_file $stage rpt]
