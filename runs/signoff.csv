@@ -1,0 +1,16 @@
+name,figure,value
+chest_lane,bench_power_from_ns,52693.1
+chest_lane,bench_power_to_ns,77281.9
+chest_lane,bench_slot_cycles,29353
+chest_lane,cell_area_um2,808.563
+chest_lane,core_area_um2,1062.88
+chest_lane,die_area_um2,1135.72
+chest_lane,excepted_endpoints,0
+chest_lane,exceptions,3
+chest_lane,hold_slack_ns,0.01011
+chest_lane,period_ns,0.6779
+chest_lane,power_mw,2.82839
+chest_lane,setup_slack_ns,0.017993
+chest_lane,synth_cells,4656
+chest_lane,timed_endpoints,3516
+chest_lane,wire_length_um,17392.5
