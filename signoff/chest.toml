@@ -1,4 +1,4 @@
-include = "signoff/chest.limits.toml"
+include = ["signoff/chest.limits.toml", "signoff/chest.bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -61,3 +61,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the sixteen chains"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_q", "u_reset_sync.second_q"]
+modes = ["func"]
+reason = "rst_n is asynchronous and clears only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_q", "u_reg_reset_sync.second_q"]
+modes = ["func"]
+reason = "reg_rst_n is asynchronous and clears only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.second_q", "u_reg_reset_sync.second_q"]
+to = ["u_csr.u_clk_running_sync.first_q", "u_csr_target.u_reg_running_sync.first_q"]
+modes = ["func"]
+reason = "each domain's reset state reaches the other domain through two flops, both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once through its synchronizer's clear and releases on its own clock; every register takes it within the minimum reset length, so only the release needs the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.cross_request", "u_csr_target.cross_acknowledge"]
+reason = "four-phase request and acknowledge levels of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cross_data", "u_csr.cross_address", "u_csr.staging_q", "u_csr.cross_write", "u_csr.cross_marker", "u_csr.cross_basis"]
+reason = "request words held from before the request rises until the acknowledge; the clk side loads them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
+reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
