@@ -141,8 +141,8 @@ proc place_column {x orientation north south} {
     set bottom [expr {$bottom + $height}]
   }
   if {$north ne "" && $south ne "" && $top - $bottom < $::blocked_strip} {
-    odb::dbBlockage_create [ord::get_db_block] [expr {int($x * $unit)}] [expr {int($bottom * $unit)}] \
-      [expr {int(($x + $width) * $unit)}] [expr {int($top * $unit)}]
+    odb::dbBlockage_create [ord::get_db_block] [expr {round($x * $unit)}] [expr {round($bottom * $unit)}] \
+      [expr {round(($x + $width) * $unit)}] [expr {round($top * $unit)}]
   }
   return [expr {$x + $width}]
 }

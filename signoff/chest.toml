@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/chest/synth.v"
-def = "build/chest/9_final.def"
+def = "build/chest/10_eco.def"
 gds = "build/chest/chest.gds"
 
 [[macro]]

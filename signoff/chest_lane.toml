@@ -3,7 +3,7 @@ design = "designs/chest_lane.json"
 
 [files]
 synth = "build/chest_lane/synth.v"
-def = "build/chest_lane/9_final.def"
+def = "build/chest_lane/10_eco.def"
 gds = "build/chest_lane/chest_lane.gds"
 
 # port budgets of the lane, from the top's placement: both sides of every

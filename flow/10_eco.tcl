@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 9_final {SS FF}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+remove_fillers
+
+# cells and nets as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [$net getITermCount]
+}
+
+# repair on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+global_route -start_incremental
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+repair_shift_hold $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized or moved cells, and nets that gained or lost pins,
+# lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] != [$net getITermCount])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+lassign [layer_range $signal_layers] bottom_layer top_layer
+detailed_route -output_drc [stage_file $stage.drc rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage
+write_verilog -remove_cells [concat $filler_cells $tap_cell] [stage_file $stage v]
+
+extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+write_spef [stage_file $stage spef]
+read_spef [stage_file $stage spef]
+report_stage
