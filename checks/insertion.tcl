@@ -34,8 +34,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # without -for_timing the extracted wires never reach the timer here
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
   set parasitics extracted
 } else {
   estimate_parasitics -placement

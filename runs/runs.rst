@@ -1,0 +1,95 @@
+Runs
+====
+
+Every figure is at SS (0.63 V, 100 C) with 5% derates and the clock
+uncertainty in, unless it says FF. Hold is the worst of SS and FF. Cells are
+standard cells without taps and fill. A dash is a figure that the stage does
+not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - cells
+   * - first placement, six lanes
+     - eba5007
+     - ``chest_lane``
+     - placement
+     - +36.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 4,907
+   * - first placement, six lanes
+     - eba5007
+     - ``chest``
+     - placement
+     - -11.9
+     - -30.3
+     - \-
+     - \-
+     - \-
+     - 74,526
+   * - first route, three lanes
+     - 3c1f7a6
+     - ``chest_lane``
+     - routed and extracted
+     - +12.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 5,335
+   * - first route, three lanes
+     - 3c1f7a6
+     - ``chest``
+     - placement
+     - -24.9
+     - -410
+     - \-
+     - \-
+     - \-
+     - 71,853
+   * - first route, three lanes
+     - 3c1f7a6
+     - ``chest``
+     - routed and extracted
+     - +1.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 86,319
+   * - routed ECO
+     - d8f03ed
+     - ``chest``
+     - ECO on the routed database
+     - +3.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 87,753
+
+Records
+-------
+
+* ``first-placement.rst``: cell counts at the first synthesis and placement,
+  the choice of three lanes.
+* ``lane-signoff.rst``: the lane from placement to a passing sign-off.
+* ``top-route.rst``: the top from floorplan to the routed ECO.
+* ``top-signoff.rst``: the first whole sign-off run of the top.
+
+Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
+``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
+routed). Sign-off excerpts: ``chest_lane-signoff.txt``,
+``chest-signoff.txt``.
