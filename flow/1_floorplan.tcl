@@ -77,4 +77,71 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The rows that cross a blocked strip keep their open stretches (the SRAM
+# channels), which lost their taps with the strip's, so a stretch with no tap
+# left gets taps of its own at the tap distance.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set distance [expr {round($tap_distance * [$block getDbUnitsPerMicron])}]
+set obstacles $blocked
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taps [$inst getBBox]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y0 [$row_box yMin]
+  set y1 [$row_box yMax]
+  set crossed 0
+  foreach box $blocked {
+    if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+      set crossed 1
+    }
+  }
+  if {!$crossed} {
+    continue
+  }
+  set spans {}
+  foreach box $obstacles {
+    if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set site_width [[$row getSite] getWidth]
+  set start [$row_box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span gap_end next_start
+    set gap_end [expr {min($gap_end, [$row_box xMax])}]
+    set tapped 0
+    foreach box $taps {
+      if {$y0 < [$box yMax] && $y1 > [$box yMin] && [$box xMin] >= $start && [$box xMax] <= $gap_end} {
+        set tapped 1
+      }
+    }
+    set offset [expr {($start - [$row_box xMin]) % $site_width}]
+    set x [expr {$offset == 0 ? $start : $start + $site_width - $offset}]
+    while {!$tapped && $x >= [$row_box xMin] && $x + $tap_width <= $gap_end} {
+      set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_$added"]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x $y0
+      $tap setPlacementStatus FIRM
+      lappend taps [$tap getBBox]
+      incr added
+      incr x $distance
+    }
+    set start [expr {max($start, $next_start)}]
+  }
+}
+puts "taps added beside blocked strips: $added"
+
 save_stage

@@ -57,10 +57,10 @@ name = "shift"
 sdc = ["constraints/chest.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "chest_lane/scan_in[0]" = 0, "chest_lane/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the sixteen chains"
+reason = "the layout flow swaps in scan flops and stitches the sixteen chains through the lanes' scan inputs, which only shift mode reads"
 
 # clock-domain crossings
 [[crossing]]
