@@ -104,3 +104,8 @@ reason = "request words held from before the request rises until the acknowledge
 scheme = "qualified"
 from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
 reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["dmrs_last"]
+reason = "the ingest counts each symbol's elements from the descriptor, and dmrs_last is checked against that count by an assertion only, since the interface specification leaves a misplaced dmrs_last unspecified"
