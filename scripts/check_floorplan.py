@@ -32,12 +32,23 @@ LANE_PIN_EDGE = "east"
 
 
 class Check:
-    def __init__(self):
+    """A miss counts unless signoff/pending lists floorplan/LEVEL/ITEM, with spaces as underscores."""
+
+    def __init__(self, level):
         self.misses = 0
+        self.listed = set()
+        pending = pathlib.Path("signoff/pending")
+        if pending.exists():
+            for line in pending.read_text().splitlines():
+                words = line.split()
+                if words and words[0].startswith(f"floorplan/{level}/"):
+                    self.listed.add(words[0].split("/", 2)[2])
 
     def judge(self, passed, item, detail):
-        print(f"{'pass' if passed else 'MISS'}  {item}: {detail}")
-        if not passed:
+        listed = item.replace(" ", "_") in self.listed
+        verdict = "pass" if passed else ("PENDING" if listed else "MISS")
+        print(f"{verdict}  {item}: {detail}")
+        if not passed and not listed:
             self.misses += 1
 
 
@@ -152,7 +163,7 @@ def main():
     flow = settings(root / "flow" / f"{arguments.level}.tcl")
     design = read_def(pathlib.Path(arguments.def_file or level_build / "6_place.def"))
     unit = design["unit"]
-    check = Check()
+    check = Check(arguments.level)
 
     kit = pathlib.Path("/opt/orfs/flow/platforms/asap7/lef")
     sizes = macro_sizes(sorted(kit.glob("fakeram*.lef")) + [build / "chest_lane" / "chest_lane.lef"])
