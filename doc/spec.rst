@@ -443,3 +443,50 @@ which comes nearest 85,000 at ``LANES = 3`` (about 89,200). No unit was
 reduced to reach a count. At three lanes a full slot takes about
 ``8,736 + 61,152/3 = 29,120`` cycles after its last DMRS element (19.7 us),
 inside the equalizer's 32,450 cycles, and the workload run measures 29,353.
+
+Floorplan
+---------
+
+The outline is 2:1 at 62% starting utilization, taken as the standard cells
+of both levels (scan flops counted) plus the 20 SRAMs (26,344 um2) over the
+top's core. At three lanes that gives a core of 362.88 x 181.44 um inside a
+2.16 um margin (die 367.20 x 185.76 um), and the floorplan check measures
+62.2%. The core height and the lane rows step in eight rows, so that every
+SRAM stands flush with the north or south core edge on the M4 track grid.
+
+Data flows west to east. From the west edge the regions are the ingest with
+the DMRS pins, the five DMRS buffer columns with the noise store, the solve,
+sequencer and CSR block under the north pins with the basis table beside
+them, the three lanes in one column, the five coefficient columns and the
+output at the east pins. SRAM columns pair back to back, pins facing a
+15 um channel that holds their interface flops, and the lanes face a 20 um
+channel to the coefficient banks. Where the strip between two stacked SRAMs
+is narrower than 14 um it is a placement blockage, and the rows that cross
+it get taps of their own in the channels.
+
+Each lane is 39.37 x 27.00 um at about 70% (77% after routing), with its
+pins on the east edge on M4 and M5, signals up to M5 and supply pins on M6.
+The top reaches the lanes' supply from M7 and keeps its own M5 and M6 straps
+off them.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the north edge. The tree uses LVT buffers
+and gates with a double-width, double-spacing rule on its trunk. Each SRAM's
+clock pin has a buffer of its own, fed from the same branch as the nearest
+interface flop, so the macros arrive with the registers around them. The
+flow bounds skew at 40 ps at the top and 20 ps in a lane. The routed tree
+gives, at SS, 286 to 326 ps to the top's flops, 303 to 328 ps to the SRAM
+clock pins, 185 to 198 ps to the lanes' clock pins and up to 104 ps inside a
+lane, against 380, 240 and 120 ps.
+
+Power grid
+----------
+
+M1 and M2 follow the rows. M5 and M6 straps cover the core and the SRAMs,
+whose supply pins are M4 stripes, and stay off the lanes. M7 straps
+(0.544 um) join the lanes' M6 pins, and M8 and M9 straps (1.6 um) carry the
+supply across the block. The sign-off feeds each rail on the M9 straps under
+the SoC's bump pads, 16 um wide on a 50 um grid per rail with VSS half a
+pitch from VDD.
