@@ -20,9 +20,9 @@ ci-function:
 	signoff run signoff/chest_lane.toml --only lock,design,bench --out $(CI)/chest_lane-function
 
 ci-flow:
-	$(MAKE) chest_lane-route
+	$(MAKE) chest_lane-10_eco
 	$(MAKE) chest_lane-views
-	$(MAKE) chest-route
+	$(MAKE) chest-10_eco
 
 ci-early:
 	signoff run signoff/chest_lane.toml --early $(BUILD)/chest_lane/6_place.def --out $(CI)/chest_lane-early
@@ -30,7 +30,7 @@ ci-early:
 
 # The gate reads the routed database afresh and holds its facts to the
 # pending list.
-GATE_STAGE ?= 8_route
+GATE_STAGE ?= 10_eco
 export GATE_STAGE
 
 ci-layout-gate: ci-gate-chest_lane ci-gate-chest

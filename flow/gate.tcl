@@ -5,7 +5,8 @@ read_views {SS FF}
 read_db [stage_file $routed]
 read_constraints
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+# without -for_timing the extracted wires never reach the timer
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
 
 set report [open [stage_file gate rpt] w]
 
@@ -15,11 +16,15 @@ check_setup -verbose -unconstrained_endpoints
 set setup_text [sta::redirect_string_end]
 set unconstrained 0
 foreach line [split $setup_text "\n"] {
-  if {[string trim $line] ne "" && ![string match "*endpoints*" $line]} {
+  # tool messages land in the same text and are not endpoints
+  if {[string trim $line] ne "" && ![string match "*endpoints*" $line] && ![string match {\[*} [string trim $line]]} {
     incr unconstrained
   }
 }
 puts $report "unconstrained_endpoints $unconstrained"
+foreach line [split [string trim $setup_text] "\n"] {
+  puts $report "# $line"
+}
 
 # macros and placement
 set illegal 0
