@@ -25,7 +25,7 @@ pnr_log = $(BUILD)/$(1)/logs/$(basename $(notdir $(2)))$(if $(3),_$(3)).log
 define pnr_recipe
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) STAGE=$(basename $(notdir $(2))) CORNER=$(3) \
-	$(PNR) -threads $(THREADS) -no_splash -exit -log $(call pnr_log,$(1),$(2),$(3)) $(2) \
+	$(PNR) -threads $(or $(LEVEL_THREADS_$(1)),$(THREADS)) -no_splash -exit -log $(call pnr_log,$(1),$(2),$(3)) $(2) \
 	  > /dev/null 2>&1 || (tail -40 $(call pnr_log,$(1),$(2),$(3)); false)
 endef
 
