@@ -34,6 +34,11 @@ export SRAM_LIBS := $(SRAM_LIBS)
 # round on the routed database, or 9_final with FINAL_STAGE=9_final.
 FINAL_STAGE ?= 10_eco
 
+# Placement and routing results follow the thread count, so each level
+# keeps its own, whatever THREADS says.
+LEVEL_THREADS_chest_lane := 4
+LEVEL_THREADS_chest := 4
+
 # lane views read by the top
 LANE_VIEW_STAGE ?= $(FINAL_STAGE)
 LANE_VIEWS := $(BUILD)/chest_lane/chest_lane.lef \
