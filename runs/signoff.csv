@@ -1,4 +1,20 @@
 name,figure,value
+chest,bench_power_from_ns,52693.1
+chest,bench_power_to_ns,77281.9
+chest,bench_slot_cycles,29353
+chest,cell_area_um2,14432.6
+chest,core_area_um2,65840.9
+chest,die_area_um2,68211.1
+chest,excepted_endpoints,2030
+chest,exceptions,17
+chest,hold_slack_ns,0.008689
+chest,max_delays_ns,11.2779
+chest,period_ns,0.6779
+chest,power_mw,85.9919
+chest,setup_slack_ns,0.007879
+chest,synth_cells,68020
+chest,timed_endpoints,88845
+chest,wire_length_um,754801
 chest_lane,bench_power_from_ns,52693.1
 chest_lane,bench_power_to_ns,77281.9
 chest_lane,bench_slot_cycles,29353

@@ -58,7 +58,22 @@ The 42 pins are the far leaves of the scan-enable tree. They stand in
      - 39 of 39
      - 39 of 39
 
-Not judged at landing: the run's DRC, routing, power, IR drop, clocks, gate
-simulation, RTL comparison and mutant checks had not finished, so the top
-has no verdict yet and is not signed off. ``chest-signoff.txt`` holds the
-lines that the run had printed.
+The run ended::
+
+   FAIL  ir           fail drop/VDD: 4.4526 % (at most 2), 31.2 mV at
+         clkbuf_0__022515_ (233.442, 81.81)
+                      fail drop/VSS: 4.3489 % (at most 2), 30.4 mV
+   SIGNOFF FAIL chest (not signed off): 27 passed; failed: ir, electrical
+
+Setup slack is +7.9 ps and hold slack +8.7 ps over both modes and all
+corners, with 88,845 timed endpoints, and the workload gives 86.0 mW. The
+static drop is more than twice the top's share. Only the bumps that have an
+M9 strap of their rail under their 16 um pad feed the grid, and the M9
+straps stand 21.6 um apart per rail, so about half of the bump columns feed
+nothing. The next layout puts the M9 straps of each rail on the bump grid.
+Both misses stand in ``signoff/pending`` with their figures.
+
+The layout judged here was built with 8 threads for the top; the flow now
+pins 4 threads for both levels, as CI runs it, and CI's build of the same
+commit differs in detail (its chain lengths spread 17% from their mean
+instead of 28%).

@@ -12,9 +12,8 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 
 **Status: not signed off.** The lane passes its whole sign-off. The top is
 routed with no router markers, meets setup and hold at SS and FF, and passes
-the sign-off checks listed in `runs/top-signoff.rst`; its electrical check
-fails on 42 scan-enable slews, and the rest of its run had not finished when
-these figures were taken. The RTL is not frozen yet. The layout figures come
+27 of its 29 sign-off checks (`runs/top-signoff.rst`); its static IR drop
+(4.45% against 2.0%) and 42 scan-enable slews are open. The RTL is not frozen yet. The layout figures come
 from commit `ede5731` (flow and RTL as built), the function figures from
 `5beabb7` onwards, unless a row names another run. What is open stands in
 `signoff/pending`, with its figure.
@@ -23,14 +22,14 @@ from commit `ede5731` (flow and RTL as built), the function figures from
 | --- | --- | --- | --- |
 | Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +2.6 ps after the routed ECO; lane +18.0 ps (sign-off) | `runs/top-route.rst`, `runs/chest_lane-signoff.txt` |
 | Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +9.3 ps; lane +10.1 ps (sign-off, FF) | same |
-| Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS and FF (lane sign-off; top sign-off slack check passes) | `runs/top-signoff.rst` |
+| Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS and FF at both levels (sign-off slack: top +7.9 ps setup, +8.7 ps hold) | `runs/top-signoff.rst` |
 | Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc and slack checks pass at both levels | `runs/top-signoff.rst` |
 | Clock insertion delay | <= 380 ps | 325 ps to every flop and macro pin, flat; 197 ps to the lane pins (240); 104 ps inside a lane (120) | `make check-insertion` |
 | Floorplan | 2:1 at 62% | 362.88 x 181.44 um core, 62.2%; pins, macros and layers pass | `make chest-check` |
 | Layers | signals to M7, M8 and M9 for power | pass | `make chest-check`, sign-off routing |
 | SLVT share | <= 28% of cells | 13.9% | `make check-cells` |
 | Flops behind clock gates | >= 85% | 98.1% | `make check-cells` |
-| Static IR drop | top 2.0%, lane 1.0% (3% in all) | lane 0.24%; top not judged at landing | `runs/top-signoff.rst` |
+| Static IR drop | top 2.0%, lane 1.0% (3% in all) | lane 0.24%; top 4.45% (VDD) and 4.35% (VSS), open | `runs/top-signoff.rst` |
 | Power: idle and quarter load against full load | <= 15% and <= 40% | not measured at landing: the netlist activity runs had not finished | `make check-power` |
 | Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | bench run `workload` |
 | Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes), 20 SRAMs; 103,758 after routing, of which about 13,900 are hold buffers | `runs/first-placement.rst`, `runs/top-route.rst` |
@@ -40,7 +39,7 @@ from commit `ede5731` (flow and RTL as built), the function figures from
 | Coverage | >= 90% lines and branches | 99.8% and 99.2% | sign-off coverage |
 | Equivalence, last netlist against RTL | proved | proved at both levels | `make equiv-lane equiv-top` |
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest_lane-signoff.txt` |
-| Sign-off, top | SIGNOFF PASS | no verdict yet: 20 checks passed, electrical failed on 42 scan-enable slews (0.3236 ns against 0.32 ns), DRC, routing, power, IR, clocks, gate simulation, RTL comparison and mutants unfinished at landing | `runs/chest-signoff.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; IR drop (4.45%) and 42 scan-enable slews (0.3236 ns against 0.32 ns) are open | `runs/chest-signoff.txt` |
 
 ## Documents
 
