@@ -79,6 +79,16 @@ not have.
      - 0
      - 0
      - 87,753
+   * - taps in the SRAM channels, sign-off
+     - ede5731
+     - ``chest``
+     - ECO on the routed database
+     - +2.6 (sign-off +7.9)
+     - 0
+     - +9.3 (sign-off +8.7)
+     - 0
+     - 0
+     - 87,701
 
 Records
 -------
