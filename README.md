@@ -16,7 +16,18 @@ routed with no router markers, meets setup and hold at SS and FF, and passes
 (4.45% against 2.0%) and 42 scan-enable slews are open. The RTL is not frozen yet. The layout figures come
 from commit `ede5731` (flow and RTL as built), the function figures from
 `5beabb7` onwards, unless a row names another run. What is open stands in
-`signoff/pending`, with its figure.
+`signoff/pending`, with its figure:
+
+- static IR drop of the top, 4.45% (VDD) and 4.35% (VSS) against 2.0%
+- 42 scan-enable slews at 0.3236 ns against 0.32 ns
+- top scan chain lengths 28% from their mean against 25% in the signed
+  layout (17% in CI's build)
+- `est_ready` passes gates before its flops
+- power ratios not yet measured, and no `make signoff` target yet
+
+Closed: the specification, model, RTL and testbench (12 runs, mutants and
+coverage pass), both levels routed to GDS with no router markers, the lane's
+whole sign-off, and 27 of the top's 29 sign-off checks.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
