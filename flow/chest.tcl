@@ -292,6 +292,11 @@ proc scan_chains_of {domain} {
 }
 
 # power grid
+# The SoC's bumps stand on a 50 um grid for each rail, the first VDD bump
+# 12.5 um from the die's corner and VSS half a pitch to the east of VDD.
+set bump_pitch 50.0
+set bump_first 12.5
+
 # M1 and M2 rails, M5 and M6 straps over cells and SRAMs, M7 straps that
 # join the lanes' M6 pins, and M8 and M9 for the supply across the block.
 proc plan_grid {} {
@@ -301,8 +306,17 @@ proc plan_grid {} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
+
+  # M9 follows the bumps. Seven pairs of straps to a bump pitch put three
+  # straps of each rail under every 16 um pad, centred on the pad, with VSS
+  # half a pair before VDD. Straps that missed the pads left whole bumps
+  # unused and read 4.5% of drop at sign-off.
+  set m9_pitch [expr {$::bump_pitch / 7.0}]
+  set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set m9_offset [expr {fmod($::bump_first - $core_x - $m9_pitch / 2.0 + 10.0 * $m9_pitch, $m9_pitch)}]
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2.0 - 1.6}] \
+    -pitch [format %.3f $m9_pitch] -offset [format %.3f $m9_offset]
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
