@@ -27,6 +27,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 repair_shift_hold $eco_hold_margin
+
+# scan enable tree, seen only without the case analysis
+unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
+repair_design
+read_constraints
 detailed_placement
 check_placement -verbose
 

@@ -11,6 +11,13 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ski
 
 estimate_parasitics -placement
 repair_design
+
+# Both modes hold scan_en constant, so the timer gives its tree no slew to
+# repair until the case analysis is taken off.
+unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
+repair_design
+read_constraints
+
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
