@@ -79,8 +79,13 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are reached on the M9 straps. The grid expects the
-SoC's flip-chip bumps on a 50 um pitch for each rail over the block. The
-static drop inside the block is at most 2.0% of the supply at the top level
+SoC's flip-chip bumps on a 50 um pitch for each rail over the block, with
+16 um pads, the first VDD bump at (12.5, 12.5) um from the die's south-west
+corner and each VSS bump 25 um east of a VDD bump. The M9 straps are placed
+for that map, three of each rail under every pad. A different bump map needs
+``bump_pitch`` and ``bump_first`` changed in the top's layout settings and
+the sign-off's supply sources written again by ``scripts/bump_sources.py``.
+The static drop inside the block is at most 2.0% of the supply at the top level
 and 1.0% inside a lane, which leaves the rest of the SoC's budget to the
 package and the SoC grid. Each SRAM is taken at 1.2 mW in that analysis, an
 estimate, because the kit's memories have no power model.
