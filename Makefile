@@ -133,4 +133,5 @@ FORCE:
 # equivalence checking and continuous integration
 include tools/equiv.mk
 include ci.mk
+include signoff.mk
 include tools/checks.mk

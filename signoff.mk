@@ -1,0 +1,37 @@
+# sign-off
+# Both levels from their sources to GDS, the sign-off command on each level,
+# and the project's own checks. Every step runs even after a miss, and the
+# target fails at the end if any step failed.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
+  check-flat-timing check-cells check-scan check-xprop check-power equiv-lane equiv-top
+
+.PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS))
+
+signoff: signoff-layout
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-layout:
+	$(MAKE) chest_lane-gds
+	$(MAKE) chest_lane-views
+	$(MAKE) chest-gds
+
+# The top's supply sources are committed, since every sign-off run reads
+# them. They must match the straps of the layout being signed.
+signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
+	python3 scripts/bump_sources.py $(BUILD)/chest/$(FINAL_STAGE).def $(BUILD)/chest/bumps.toml
+	@cmp -s $(BUILD)/chest/bumps.toml signoff/chest.bumps.toml || \
+	  { echo "signoff/chest.bumps.toml does not match the layout's M9 straps; $(BUILD)/chest/bumps.toml does"; false; }
+
+# one whole sign-off run at a time, each in its own folder
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+check-floorplan: chest_lane-check chest-check
