@@ -486,7 +486,25 @@ Power grid
 
 M1 and M2 follow the rows. M5 and M6 straps cover the core and the SRAMs,
 whose supply pins are M4 stripes, and stay off the lanes. M7 straps
-(0.544 um) join the lanes' M6 pins, and M8 and M9 straps (1.6 um) carry the
-supply across the block. The sign-off feeds each rail on the M9 straps under
-the SoC's bump pads, 16 um wide on a 50 um grid per rail with VSS half a
-pitch from VDD.
+(0.544 um, a pair every 10.8 um) join the lanes' M6 pins. M8 straps (1.6 um,
+a pair every 7.2 um) run east to west, and M9 straps (1.6 um) run north to
+south.
+
+The SoC feeds each rail through bump pads 16 um wide on a 50 um grid, the
+first VDD bump 12.5 um from the die's south-west corner and the VSS bumps
+half a pitch east of the VDD bumps. The M9 straps follow that grid: seven
+pairs to a bump pitch (7.143 um), with each VDD strap pair centred so that a
+VDD strap lies on every VDD bump column and VSS half a pair to the west,
+which puts a VSS strap on every VSS bump column. Each pad then covers three
+straps of its rail. The sign-off takes the points where these straps cross
+a bump row as the supply's sources, 88 for VDD and 84 for VSS, and
+``scripts/bump_sources.py`` writes them from the routed top. A grid whose M9
+straps stood 21.6 um apart, out of step with the bumps, reached only 24 and
+20 points and dropped 4.45% of the supply, against the limit of 2.0%.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``46ea0a6``, and no file under ``rtl/`` has
+changed since. A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit message names that reason.

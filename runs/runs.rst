@@ -89,6 +89,16 @@ not have.
      - 0
      - 0
      - 87,701
+   * - supply straps on the bump grid, scan-enable repair, sign-off pass
+     - 10fbae6
+     - ``chest``
+     - ECO on the routed database
+     - +1.3 (sign-off +7.1)
+     - 0
+     - +9.2 (sign-off +8.5)
+     - 4 tracks
+     - 0
+     - 87,781
 
 Records
 -------
@@ -98,6 +108,8 @@ Records
 * ``lane-signoff.rst``: the lane from placement to a passing sign-off.
 * ``top-route.rst``: the top from floorplan to the routed ECO.
 * ``top-signoff.rst``: the first whole sign-off run of the top.
+* ``top-signoff-pass.rst``: the supply grid on the bump grid, the scan-enable
+  repair and the top's passing sign-off.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

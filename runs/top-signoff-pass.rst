@@ -1,0 +1,114 @@
+Top sign-off pass
+=================
+
+The first whole sign-off of the top (``top-signoff.rst``) left two checks
+failing: static IR drop (4.45% on VDD, 4.35% on VSS, against 2.0%) and the
+slew at 42 scan-enable pins (0.3236 ns against 0.32 ns). Both were mended in
+the layout scripts, and the top was laid out again at four threads from the
+floorplan on. The lane's layout did not change, and its sign-off was run
+again on the same GDS with the same result.
+
+IR drop
+-------
+
+The drop map of the failing run showed 11 to 31 mV everywhere, not only at
+hot spots, and its M9 straps stood 21.6 um apart per rail while the bumps
+stand 50 um apart. Only 24 VDD and 20 VSS crossings of a strap with a bump
+pad were fed, two bump columns of each rail fed nothing, and each source
+carried about 5 mA along a 1.6 um strap of 0.25 ohm/um.
+
+Grids were compared before the next layout with OpenROAD's grid analysis on
+the top after the clock tree, with the sign-off's layer resistances, sources
+at the strap crossings under each pad, the SRAMs at 1.2 mW and a uniform
+switching activity. That estimate was a comparison only; it read 3.82% for
+the failing grid, against sign-off's 4.45%, and its script is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (M9 pair pitch, M8 pair pitch)
+     - VDD sources
+     - estimated drop
+   * - 21.6 um, 21.6 um (failing run)
+     - 24
+     - 3.82%
+   * - 10.0 um on the bump grid, 7.2 um (one strap a pad)
+     - 32
+     - 1.55%
+   * - 7.143 um on the bump grid, 7.2 um (three straps a pad)
+     - 88
+     - 1.24%
+   * - 7.143 um on the bump grid, 5.4 um
+     - 88
+     - 1.21%
+
+The layout took the third: seven M9 strap pairs to a bump pitch, centred on
+the bump columns, and M8 pairs every 7.2 um. M8 and M9 carry no signals, so
+the denser straps cost no routing. Denser M8 gained little more.
+
+Scan enable
+-----------
+
+Both modes hold ``scan_en`` constant by case analysis, so the timer computed
+no slew on its tree and the repair passes never saw it. Placement and the
+routed ECO now each run one repair with that case analysis lifted.
+
+Result
+------
+
+The run on commit 10fbae6's layout (the last three layout-script commits
+change no layout)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (ede5731)
+     - this run (10fbae6)
+   * - static drop, VDD
+     - 4.45%
+     - 1.16% (8.1 mV)
+   * - static drop, VSS
+     - 4.35%
+     - 1.60% (11.2 mV)
+   * - VDD and VSS sources
+     - 24 and 20
+     - 88 and 84
+   * - scan-enable pins over 0.32 ns
+     - 42
+     - 0
+   * - setup slack
+     - +7.9 ps
+     - +7.1 ps
+   * - hold slack
+     - +8.7 ps
+     - +8.5 ps
+   * - workload power
+     - 86.0 mW
+     - 86.1 mW
+   * - top cells after the ECO
+     - 87,701
+     - 87,781
+
+A run on the same layout before the pending rows for these checks were
+removed read 1.15% and 1.55% and 77.6 mW of workload power, and failed only
+because those rows stood over passing checks and the lane's new GDS had no
+run of its own yet. The power and drop figures of sign-off differ between
+the two runs, on the same layout and bench, by 10%; that spread was not
+looked into.
+
+The project's checks on this layout: insertion 327.7 ps flat (380), 212.8 ps
+to the lane pins (240), 104.3 ps in a lane (120); flat timing met in both
+modes at SS and FF (hold +9.2 ps); SLVT 14.2% of cells; 98.1% of flops
+gated; 16 and 2 chains flushed; no control output unknown after reset; idle
+4.6% and quarter load 18.2% of full-load standard-cell power (1.475, 5.87
+and 32.3 mW).
