@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it. Each row gives the failing case,
 its severity, the fix that the specification carries and the test or run that
-covers it. Rows R14 to R17 come from a second reading of the plan.
+covers it. Rows R14 to R17 come from a second reading of the plan, and R18
+from a path report of the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +148,16 @@ covers it. Rows R14 to R17 come from a second reading of the plan.
      - A port without a measurement keeps its holding class.
      - bench run ``small`` (a port unallocated and then allocated again, a slot
        with one DMRS symbol)
+   * - R18
+     - The plan has every input go straight to a flop, but ``est_ready`` must
+       act on the edge that takes a beat while the estimate outputs come
+       straight from flops. With the FIFO popped by ``est_ready``, the routed
+       top showed it passing nine cells on the FIFO count path.
+     - minor
+     - A skid register behind the FIFO, which pops on registered state only,
+       so ``est_ready`` reaches only the output register's load enable and
+       the skid's valid flag.
+     - bench runs ``stalls`` (both seeds), sign-off slack on the port
 
 Checked and rejected during the review: the locked limit files, the port
 prefixes and the switch between ``func`` and ``shift`` gave no failing case.

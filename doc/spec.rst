@@ -312,6 +312,17 @@ Units
    * - ``chest_sync``, ``chest_reset_sync``
      - two-flop synchronizers
 
+The output packs four results into a beat and keeps complete beats in a
+16-entry FIFO. Behind the FIFO stand the output register, which drives
+``est_valid``, ``est_data`` and ``est_last``, and a skid register. The FIFO
+pops on registered state only, into the output register while that register
+is empty or being accepted and into the skid register while it is held, so
+``est_ready`` reaches only the output register's load enable and the skid's
+valid flag. The dispatch holds 17 credits, one for each FIFO entry and one
+for the output register, and a beat's credit returns only when the beat is
+accepted at the port. A beat in the skid register has left its FIFO entry,
+so the FIFO cannot overflow.
+
 Internal interfaces
 -------------------
 

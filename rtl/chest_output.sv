@@ -66,51 +66,6 @@ module chest_output #(
     end
   end
 
-  // output register
-  // est_ready only enables this register and picks the next count, so its
-  // input path stays short, and credits return through the registered copy.
-  logic       take;
-  logic       ready_q;
-  logic       valid_delay;
-  logic       last_delay;
-
-  logic [5:0] count_kept;
-  logic [5:0] count_taken;
-
-  assign count_kept = complete_count + {5'd0, beat_complete};
-  assign count_taken = count_kept - 6'd1;
-  assign take = (complete_count != 6'd0) & (~est_valid | est_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill <= 5'd0;
-      fill_position <= 2'd0;
-      head <= DEPTH'(1);
-      complete_count <= 6'd0;
-      est_valid <= 1'b0;
-      ready_q <= 1'b0;
-      valid_delay <= 1'b0;
-      last_delay <= 1'b0;
-      slot_done <= 1'b0;
-    end else begin
-      fill_position <= fill_total[1:0];
-      if (beat_complete) begin
-        fill <= fill_next;
-      end
-      if (take) begin
-        head <= {head[DEPTH-2:0], head[DEPTH-1]};
-      end
-      complete_count <= take ? count_taken : count_kept;
-      if (~est_valid | est_ready) begin
-        est_valid <= complete_count != 6'd0;
-      end
-      ready_q <= est_ready;
-      valid_delay <= est_valid;
-      last_delay <= est_last;
-      slot_done <= ready_q & valid_delay & last_delay;
-    end
-  end
-
   logic [127:0] head_data;
   logic         head_last;
 
@@ -123,9 +78,72 @@ module chest_output #(
     end
   end
 
+  // output and skid registers
+  // The FIFO pops on registered state only, into the skid register while the
+  // output is held, so est_ready reaches no more than the output register's
+  // load enable and the skid's valid flag.
+  logic         pop;
+  logic         advance;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         skid_last;
+  logic         next_valid;
+  logic [127:0] next_data;
+  logic         next_last;
+  logic         ready_q;
+  logic         valid_delay;
+  logic         last_delay;
+
+  logic [5:0] count_kept;
+
+  assign count_kept = complete_count + {5'd0, beat_complete};
+  assign pop = (complete_count != 6'd0) & ~skid_valid;
+  assign advance = est_ready | ~est_valid;
+
+  assign next_valid = skid_valid | pop;
+  assign next_data = skid_valid ? skid_data : head_data;
+  assign next_last = skid_valid ? skid_last : head_last;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      est_data <= head_data;
+    if (!rst_n) begin
+      fill <= 5'd0;
+      fill_position <= 2'd0;
+      head <= DEPTH'(1);
+      complete_count <= 6'd0;
+      est_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+      valid_delay <= 1'b0;
+      last_delay <= 1'b0;
+      slot_done <= 1'b0;
+    end else begin
+      fill_position <= fill_total[1:0];
+      if (beat_complete) begin
+        fill <= fill_next;
+      end
+      if (pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      complete_count <= pop ? count_kept - 6'd1 : count_kept;
+      est_valid <= ~advance | next_valid;
+      skid_valid <= ~advance & next_valid;
+      ready_q <= est_ready;
+      valid_delay <= est_valid;
+      last_delay <= est_last;
+      slot_done <= ready_q & valid_delay & last_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      skid_data <= head_data;
+      skid_last <= head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & next_valid) begin
+      est_data <= next_data;
     end
   end
 
@@ -133,8 +151,8 @@ module chest_output #(
     if (!rst_n) begin
       est_last <= 1'b0;
     end
-    else if (take) begin
-      est_last <= head_last;
+    else if (advance & next_valid) begin
+      est_last <= next_last;
     end
   end
 
