@@ -31,7 +31,9 @@ signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
 	  { echo "signoff/chest.bumps.toml does not match the layout's M9 straps; $(BUILD)/chest/bumps.toml does"; false; }
 
 # one whole sign-off run at a time, each in its own folder
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 check-floorplan: chest_lane-check chest-check
