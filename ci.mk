@@ -16,8 +16,8 @@ ci-model:
 	python3 -B model/check_cases.py
 
 ci-function:
-	signoff run signoff/chest.toml --only lock,design,bench,mutants --out $(CI)/chest-function
-	signoff run signoff/chest_lane.toml --only lock,design,bench --out $(CI)/chest_lane-function
+	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest-function
+	signoff run signoff/chest_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest_lane-function
 
 ci-flow:
 	$(MAKE) chest_lane-10_eco

@@ -238,3 +238,9 @@ Running
 check-xprop check-power`` runs them all once both levels are final. Until
 then, ``check-xprop`` needs only the RTL, and the others run on earlier
 stages with the variables above.
+
+``make signoff`` builds both levels to GDS, checks that the committed supply
+sources match the routed top's M9 straps, runs the sign-off command on the
+lane and then on the top, and then runs every check above, the floorplan and
+scan checks and equivalence of both levels. Each step runs even after a
+miss, and the target fails at the end, naming the steps that failed.

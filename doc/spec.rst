@@ -516,6 +516,7 @@ straps stood 21.6 um apart, out of step with the bumps, reached only 24 and
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``46ea0a6``, and no file under ``rtl/`` has
-changed since. A later change to the RTL needs a reason from a report, a
-review or a failing test, and its commit message names that reason.
+The RTL is frozen as of commit ``46ea0a6``. A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit message names that reason. One
+change has landed since: the output skid register (commit ``cc496fa``), for
+the path from ``est_ready`` in the routed top's timing report.

@@ -99,6 +99,16 @@ not have.
      - 4 tracks
      - 0
      - 87,781
+   * - output skid register, release run of ``make signoff``
+     - d37ba0e
+     - ``chest``
+     - ECO on the routed database
+     - +4.3 (sign-off +9.9)
+     - 0
+     - +8.8 (sign-off +8.4)
+     - 1 track
+     - 0
+     - 88,129
 
 Records
 -------
@@ -109,7 +119,8 @@ Records
 * ``top-route.rst``: the top from floorplan to the routed ECO.
 * ``top-signoff.rst``: the first whole sign-off run of the top.
 * ``top-signoff-pass.rst``: the supply grid on the bump grid, the scan-enable
-  repair and the top's passing sign-off.
+  repair, the top's passing sign-off, the output skid register and the
+  release run of ``make signoff``.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

@@ -2,19 +2,19 @@ name,figure,value
 chest,bench_power_from_ns,52693.1
 chest,bench_power_to_ns,77281.9
 chest,bench_slot_cycles,29353
-chest,cell_area_um2,14428.3
+chest,cell_area_um2,14547.3
 chest,core_area_um2,65840.9
 chest,die_area_um2,68211.1
-chest,excepted_endpoints,2030
+chest,excepted_endpoints,2032
 chest,exceptions,17
-chest,hold_slack_ns,0.008549
+chest,hold_slack_ns,0.008393
 chest,max_delays_ns,11.2779
 chest,period_ns,0.6779
-chest,power_mw,86.0794
-chest,setup_slack_ns,0.007086
-chest,synth_cells,68020
-chest,timed_endpoints,88845
-chest,wire_length_um,756015
+chest,power_mw,86.296
+chest,setup_slack_ns,0.009907
+chest,synth_cells,69002
+chest,timed_endpoints,89395
+chest,wire_length_um,762020
 chest_lane,bench_power_from_ns,52693.1
 chest_lane,bench_power_to_ns,77281.9
 chest_lane,bench_slot_cycles,29353

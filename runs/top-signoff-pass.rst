@@ -112,3 +112,66 @@ modes at SS and FF (hold +9.2 ps); SLVT 14.2% of cells; 98.1% of flops
 gated; 16 and 2 chains flushed; no control output unknown after reset; idle
 4.6% and quarter load 18.2% of full-load standard-cell power (1.475, 5.87
 and 32.3 mW).
+
+Output skid register, release run
+---------------------------------
+
+The routed top's path report showed ``est_ready`` passing nine cells on the
+output FIFO's count path (+17.8 ps). Commit cc496fa adds a skid register
+behind the FIFO, which now pops on registered state only. On the routed top
+of that change ``est_ready`` passes an OR gate and the output register's
+enable and reset multiplexers (+15.7 ps in the flow's report). The bench
+gives the same slot cycles, and a skid that never fills fails both stall
+runs.
+
+``make signoff`` then rebuilt the top from synthesis at commit d37ba0e and
+ran every step in 44 minutes: both sign-off runs, the supply source check,
+the project's checks and equivalence of both levels::
+
+   SIGNOFF PASS chest_lane: 26 passed
+   SIGNOFF PASS chest: 29 passed
+   CHECK insertion_flat 343.1 380 PASS
+   CHECK insertion_lane_pins 216.8 240 PASS
+   CHECK insertion_in_lane 104.3 120 PASS
+   CHECK flat_setup_wns 0.0 0 PASS
+   CHECK flat_hold_worst 8.7 0 PASS
+   CHECK slvt_share 13.0 28 PASS
+   CHECK gated_flop_share 98.1 85 PASS
+   CHECK scan_chains_chest_lane 2 2 PASS
+   CHECK scan_chains_chest 16 16 PASS
+   CHECK xprop_controls 0 0 PASS
+   CHECK power_idle_ratio 0.046 0.15 PASS
+   CHECK power_partial_ratio 0.182 0.4 PASS
+   make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of 10fbae6
+     - layout of d37ba0e
+   * - setup slack (sign-off)
+     - +7.1 ps
+     - +9.9 ps
+   * - hold slack (sign-off)
+     - +8.5 ps
+     - +8.4 ps
+   * - static drop, VDD and VSS
+     - 1.16% and 1.60%
+     - 1.09% and 1.01%
+   * - workload power (sign-off)
+     - 86.1 mW
+     - 86.3 mW
+   * - top cells after the ECO
+     - 87,781
+     - 88,129
+   * - hold buffers in the top
+     - 13,467
+     - 13,396
+   * - scan chain lengths from their mean
+     - 17%
+     - 20%
+
+The VSS drop moved from 1.60% to 1.01% with little change in the layout; as
+with the two runs above, the spread of sign-off's drop between layouts was
+not looked into.

@@ -11,32 +11,31 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 ![top level after the routed ECO](runs/chest_layout.png)
 
 **Status: signed off.** Both levels pass their whole sign-off (SIGNOFF PASS)
-on the layout of commit `10fbae6` (`runs/top-signoff-pass.rst`). The RTL is
-frozen as of commit `46ea0a6`. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. The layout
-and sign-off figures below come from commit `10fbae6`, the function figures
-from `5beabb7` onwards, unless a row names another run.
-
-One item stays open in `signoff/pending`: `est_ready` reaches the output
-register's load enable and the FIFO's count through up to nine cells, where
-the plan has every input go straight to a flop. Its port budget is met
-(+17.8 ps at SS on that path).
+in a release run of `make signoff` on commit `d37ba0e`, which also passes
+every project check and equivalence of both levels
+(`runs/top-signoff-pass.rst`). Nothing stands in `signoff/pending`. The RTL
+is frozen as of commit `46ea0a6`. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. Since the
+freeze, one change has landed: the output skid register (`cc496fa`), whose
+reason is the path from `est_ready` in the routed top's timing report. The
+layout and sign-off figures below come from commit `d37ba0e`, the function
+figures from `5beabb7` onwards, unless a row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +7.1 ps, lane +18.0 ps (sign-off, both modes, SS and FF) | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +8.5 ps, lane +10.1 ps (sign-off); flat across both levels +9.2 ps | same, `make check-flat-timing` |
+| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +9.9 ps, lane +18.0 ps (sign-off, both modes, SS and FF) | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
+| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +8.4 ps, lane +10.1 ps (sign-off); flat across both levels +8.7 ps | same, `make check-flat-timing` |
 | Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS and FF at both levels | same |
 | Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc and slack checks pass at both levels | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Clock insertion delay | <= 380 ps | 327.7 ps to every flop and macro pin, flat; 212.8 ps to the lane pins (240); 104.3 ps inside a lane (120) | `make check-insertion` |
+| Clock insertion delay | <= 380 ps | 343.1 ps to every flop and macro pin, flat; 216.8 ps to the lane pins (240); 104.3 ps inside a lane (120) | `make check-insertion` |
 | Floorplan | 2:1 at 62% | 362.88 x 181.44 um core, 62.2%; pins, macros and layers pass | `make chest-check` |
 | Layers | signals to M7, M8 and M9 for power | pass | `make chest-check`, sign-off routing |
-| SLVT share | <= 28% of cells | 14.2% | `make check-cells` |
+| SLVT share | <= 28% of cells | 13.0% | `make check-cells` |
 | Flops behind clock gates | >= 85% | 98.1% | `make check-cells` |
-| Static IR drop | top 2.0%, lane 1.0% (3% in all) | top 1.16% (VDD) and 1.60% (VSS); lane 0.24% | `runs/top-signoff-pass.rst`, `runs/chest_lane-signoff.txt` |
-| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 4.6%, quarter load 18.2% (1.475, 5.87 and 32.3 mW of standard-cell power at TT) | `make check-power` |
+| Static IR drop | top 2.0%, lane 1.0% (3% in all) | top 1.09% (VDD) and 1.01% (VSS); lane 0.24% | `runs/top-signoff-pass.rst`, `runs/chest_lane-signoff.txt` |
+| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 4.6%, quarter load 18.2% (1.50, 5.92 and 32.6 mW of standard-cell power at TT) | `make check-power` |
 | Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | bench run `workload` |
-| Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes), 20 SRAMs; 103,786 after the routed ECO (87,781 top, 3 x 5,335 lane), of which 13,467 are hold buffers in the top | `runs/first-placement.rst`, `runs/top-signoff-pass.rst` |
+| Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes), 20 SRAMs; 104,134 after the routed ECO (88,129 top, 3 x 5,335 lane), of which 13,396 are hold buffers in the top | `runs/first-placement.rst`, `runs/top-signoff-pass.rst` |
 | Full scan and clock gating | 16 chains | 16 chains flushed at the top, 2 per lane | `make check-scan` |
 | Output bit for bit against the model | all runs | 12 of 12 runs pass | sign-off bench |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
@@ -70,9 +69,9 @@ The test command, which CI runs from a clean clone, is:
     make ci
 
 It checks the locked limits, the reference model and its cases, the design
-description and testbench with mutants at both levels, the layout flow at full
-size through detailed routing at both levels with a gate on its routed
-reports, the early sign-off checks of constraints and taps, the floorplan and
+description and testbench with coverage and mutants at both levels, the
+layout flow at full size through detailed routing at both levels with a gate
+on its routed reports, the early sign-off checks of constraints and taps, the floorplan and
 scan checks, and equivalence of each level's last netlist with its RTL.
 
 Other targets:
