@@ -21,6 +21,13 @@ reason is the path from `est_ready` in the routed top's timing report. The
 layout and sign-off figures below come from commit `d37ba0e`, the function
 figures from `5beabb7` onwards, unless a row names another run.
 
+Closed: the specification, model, RTL and testbench, both levels routed to
+GDS and signed off, every project check, and RTL freeze. Open, with no target
+missed: the top carries 13,396 hold buffers, because the kit's hold delay
+cells are barred by the platform's dont-use list, and sign-off's drop and
+power figures moved by up to 10% between runs on the same or nearly the same
+layout, which was not looked into.
+
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +9.9 ps, lane +18.0 ps (sign-off, both modes, SS and FF) | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
