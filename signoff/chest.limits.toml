@@ -59,3 +59,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_slot_cycles"
 max = 32450
+
+# outline at RTL freeze: 2:1 at 62% of the standard cells of both levels and
+# the SRAMs, 362.88 x 181.44 um core with a 2.16 um margin (367.20 x 185.76 um)
+[[goal]]
+figure = "die_area_um2"
+max = 68300
