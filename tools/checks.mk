@@ -92,7 +92,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_scan_rule,$(level))))
 
 check-scan:
 	@$(check_make) $(foreach level,$(LEVELS),$(CHECK_DIR)/scan/$(level)/sim.log) || \
-	  $(call check_missing,scan_chains_chest_lane:2 scan_chains_chest:16)
+	  $(call check_missing,scan_chains_chest_lane:2 scan_chains_chest:16 scan_balance_chest_lane:5.0 scan_balance_chest:5.0)
 	@status=0; for level in $(LEVELS); do \
 	  python3 checks/scan.py judge $(CHECK_DIR)/scan/$$level/sim.log $(CHECK_DIR)/scan/$$level/sim.status \
 	    $(abspath $(BUILD))/$$level/5_scan_stitch.scan_chains.txt --name scan_chains_$$level || status=1; \
@@ -107,6 +107,22 @@ $(CHECK_DIR)/xprop/sim.log: $(CHECK_RTL) checks/xprop_tb.sv checks/sram_models.s
 check-xprop:
 	@$(check_make) $(CHECK_DIR)/xprop/sim.log || $(call check_missing,xprop_controls:0)
 	@python3 checks/xprop.py $(CHECK_DIR)/xprop/sim.log $(CHECK_DIR)/xprop/sim.status
+
+# unit clock gates closed while their units are idle, in every bench run on
+# the RTL, with the gate check bound into the bench
+CHECK_GATE_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) tb/chest_tb.sv tb/chest_gate_check.sv
+$(CHECK_DIR)/gates/runs.txt: $(CHECK_GATE_FILES) $(CHECK_CASES) design.json checks/gates.py
+	@mkdir -p $(@D)
+	python3 checks/gates.py runs design.json > $@.new
+	while read name plusargs; do \
+	  $(check_sim) --top chest_tb $(CHECK_GATE_FILES) $$plusargs > $(@D)/$$name.log 2>&1; \
+	  echo $$? > $(@D)/$$name.status; \
+	done < $@.new
+	mv $@.new $@
+
+check-gates:
+	@$(check_make) $(CHECK_DIR)/gates/runs.txt || $(call check_missing,gates_open_when_idle:0)
+	@python3 checks/gates.py judge $(CHECK_DIR)/gates/runs.txt
 
 # power of full load, partial load and idle
 # The window of each run is taken from the testbench on the RTL, which is
@@ -136,5 +152,5 @@ check-power:
 	  $(call check_missing,power_idle_ratio:0.15 power_partial_ratio:0.4)
 	@python3 checks/power.py judge $(CHECK_DIR)/power
 
-.PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-power
+.PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-power
 .PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
