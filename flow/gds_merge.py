@@ -65,5 +65,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(args.out)
+# Without timestamps the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds: wrote {args.out}, top {args.top}, {len(used)} cells below it")
