@@ -395,6 +395,18 @@ Scan flops are ASAP7 SDFH cells, which have QN only, so the chains invert.
 Synchronizer flops are not scanned. The scan ports stand in the RTL with the
 outputs tied low, and the layout flow inserts the chains.
 
+The longest chain sets the tester's shift time, so the 15 ``clk`` chains,
+each lane chain counted with its own length (404 flops), must stay within 5%
+of their mean length. The flow cuts the chains by location and moves a lane
+chain that would carry a chain past its share to the start of the next one,
+which keeps them within one flop of each other. After the clock tree is
+built, and again on global routes, the members of each chain are ordered by
+falling clock arrival at FF in 5 ps steps, and by location within a step. A
+shift path then ends at a flop clocked at most 5 ps after its own, which its
+clock-to-output (about 35 ps at FF) covers against the SI hold time, the
+8 ps uncertainty and the derates, so the chains need almost no hold
+buffers. A lane chain keeps its place.
+
 Clock gating has at most two levels on any path. A unit gate near the root
 stops each unit, each SRAM bank group and each lane while it is idle, and
 synthesis infers leaf gates on register groups of at least eight flops.
@@ -484,10 +496,39 @@ Clock tree
 ----------
 
 ``clk`` enters at the centre of the north edge. The tree uses LVT buffers
-and gates with a double-width, double-spacing rule on its trunk. Each SRAM's
-clock pin has a buffer of its own, fed from the same branch as the nearest
-interface flop, so the macros arrive with the registers around them. The
-flow bounds skew at 40 ps at the top and 20 ps in a lane. The routed tree
+and gates with a double-width, double-spacing rule on its trunk. The flow
+bounds skew at 40 ps at the top and 20 ps in a lane.
+
+The SRAMs need 50 ps of setup and of hold at every corner (their single
+typical view), so each SRAM clock pin is scheduled ahead of the flops that
+drive its inputs. With ``L`` the lead of the SRAM clock over a driving
+flop's clock at FF, the hold slack at an SRAM input is about
+``0.95 (L + t_cq + t_d) - 50 - 8 - 0.05 t_u``, where ``t_cq`` is the flop's
+clock-to-output (35 to 38 ps for SDFH at FF), ``t_d`` the wire and any
+gate to the pin, and ``t_u`` the two clock paths after their common point.
+For a target of 10 ps of hold slack, ``L`` is about 30 to 45 ps at FF, which
+is 50 to 70 ps at SS. Setup into the SRAM at SS then keeps
+``677.9 - 50 - 20 - L_SS - 1.05 (t_cq + t_d)``, over 400 ps for a flop
+next to the macro. Paths out of the SRAM gain ``L``, and their hold keeps
+``0.9 x 218 ps - L`` of the SRAM's clock-to-output less the flop's hold
+and uncertainty, over 100 ps.
+
+Each SRAM clock pin therefore has a buffer of its own whose input taps the
+buffered branch of the SRAM's clock net. The flow times the block with the
+tap at the top of that branch, takes the flop with the worst hold path into
+the SRAM, and moves the tap down that flop's clock path to the deepest net
+that still leaves 10 ps of hold slack at FF, checking that setup into the
+SRAM keeps at least 100 ps at SS. The tap never leaves the branch below the
+SRAM's own clock gate. The flow writes the chosen tap, slacks and lead of
+every SRAM with the clock tree stage.
+
+Hold is repaired in three places, each only at the ends under its margin.
+The tree stage mends misses beyond 10 ps, because its estimates place clock
+arrivals a few ps from where routing puts them (4 ps standard deviation at
+FF). The global-route stage mends every end under 3 ps, and the routed ECO
+every end under 2 ps on extracted parasitics, against the difference between
+its extraction and sign-off's. A lane keeps 10 ps at every stage, since its
+hold reads a few ps worse in flat timing than alone. The routed tree
 gives, at SS, 286 to 326 ps to the top's flops, 303 to 328 ps to the SRAM
 clock pins, 185 to 198 ps to the lanes' clock pins and up to 104 ps inside a
 lane, against 380, 240 and 120 ps.

@@ -24,7 +24,7 @@ global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 }
 repair_shift_hold $eco_hold_margin
 
@@ -80,3 +80,34 @@ extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef [stage_file $stage spef]
 read_spef [stage_file $stage spef]
 report_stage
+
+# paths into and out of each SRAM, at SS in both modes and FF for hold
+set srams [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match fakeram* [[$inst getMaster] getName]] ? [$inst getName] : ""}
+}] ?*]
+if {[llength $srams] > 0} {
+  set table [open [stage_file $stage.sram_timing txt] w]
+  puts $table [format "%-44s %-6s %10s %10s %10s %10s" sram mode setup_in setup_out hold_in hold_out]
+  foreach mode {func shift} {
+    read_constraints $mode
+    foreach name $srams {
+      set inputs [get_pins [list $name/addr_in* $name/wd_in* $name/we_in* $name/ce_in*]]
+      set outputs [get_pins $name/rd_out*]
+      set slacks {}
+      foreach {delay corner from to} [list max SS {} $inputs max SS $outputs {} min FF {} $inputs min FF $outputs {}] {
+        set options [list -path_delay $delay -corner $corner]
+        if {$from ne ""} {
+          lappend options -through $from
+        } else {
+          lappend options -to $to
+        }
+        set path [lindex [find_timing_paths {*}$options] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.1f [expr {[$path slack] * 1e12}]]}]
+      }
+      puts $table [format "%-44s %-6s %10s %10s %10s %10s" $name $mode {*}$slacks]
+    }
+  }
+  close $table
+  unset_case_analysis [get_ports -quiet {rst_n reg_rst_n}]
+  read_constraints
+}

@@ -83,13 +83,16 @@ foreach inst [$block getInsts] {
 # chains by location
 # The elements of a domain are walked in columns, up one and down the next,
 # and cut into chains of equal length. Each chain then takes about two
-# columns, so both its ends lie near the scan pins on the south edge.
+# columns, so both its ends lie near the scan pins on the south edge. A
+# lane's chain that would carry a chain past its share waits for the start
+# of the next chain, so that the chains stay within a register or two of
+# each other.
 set report [open [stage_file $stage.scan_chains txt] w]
 foreach {domain chains} [scan_domains] {
   set members [lsearch -all -inline -index 0 $elements $domain]
-  set total 0
+  set remaining 0
   foreach member $members {
-    incr total [lindex $member 3]
+    incr remaining [lindex $member 3]
   }
   set columns [expr {2 * [llength $chains]}]
   set ordered {}
@@ -99,42 +102,63 @@ foreach {domain chains} [scan_domains] {
     set along [expr {$column % 2 ? -$y : $y}]
     lappend ordered [list $column $along $member]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+  set queue {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+    lappend queue [lindex $entry 2]
+  }
 
-  set share [expr {double($total) / [llength $chains]}]
-  set walked 0
+  set waiting {}
+  set position 0
   set chain_index 0
-  set chain [lindex $chains 0]
-  set previous [port_net "scan_in\[$chain\]"]
-  set length 0
-  set count 0
-  foreach entry $ordered {
-    set member [lindex $entry 2]
-    lassign $member - - - weight scan_in scan_out
-    if {[$scan_in getNet] ne "NULL"} {
-      $scan_in disconnect
-    }
-    $scan_in connect $previous
-    set previous [output_net $scan_out]
-    incr length $weight
-    incr walked $weight
-    incr count
-    set last [expr {$count == [llength $ordered]}]
-    if {$last || ($walked >= ($chain_index + 1) * $share && $chain_index < [llength $chains] - 1)} {
-      set out [$block findBTerm "scan_out\[$chain\]"]
-      set old [$out getNet]
-      if {$old ne "NULL"} {
-        $out disconnect
+  while {$chain_index < [llength $chains]} {
+    set chain [lindex $chains $chain_index]
+    set last_chain [expr {$chain_index == [llength $chains] - 1}]
+    set share [expr {double($remaining) / ([llength $chains] - $chain_index)}]
+    set previous [port_net "scan_in\[$chain\]"]
+    set length 0
+    set members_here [concat $waiting]
+    set waiting {}
+    while {[llength $members_here] > 0 || ($position < [llength $queue] && ($last_chain || $length < $share))} {
+      if {[llength $members_here] > 0} {
+        set member [lindex $members_here 0]
+        set members_here [lrange $members_here 1 end]
+      } else {
+        set member [lindex $queue $position]
+        incr position
+        set weight [lindex $member 3]
+        if {!$last_chain && $weight > 1 && $length + $weight > $share} {
+          lappend waiting $member
+          continue
+        }
       }
-      $out connect $previous
-      puts $report "chain $chain $domain $length"
-      incr chain_index
-      if {!$last} {
-        set chain [lindex $chains $chain_index]
-        set previous [port_net "scan_in\[$chain\]"]
-        set length 0
+      lassign $member - - - weight scan_in scan_out
+      if {[$scan_in getNet] ne "NULL"} {
+        $scan_in disconnect
       }
+      $scan_in connect $previous
+      set previous [output_net $scan_out]
+      incr length $weight
     }
+    if {$last_chain} {
+      foreach member $waiting {
+        lassign $member - - - weight scan_in scan_out
+        if {[$scan_in getNet] ne "NULL"} {
+          $scan_in disconnect
+        }
+        $scan_in connect $previous
+        set previous [output_net $scan_out]
+        incr length $weight
+      }
+      set waiting {}
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {[$out getNet] ne "NULL"} {
+      $out disconnect
+    }
+    $out connect $previous
+    puts $report "chain $chain $domain $length"
+    set remaining [expr {$remaining - $length}]
+    incr chain_index
   }
 }
 close $report

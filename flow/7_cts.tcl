@@ -11,22 +11,15 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a tree of their own, clocked well
-# ahead of their interface flops. Their pins are taken off before the tree
-# and clocked after it beside the nearest flop on the same clock.
+# The tree builder would put the SRAMs on a tree of their own. Their pins
+# come off before the tree and are scheduled after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
-  set flops {}
-  foreach term [[$pin getNet] getITerms] {
-    if {[string match SDFH* [[[$term getInst] getMaster] getName]]} {
-      lappend flops [$term getInst]
-    }
-  }
-  lappend sram_clocks [list $inst $flops]
+  lappend sram_clocks [list $inst [$pin getNet]]
   $pin disconnect
 }
 
@@ -35,49 +28,142 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -apply_ndr none
 
-# Each SRAM then gets a clock buffer of its own beside its clock pin, fed
-# from the net that feeds the leaf buffer of its nearest interface flop. A
-# pin of 25 fF hung on a leaf net itself slowed that leaf by hundreds of ps.
-set db [ord::get_db]
-foreach entry $sram_clocks {
-  lassign $entry inst flops
-  set pin [[$inst findITerm clk] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  set distance 1e18
-  foreach flop $flops {
-    set clock_pin [[$flop findITerm CLK] getBBox]
-    set gap [expr {abs([$clock_pin xMin] - $x) + abs([$clock_pin yMin] - $y)}]
-    if {$gap < $distance} {
-      set distance $gap
-      set nearest $flop
-    }
-  }
-  if {$nearest eq ""} {
-    error "no flop shares the clock of [$inst getName]"
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  set driver ""
-  foreach term [$leaf getITerms] {
+# SRAM clock schedule
+# Each SRAM is clocked ahead of the registers that drive it, far enough for
+# its 50 ps hold, so that its inputs need no hold buffers. Its own buffer
+# taps the branch of its clock net that feeds those registers, at the
+# latest net that still leaves sram_hold_target of hold slack at FF. Only
+# buffered copies of the SRAM's own clock net qualify, so every SRAM stays
+# behind its clock gate.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set driver [$term getInst]
+      return $term
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "the leaf net [$leaf getName] of [$inst getName] has no clock buffer"
+  return ""
+}
+
+proc driver_input {term} {
+  foreach input [[$term getInst] getITerms] {
+    if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+      return [$input getNet]
+    }
   }
+  return "NULL"
+}
+
+# nets below a clock net through the tree's buffers
+proc tree_nets {root} {
+  set nets [dict create [$root getName] 1]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ![dict exists $nets [$out getName]]} {
+        dict set nets [$out getName] 1
+        lappend queue $out
+      }
+    }
+  }
+  return $nets
+}
+
+proc sram_inputs {inst} {
+  set name [$inst getName]
+  return [get_pins -quiet [list $name/addr_in* $name/wd_in* $name/we_in* $name/ce_in*]]
+}
+
+proc sram_outputs {inst} {
+  return [get_pins -quiet "[$inst getName]/rd_out*"]
+}
+
+proc worst_end {pins delay corner} {
+  return [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
+}
+
+proc retap {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+}
+
+set db [ord::get_db]
+set schedule [open [stage_file $stage.sram_clocks txt] w]
+puts $schedule [format "%-44s %6s %9s %9s %9s %9s" sram depth hold_FF setup_SS lead_FF flops]
+foreach entry $sram_clocks {
+  lassign $entry inst root
+  set pin [[$inst findITerm clk] getBBox]
   set name "clkbuf_sram_[$inst getId]"
   set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root
+  estimate_parasitics -placement
+
+  # The branch from the root net down to the clock pin of the register with
+  # the worst hold path into the SRAM, deepest first.
+  set inputs [sram_inputs $inst]
+  set worst [worst_end $inputs min FF]
+  if {$worst eq ""} {
+    error "no timed path reaches the inputs of [$inst getName]"
+  }
+  set start [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [$worst startpoint]]]]
+  set allowed [tree_nets $root]
+  set branch {}
+  set walk [[$start findITerm CLK] getNet]
+  while {$walk ne "NULL"} {
+    if {[dict exists $allowed [$walk getName]]} {
+      lappend branch $walk
+    }
+    if {[$walk getId] == [$root getId]} {
+      break
+    }
+    set driver [net_driver $walk]
+    if {$driver eq ""} {
+      break
+    }
+    set walk [driver_input $driver]
+  }
+  if {[llength $branch] == 0 || [[lindex $branch end] getId] != [$root getId]} {
+    error "the clock of [$start getName] does not come from the root net of [$inst getName]"
+  }
+
+  set depth [llength $branch]
+  foreach tap $branch {
+    incr depth -1
+    retap $buffer $tap
+    set hold [[worst_end $inputs min FF] slack]
+    if {$hold >= $sram_hold_target * 1e-12} {
+      break
+    }
+  }
+  set hold [expr {[[worst_end $inputs min FF] slack] * 1e12}]
+  set setup [expr {[[worst_end $inputs max SS] slack] * 1e12}]
+  set lead [expr {[get_property [get_pins "[get_full_name [get_cells -of_objects [$worst startpoint]]]/CLK"] arrival_min_rise] - [get_property [get_pins "[$inst getName]/clk"] arrival_min_rise]}]
+  puts $schedule [format "%-44s %6d %9.1f %9.1f %9.1f %9s" [$inst getName] $depth $hold $setup $lead [$start getName]]
+  if {$setup < $sram_setup_floor} {
+    error "setup into [$inst getName] is $setup ps after its clock was scheduled"
+  }
 }
+close $schedule
 global_connect
+
+# scan order by clock arrival
+source [file join [file dirname [info script]] scan_order.tcl]
+order_chains_by_arrival [stage_file $stage.scan_order txt]
+estimate_parasitics -placement
 
 # trunk
 # The nets between the root and the leaf buffers take a rule of double
@@ -118,8 +204,8 @@ read_constraints
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold
+repair_hold $cts_hold_margin
+repair_shift_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

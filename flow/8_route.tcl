@@ -10,12 +10,17 @@ set_dont_use $dont_use
 global_route -congestion_report_file [stage_file $stage.congestion rpt] -verbose
 
 # repair on global routes
+# The chains are ordered again by the clock arrivals on routed clock wires,
+# which move by a few ps from the tree stage's estimate.
 estimate_parasitics -global_routing
 global_route -start_incremental
+source [file join [file dirname [info script]] scan_order.tcl]
+order_chains_by_arrival [stage_file $stage.scan_order txt]
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold
+repair_hold $route_hold_margin
+repair_shift_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

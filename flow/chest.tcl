@@ -32,6 +32,12 @@ set interface_table doc/interface.rst
 # 20 ps padded every branch to the latest one.
 set clock_max_skew 40
 
+# Each SRAM clock pin taps its branch where the SRAM's inputs keep this much
+# hold slack at FF without buffers, and setup into it may not fall below the
+# floor at SS (specification, clock tree).
+set sram_hold_target 10
+set sram_setup_floor 100
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -39,6 +45,15 @@ set clock_layers M4-M7
 # placement
 set place_density 0.70
 set setup_margin 0
+
+# hold margins by stage
+# The tree stage's estimates put clock arrivals a few ps from where routing
+# puts them, so it mends only misses beyond 10 ps. Each stage mends only the
+# ends under its margin. The routed ECO keeps 2 ps for the difference
+# between its extraction and sign-off's.
+set cts_hold_margin -10
+set route_hold_margin 3
+set eco_hold_margin 2
 
 # scan
 # Chains 0 to 14 take the clk flops and the lanes' chains, chain 15 the

@@ -53,6 +53,12 @@ proc macro_lefs {} {
 set place_density 0.76
 set setup_margin 0
 
+# Hold inside a lane reads a few ps worse in flat timing than alone, so the
+# lane keeps that margin at every stage.
+set cts_hold_margin 10
+set route_hold_margin 10
+set eco_hold_margin 0
+
 proc scan_domains {} {
   return {clk {0 1}}
 }

@@ -87,17 +87,23 @@ proc report_stage {} {
   report_checks -path_delay min -group_path_count 5 >> $report
 }
 
+# Hold repair to a margin. The place-and-route tool's hook can give it
+# options of its own.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # shift paths
 # The mission-mode constraints hold scan_en at 0, so the chains get no hold
 # repair from them. A pass under the shift constraints repairs them, and the
 # mission-mode constraints are read back. Those leave the resets alone, so
 # the shift mode's case analysis on them is taken off first.
-proc repair_shift_hold {{margin ""}} {
-  if {$margin eq ""} {
-    set margin $::hold_margin
-  }
+proc repair_shift_hold {margin} {
   read_sdc [file join constraints $::level.shift.sdc]
-  repair_timing -hold -hold_margin $margin
+  repair_hold $margin
   unset_case_analysis [get_ports -quiet {rst_n reg_rst_n}]
   read_constraints
 }
@@ -242,13 +248,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 # clock tree: LVT buffers
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set hold_margin 10
+
+# Shift paths between registers whose clocks arrive within a step of each
+# other at FF need no hold buffers.
+set scan_arrival_step 5
 
 # ECO on the routed database
-# Its hold repair mends only ends that miss, since padding every end up to
-# the margin again added thousands of buffers and cost setup.
 set eco_rounds 2
-set eco_hold_margin 0
 
 # fill: filler cells of every Vt, and no decaps, which can break spacing to
 # the wires when they go in after routing
