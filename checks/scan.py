@@ -7,6 +7,7 @@ from netlist import Netlist
 from verdict import line, missing
 
 NAME = "scan_chains"
+BALANCE_PCT = 5.0
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
@@ -162,7 +163,19 @@ def judge_run():
     if status != "0":
         print(f"scan: the simulation ended with status {status}", file=sys.stderr)
     passed = line(args.name, passing, len(chains), passing == len(chains) and status == "0")
-    raise SystemExit(0 if passed else 1)
+
+    # The longest chain of a clock sets the shift time, so each clock's
+    # chains must stay within BALANCE_PCT of their mean length.
+    spread = 0.0
+    for domain in sorted({domain for _, domain, _ in chains}):
+        lengths = [length for _, name, length in chains if name == domain]
+        mean = sum(lengths) / len(lengths)
+        over = 100.0 * (max(lengths) - mean) / mean
+        print(f"scan: {domain} chains {len(lengths)}, mean {mean:.1f}, longest {max(lengths)} ({over:+.1f}%)")
+        spread = max(spread, over)
+    balanced = line(args.name.replace("scan_chains", "scan_balance"), f"{spread:.1f}", BALANCE_PCT,
+                    spread <= BALANCE_PCT)
+    raise SystemExit(0 if passed and balanced else 1)
 
 
 if args.command == "bench":

@@ -61,12 +61,23 @@ Checks
        flush a pattern without error
      - every chain (2 and 16)
      - each level's netlist
+   * - ``check-scan``
+     - ``scan_balance_chest_lane`` and ``scan_balance_chest``: how far the
+       longest chain of a clock lies above the mean of that clock's chains,
+       in percent, from the flow's chain report
+     - 5%
+     - each level's chain report
    * - ``check-xprop``
      - ``xprop_controls``: samples at which ``dmrs_ready``, ``slot_ready``,
        ``est_valid``, ``est_last`` or ``csr_ack`` is unknown after both
        resets
      - 0
      - the RTL
+   * - ``check-gates``
+     - ``gates_open_when_idle``: bench runs in which a unit clock gate gives
+       a clock edge while its unit is idle
+     - 0
+     - the RTL, every sign-off run of the testbench
 
 Inputs
 ------
@@ -184,6 +195,11 @@ returns it true. Every bit after the first full pass is compared. The top's
 chains hold the lanes' chains, so the top's flush also passes through every
 lane instance.
 
+The flush compares each chain at the length that the chain report gives, so
+a report that disagrees with the netlist fails it. The balance figure reads
+the same report. On the chains of d37ba0e (1,157 to 1,586 flops, mean
+1,437.3) it read 10.3% and failed.
+
 Reset run
 ---------
 
@@ -194,6 +210,18 @@ their minimum lengths, counted in edges of both clocks (``rst_n`` 32
 release, the control outputs are sampled between the edges of their clocks
 for 400 ``clk`` cycles and through one register read, which must be
 acknowledged.
+
+Clock gates while idle
+----------------------
+
+The testbench is run once for each of its sign-off plusargs on the RTL,
+with ``tb/chest_gate_check.sv`` bound into it, and each log goes to
+``build/checks/gates/``. The rule that the gate check applies is described
+in Verification, under Clock gates while idle. ``checks/gates.py`` counts
+the runs that failed on a gate open while idle. A run that failed for any
+other reason, or that watched no gate, also fails the check. In the ``idle``
+run every unit must have been checked for at least the length of the power
+window.
 
 Failing inputs
 --------------
@@ -227,6 +255,17 @@ Each check was seen to fail on a bad input, with the files under
    * - power
      - ``CHECK_PARASITICS=0`` on the same stages
      - both ratios fail (idle 0.010, partial 0.153, unextracted)
+   * - gates
+     - the RTL with the basis table gate's ``fit_busy | output_busy`` held
+       at 1; with ``SE`` inverted in the ingest gate
+     - every run fails on ``u_gate_basis`` or ``u_gate_ingest``, 12 of 12
+   * - gates
+     - the RTL with the dispatch gate also enabled by the ingest
+     - 11 runs fail on ``u_gate_dispatch`` in a slot's ingest; ``idle`` has no
+       slot
+   * - gates
+     - the RTL with the wrapper module renamed
+     - no gate watched, every run fails
    * - every check
      - the default stage before it exists
      - ``none``, fails
@@ -235,9 +274,10 @@ Running
 -------
 
 ``make check-insertion check-flat-timing check-cells check-scan
-check-xprop check-power`` runs them all once both levels are final. Until
-then, ``check-xprop`` needs only the RTL, and the others run on earlier
-stages with the variables above.
+check-xprop check-gates check-power`` runs them all once both levels are
+final. Until then, ``check-xprop`` and ``check-gates`` need only the RTL,
+and the others run on earlier stages with the variables above.
+``check-gates`` also runs in CI.
 
 ``make signoff`` builds both levels to GDS, checks that the committed supply
 sources match the routed top's M9 straps, runs the sign-off command on the
