@@ -9,31 +9,136 @@ specification.
 Views
 -----
 
-.. list-table::
+``make handoff`` builds the views of both levels from the last stage of each
+(``FINAL_STAGE``, by default the routed ECO round ``10_eco``) into
+``build/handoff/``, and lists every file with its SHA-256 checksum in
+``build/handoff/MANIFEST``. The top's files are the views of the macro. The
+lane's files are needed wherever the top's netlist is read, because it
+instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
+SPEF in ns and pF.
+
+.. list-table:: Views of the top, ``build/handoff/chest/``
    :header-rows: 1
 
-   * - view
-     - file (after ``make chest-final``)
-     - note
-   * - layout
-     - ``build/chest/chest.gds``
-     - the lanes and the ASAP7 cells merged; the fakeram macros are
-       abstract views only, since the kit ships no layout for them
-   * - abstract
-     - ``build/chest/chest.lef``
-     - pins on their edges, supply on M8 and M9
-   * - netlist
-     - ``build/chest/9_final.v``
-     - with the lane instances as cells
-   * - parasitics
-     - ``build/chest/9_final.spef``
-     - extracted with the kit's rules
-   * - timing
-     - ``build/chest/chest_{SS,TT,FF}.lib``
-     - one corner a session, written from an SDC without a driving cell
-   * - constraints
-     - ``constraints/chest.func.sdc``, ``constraints/chest.shift.sdc``
-     - units ps and fF
+   * - file
+     - corner
+     - content and what it rests on
+   * - ``chest.gds``
+     - none
+     - layout with the lanes and the ASAP7 cells merged. The 20 SRAM cells
+       are empty, because the kit ships only their abstracts.
+   * - ``chest.lef``
+     - none
+     - abstract of 367.2 x 185.76 um with 449 signal pins on M4 and M5,
+       obstructions over the whole outline on every layer up to M9, and
+       ``VDD`` and ``VSS`` on their straps, 50 each on M9 and 25 each on M8.
+       The abstract writer gives the supply pins their M9 shapes only, so
+       the M8 straps are added from the routed database, and the file is
+       checked to hold every strap of both layers.
+   * - ``chest_SS.lib``, ``chest_TT.lib``, ``chest_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - timing models, one corner a session, on extracted parasitics, from
+       the mission-mode constraints without the driving cell
+       (``constraints/chest.views.sdc``). The SRAMs inside are timed by the
+       kit's typical-only view with twice the derate at every corner, so
+       every arc that passes an SRAM is an estimate.
+   * - ``chest.v``
+     - none
+     - netlist of the last stage without taps and fill, as sign-off reads
+       it, with the lanes and SRAMs as cells
+   * - ``chest.pv.v``
+     - none
+     - the same netlist with taps, fill and the supply connections, for
+       physical verification
+   * - ``chest_rc_model0.spef``
+     - all
+     - parasitics from the kit's extraction rules. The rules hold a single
+       RC model, so this one file serves SS, TT and FF, as in sign-off.
+   * - ``chest.func.sdc``, ``chest.shift.sdc``
+     - all
+     - constraints of each mode with every value resolved (see below)
+
+.. list-table:: Views of the lane, ``build/handoff/chest_lane/``
+   :header-rows: 1
+
+   * - file
+     - corner
+     - content and what it rests on
+   * - ``chest_lane.gds``
+     - none
+     - layout with the ASAP7 cells merged
+   * - ``chest_lane.lef``
+     - none
+     - abstract of 40.446 x 28.08 um with 235 signal pins on M4, and
+       ``VDD`` and ``VSS`` on five M6 straps each, which the abstract writer
+       gives in full
+   * - ``chest_lane_SS.lib``, ``chest_lane_TT.lib``, ``chest_lane_FF.lib``
+     - SS, TT, FF
+     - timing models written as the top's, from
+       ``constraints/chest_lane.views.sdc``. The lane holds no SRAM.
+   * - ``chest_lane.v``, ``chest_lane.pv.v``
+     - none
+     - netlists without and with taps, fill and supplies
+   * - ``chest_lane_rc_model0.spef``
+     - all
+     - parasitics, as for the top
+   * - ``chest_lane.func.sdc``, ``chest_lane.shift.sdc``
+     - all
+     - constraints of each mode with every value resolved
+
+.. list-table:: Power, ``build/handoff/power/``
+   :header-rows: 1
+
+   * - file
+     - corner
+     - content and what it rests on
+   * - ``workload``, ``partial`` and ``idle``, each as ``.txt``, ``.rpt``
+       and ``.saif``
+     - TT
+     - power of both levels' routed netlists with extracted parasitics and
+       the activity of the testbench run's window (SAIF, scope
+       ``chest_tb/dut``), from ``make check-power``. The ``Macro`` group is
+       the SRAMs' power from their typical view, an estimate, and the other
+       groups are the standard cells.
+
+The SDC files are the project's constraints (``constraints/``) read in one
+session on the routed database, with the clock tree built and SS, TT and FF
+loaded, and written back with every value resolved. Each port delay counts
+from the clock pin of one register (``-reference_pin``), the register
+nearest the mean clock arrival at all three corners. The head of each file
+names that register for each clock, with its distance from each corner's
+mean, which is 0.3 ps or less. Sign-off picks the register afresh at each
+corner, so its budgets and these agree to within that distance. The files
+state their units and source nothing. A second session reads each file back
+and fails unless the arrival or required time at every port and corner, and
+the worst setup and hold slack, equal those of the project's constraints.
+The reference pins lie inside the block, so the files time it from its
+netlist and SPEF. At the SoC's level the Liberty views stand for it.
+
+The Liberty views leave out the constraints' exceptions that end at
+registers or ports, so ``rst_n`` and ``reg_rst_n`` appear as data inputs of
+both clocks. The SoC bounds them as the block's constraints do, by
+``set_max_delay -ignore_clock_latency`` without a hold check. The arcs
+count from the macro's clock pins and include the block's clock tree, which
+the views also give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+With ideal clocks a timer takes that tree off the arcs, as if the registers
+inside were clocked at the pin, so the macro's true timing shows with
+propagated clocks. The area in the views is that of the cells inside, SRAMs
+and lanes included (42,771.9 um2 for the top, against an outline of
+68,211 um2), so the abstract's outline is the one to place by.
+
+``make handoff-read`` reads the top's abstract and SS view into a fresh
+session under a wrapper generated from the abstract's pins, checks that both
+files name the same pins, and times the wrapper with the clocks of
+``chest.func.sdc`` and no delay outside. On the signed-off layout both files
+were read without a warning. The session found 449 signal pins and two
+supply pins in each, 900 timing arcs, and 442 ports timed against one clock.
+The resets' arcs name both clocks and stay untimed there. With propagated
+clocks the worst setup slack was 19.1 ps (``scan_out[11]``, 658.8 ps from
+``clk``), and the slowest output of ``reg_clk`` was ``csr_ack`` at 425.8 ps.
+With no delay outside, hold at the inputs misses by up to 231.9 ps
+(``slot_desc[8]``). The port budgets cover this, because they count from the
+mean clock arrival inside the block, 303.6 ps after the pin at SS.
 
 Clocks and resets
 -----------------

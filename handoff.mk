@@ -1,0 +1,111 @@
+# top views, one session a corner, as the lane's
+VIEW_CORNERS := SS TT FF
+TOP_VIEWS := $(BUILD)/chest/chest.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/chest/chest_$(corner).lib)
+$(BUILD)/chest/views.sum: flow/views.tcl flow/common.tcl constraints/chest.views.sdc constraints/chest.func.sdc \
+  $(BUILD)/chest/$(FINAL_STAGE).odb $(LANE_VIEWS) FORCE
+	$(stamp)
+$(TOP_VIEWS) &: $(BUILD)/chest/views.sum
+	$(call pnr_recipe,chest,flow/views.tcl,SS)
+	$(call pnr_recipe,chest,flow/views.tcl,TT)
+	$(call pnr_recipe,chest,flow/views.tcl,FF)
+$(TOP_VIEWS): LANE_VIEW_STAGE = $(FINAL_STAGE)
+chest-views: $(TOP_VIEWS)
+
+# hand-off views
+# Each level's views are taken from its last stage, $(FINAL_STAGE), and
+# collected in one folder with a list of checksums. The power reports are
+# taken as make check-power left them.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+export HANDOFF_STAGE := $(FINAL_STAGE)
+
+# One parasitics file for each RC model of the extraction rules, which count
+# their models on the DensityRate line.
+HANDOFF_RC_MODELS := $(shell awk '$$1 == "DensityRate" { for (i = 0; i < $$2; i++) print i }' $(KIT_RCX_RULES) 2>/dev/null)
+
+# supply straps that the abstract must show
+HANDOFF_STRAP_LAYERS_chest := M8 M9
+HANDOFF_STRAP_LAYERS_chest_lane := M6
+
+# files of each level
+define handoff_level
+HANDOFF_PHYSICAL_$(1) := $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pv.v \
+  $(foreach model,$(HANDOFF_RC_MODELS),$(HANDOFF)/$(1)/$(1)_rc_model$(model).spef)
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $$(HANDOFF_PHYSICAL_$(1)) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# netlist as sign-off reads it, without taps and fill
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/$(FINAL_STAGE).v $$@
+
+# abstract with its straps, netlist with taps, fill and supplies, parasitics
+$$(HANDOFF_PHYSICAL_$(1)) &: $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/$(1).lef flow/handoff.tcl flow/common.tcl
+	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LEF=$(BUILD)/$(1)/$(1).lef HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" \
+	  HANDOFF_STRAP_LAYERS="$(HANDOFF_STRAP_LAYERS_$(1))" $$(call pnr_session,$(1),flow/handoff.tcl,handoff)
+	@grep "^handoff:" $(BUILD)/$(1)/logs/handoff.log
+
+# Constraints with every value resolved, written in one session and read
+# back in another, which fails unless every port delay and the worst slacks
+# come out the same.
+$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/$(FINAL_STAGE).odb constraints/$(1).%.sdc flow/handoff_sdc.tcl flow/common.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/handoff $(BUILD)/$(1)/logs
+	HANDOFF_MODE=$$* HANDOFF_ROLE=write HANDOFF_SDC=$$@.new HANDOFF_PORTS=$(BUILD)/$(1)/handoff/$$*.ports \
+	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,handoff_sdc_$$*)
+	HANDOFF_MODE=$$* HANDOFF_ROLE=check HANDOFF_SDC=$$@.new HANDOFF_PORTS=$(BUILD)/$(1)/handoff/$$*.ports \
+	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,handoff_sdc_$$*_check)
+	@grep "^handoff_sdc:" $(BUILD)/$(1)/logs/handoff_sdc_$$*_check.log
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top's constraints time the lanes by their views.
+$(HANDOFF)/chest/chest.func.sdc $(HANDOFF)/chest/chest.shift.sdc: $(LANE_VIEWS)
+
+# power reports and their activity
+# They are named by absolute path, so that make takes them as they are and
+# never starts the power runs from here.
+HANDOFF_POWER := $(foreach run,$(CHECK_POWER_RUNS),$(foreach suffix,txt rpt saif,$(HANDOFF)/power/$(run).$(suffix)))
+$(abspath $(BUILD))/checks/power/%.rpt $(abspath $(BUILD))/checks/power/%.saif:
+	@echo "missing $@: run make check-power"; false
+$(HANDOFF)/power/%: $(abspath $(BUILD))/checks/power/%
+	@for database in $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb); do \
+	  test $< -nt $$database || { echo "$< is older than $$database: run make check-power"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	cp $< $@
+
+# checksums
+# A file that no rule made stops the list, so that nothing stale is handed off.
+HANDOFF_ALL := $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))) $(HANDOFF_POWER)
+HANDOFF_NAMES := $(sort $(HANDOFF_ALL:$(HANDOFF)/%=%))
+$(HANDOFF)/MANIFEST: $(HANDOFF_ALL)
+	@cd $(HANDOFF) && for file in $$(find . -type f ! -name MANIFEST | sed 's|^\./||'); do \
+	  case " $(HANDOFF_NAMES) " in *" $$file "*) ;; *) echo "$(HANDOFF)/$$file: not a hand-off file"; exit 1;; esac; \
+	done
+	cd $(HANDOFF) && sha256sum $(HANDOFF_NAMES) > MANIFEST.new && mv MANIFEST.new MANIFEST
+
+handoff: $(HANDOFF)/MANIFEST
+	@echo "handoff: $(words $(HANDOFF_NAMES)) files and MANIFEST in $(HANDOFF)"
+
+# The top's abstract and SS view read alone, under a wrapper.
+HANDOFF_READ := $(BUILD)/handoff_read
+handoff-read: $(HANDOFF)/chest/chest.lef $(HANDOFF)/chest/chest_SS.lib $(HANDOFF)/chest/chest.func.sdc flow/handoff_read.tcl
+	@mkdir -p $(HANDOFF_READ) $(BUILD)/chest/logs
+	HANDOFF_CELL=chest HANDOFF_LEF=$(HANDOFF)/chest/chest.lef HANDOFF_LIB=$(HANDOFF)/chest/chest_SS.lib \
+	  HANDOFF_SDC=$(HANDOFF)/chest/chest.func.sdc HANDOFF_READ_DIR=$(HANDOFF_READ) \
+	  $(call pnr_session,chest,flow/handoff_read.tcl,handoff_read)
+	@grep -E "WARNING|ERROR" $(BUILD)/chest/logs/handoff_read.log || echo "handoff-read: no warnings while reading"
+	@cat $(HANDOFF_READ)/chest.txt
+
+.PHONY: handoff handoff-read chest-views
