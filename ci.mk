@@ -4,9 +4,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-model ci-function ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
+.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
 
-ci: ci-lock ci-model ci-function ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
+ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
 
 ci-lock:
 	signoff lock
@@ -18,6 +18,11 @@ ci-model:
 ci-function:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest-function
 	signoff run signoff/chest_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest_lane-function
+
+# The sign-off's bench sees only the ports, so the unit clock gates are
+# checked by the project's own run of the bench.
+ci-gates:
+	$(MAKE) check-gates
 
 ci-flow:
 	$(MAKE) chest_lane-10_eco

@@ -5,7 +5,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
-  check-flat-timing check-cells check-scan check-xprop check-power equiv-lane equiv-top
+  check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top
 
 .PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS))
 

@@ -176,6 +176,73 @@ which holds one full slot from its first DMRS element to its last beat. In
 of the second slot, and the next slot waits for the window to end. In
 ``idle`` it starts 200 cycles after set-up.
 
+Clock gates while idle
+----------------------
+
+The power targets rest on the unit clock gates, which stop each unit, SRAM
+bank group and lane while it is idle. A gate that stays open changes nothing
+at the ports, and the sign-off's bench may not reach inside the design, so
+the gates are checked by a bench file of their own, ``tb/chest_gate_check.sv``.
+``make check-gates`` binds it into ``chest_tb`` and runs every sign-off
+plusarg on the RTL (see Project checks). It places a probe in every clock
+gate wrapper, the seven unit gates and one for each lane, which sees each
+rising edge of the gated clock. A run fails when no gate is watched or a
+gate belongs to no unit of the table below.
+
+The bench knows from its ports when each unit can have work. Half a cycle
+after each ``clk`` edge, once the bench has taken the edge's transfers, a
+unit is busy as the table gives, and every unit is busy while ``rst_n`` is
+asserted, because the synchronized reset is ORed into every gate's enable.
+A gated clock edge more than 16 cycles after its unit was last busy fails
+the run with ``$error`` and a line that names the gate::
+
+   BENCH FAIL clock gate u_gate_basis open while its unit is idle: a clock edge 17 cycles after the basis table last had work
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - unit
+     - busy while a slot is
+   * - ``u_gate_ingest``
+     - ingest
+     - accepted and has not yet presented an estimate beat
+   * - ``u_gate_dmrs``, ``u_gate_noise``
+     - DMRS buffer, noise store
+     - accepted and has not yet presented an estimate beat
+   * - ``u_gate_solve``
+     - solve
+     - past its last DMRS element and has not yet presented an estimate beat
+   * - ``u_gate_dispatch``, ``u_gate_output``, ``g_lane[i].u_gate_lane``
+     - dispatch, output, lanes
+     - past its last DMRS element and short of its last accepted beat
+   * - ``u_gate_basis``
+     - basis table
+     - as for the dispatch; the table is also busy while a ``BASIS`` access
+       is requested or acknowledged
+
+The table follows the slot schedule of the specification. A slot's fit
+starts only after its ingest has ended, which is after its last DMRS
+element, and its evaluation only once every coefficient word is stored, so
+a presented beat shows that the slot's ingest and fit are over. The DMRS
+buffer and the noise store are written in the ingest and read in the fit,
+and the solve works in the fit. The dispatch, the lanes and the output work
+from the fit to the slot's last beat, and the basis table is read by the
+solve, the dispatch and the register crossing. A descriptor dropped as
+illegal starts no work, and a slot cut by ``rst_n`` has none left once the
+reset ends. The bounds err towards busy: the ingest gate, for one, may stay
+open until the first beat, long after the ingest has ended.
+
+The specification gives no time for a gate to close after its unit's last
+work. The bench allows 16 cycles, which covers a memory wrapper's
+three-cycle read with room to spare. The longest seen on the RTL is 6
+cycles, after a slot's last beat.
+
+Every run prints, for each unit, the cycles through which its gates were
+checked closed, and in the ``idle`` run every unit must have been checked
+through the whole power window. The netlists flatten the wrappers, so the
+check runs on the RTL only.
+
 Targeted cases
 --------------
 
@@ -231,16 +298,25 @@ Where the specification leaves room, the bench takes these readings.
 * ``reg_rst_n`` is not asserted in the ingest, because a slot binds its noise
   settings at its fit start and would then take the resent reset values.
 
-The bench does not check internal events. The solve latency (R7), bank
+The bench does not check internal events, apart from the clock gates, which
+``make check-gates`` checks outside the sign-off. The solve latency (R7), bank
 conflicts (R2) and the FIFO level (R3) are checked by assertions in the RTL,
 which run in every bench run.
 
 Mutants that no test reaches
 ----------------------------
 
-These mutants of the sign-off draw survive every run. Each changes no value
-at the ports for inputs that the interface specification allows, for the
-reason given.
+The sign-off draws 30 mutants over all modules and 20 more in control logic
+at each level. On commit ``20573bd``, ``signoff run signoff/chest.toml
+--only lock,design,bench,coverage,mutants`` catches 27 of 30 and 18 of 20
+at the top (one more proved equivalent), and the same run of
+``signoff/chest_lane.toml`` catches 30 of 30 and 20 of 20 in the lane (three
+and four more proved equivalent). The five survivors below are all at the
+top. Each changes no value at the ports for inputs that the interface
+specification allows, for the reason given. The first two hold a clock gate
+open, which the gate check finds in every run (``make check-gates``, see
+Clock gates while idle). The sign-off's count leaves them as survivors,
+because its bench may not reach inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -251,23 +327,28 @@ reason given.
    * - ``rtl/chest.sv``, basis table clock gate
      - ``fit_busy | output_busy`` stuck at 1 in the enable
      - The gate stays open. The table wrapper holds its enable low while idle,
-       so the extra edges change only power.
+       so the extra edges change only power. Applied to the RTL, it fails the
+       gate check on ``u_gate_basis`` 17 cycles after the power-up reset.
    * - ``rtl/chest_clock_gate.sv``, test enable
      - ``SE`` inverted, so high in ``func``
      - The gate (the ingest unit's in the draw) stays open, which changes only
-       power.
+       power. Applied to the RTL, it fails the gate check on
+       ``u_gate_ingest`` 17 cycles after the power-up reset.
    * - ``rtl/chest_sequencer.sv``, ``fit_tail``
      - bit 0 of the decrement stuck at 0
      - The tail counts 7, 6, 4, 2 instead of 7 to 1, so the fit gates close
        three cycles sooner. They stay open for eight cycles after
        ``dmrs_released``, and the last DMRS read needs three. The solve is
-       idle by then, because its last projection precedes the last read.
+       idle by then, because its last projection precedes the last read. The
+       gate check looks for gates open while idle, and a gate that closes
+       sooner passes it.
    * - ``rtl/chest_solve.sv``, ``state_q``
      - ``phase_q == 4'd0`` inverted in the return to ``IDLE``
      - The solve returns to ``IDLE`` one cycle after its last system issue
        instead of at the end of that system's 16 cycles. No other logic reads
        the state in that time, and the next ``fit_start`` comes only after the
-       slot's last evaluation operation, thousands of cycles later.
+       slot's last evaluation operation, thousands of cycles later. The
+       solve's clock gate is driven by the sequencer, not by this state.
    * - ``rtl/chest_ingest_noise.sv``, ``pair_span``
      - ``element != 3'd1`` becomes ``element != 3'd0``
      - The first pair of each RB then also forms a difference, but the second

@@ -45,7 +45,7 @@ layout, which was not looked into.
 | Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes), 20 SRAMs; 104,134 after the routed ECO (88,129 top, 3 x 5,335 lane), of which 13,396 are hold buffers in the top | `runs/first-placement.rst`, `runs/top-signoff-pass.rst` |
 | Full scan and clock gating | 16 chains | 16 chains flushed at the top, 2 per lane | `make check-scan` |
 | Output bit for bit against the model | all runs | 12 of 12 runs pass | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; two of the three survivors of the first draw hold a clock gate open and fail `make check-gates` | sign-off mutants, `make check-gates` |
 | Coverage | >= 90% lines and branches | 99.8% and 99.3% | sign-off coverage, `runs/chest-signoff.txt` |
 | Equivalence, last netlist against RTL | proved | proved at both levels (`make equiv-lane equiv-top`); sign-off equiv passes | `runs/chest-signoff.txt` |
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest_lane-signoff.txt` |
@@ -77,6 +77,7 @@ The test command, which CI runs from a clean clone, is:
 
 It checks the locked limits, the reference model and its cases, the design
 description and testbench with coverage and mutants at both levels, the
+unit clock gates while their units are idle (`make check-gates`), the
 layout flow at full size through detailed routing at both levels with a gate
 on its routed reports, the early sign-off checks of constraints and taps, the floorplan and
 scan checks, and equivalence of each level's last netlist with its RTL.
@@ -86,8 +87,10 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make chest_lane-final`, `make chest-final` | a level from synthesis to GDS |
-| `make chest_lane-views` | the lane's LEF and Liberty, one corner a session |
-| `make check-insertion check-flat-timing check-cells check-power check-scan check-xprop` | the project's own checks |
+| `make chest_lane-views`, `make chest-views` | each level's LEF and Liberty, one corner a session |
+| `make handoff` | the views of both levels for chip integration in `build/handoff/`, with their checksums (integration notes, Views) |
+| `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
+| `make check-insertion check-flat-timing check-cells check-power check-scan check-xprop check-gates` | the project's own checks |
 | `make signoff` | both levels from the sources to GDS, the sign-off of each level, and every project check; fails at the end if any step failed |
 | `signoff run signoff/chest_lane.toml`, then `signoff run signoff/chest.toml` | sign-off of each level alone |
 | `python3 model/gen_cases.py` | regenerate the test cases from the reference model |
