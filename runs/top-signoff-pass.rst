@@ -18,33 +18,12 @@ pad were fed, two bump columns of each rail fed nothing, and each source
 carried about 5 mA along a 1.6 um strap of 0.25 ohm/um.
 
 Grids were compared before the next layout with OpenROAD's grid analysis on
-the top after the clock tree, with the sign-off's layer resistances, sources
-at the strap crossings under each pad, the SRAMs at 1.2 mW and a uniform
-switching activity. That estimate was a comparison only; it read 3.82% for
-the failing grid, against sign-off's 4.45%, and its script is not kept.
-
-.. list-table::
-   :header-rows: 1
-
-   * - grid (M9 pair pitch, M8 pair pitch)
-     - VDD sources
-     - estimated drop
-   * - 21.6 um, 21.6 um (failing run)
-     - 24
-     - 3.82%
-   * - 10.0 um on the bump grid, 7.2 um (one strap a pad)
-     - 32
-     - 1.55%
-   * - 7.143 um on the bump grid, 7.2 um (three straps a pad)
-     - 88
-     - 1.24%
-   * - 7.143 um on the bump grid, 5.4 um
-     - 88
-     - 1.21%
-
-The layout took the third: seven M9 strap pairs to a bump pitch, centred on
-the bump columns, and M8 pairs every 7.2 um. M8 and M9 carry no signals, so
-the denser straps cost no routing. Denser M8 gained little more.
+the top after the clock tree, with sources at the strap crossings under each
+pad. That comparison was an estimate, and its script was not kept, so its
+figures are not given here. The layout took seven M9 strap pairs to a bump
+pitch, centred on the bump columns, and M8 pairs every 7.2 um. Only the
+sign-off figures below count. M8 and M9 carry no signals, so the denser
+straps cost no routing.
 
 Scan enable
 -----------
