@@ -124,21 +124,21 @@ the views also give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 With ideal clocks a timer takes that tree off the arcs, as if the registers
 inside were clocked at the pin, so the macro's true timing shows with
 propagated clocks. The area in the views is that of the cells inside, SRAMs
-and lanes included (42,771.9 um2 for the top, against an outline of
+and lanes included (41,684.9 um2 for the top, against an outline of
 68,211 um2), so the abstract's outline is the one to place by.
 
 ``make handoff-read`` reads the top's abstract and SS view into a fresh
 session under a wrapper generated from the abstract's pins, checks that both
 files name the same pins, and times the wrapper with the clocks of
-``chest.func.sdc`` and no delay outside. On the signed-off layout both files
-were read without a warning. The session found 449 signal pins and two
+``chest.func.sdc`` and no delay outside. On the release 1.0 layout both
+files were read without a warning. The session found 449 signal pins and two
 supply pins in each, 900 timing arcs, and 442 ports timed against one clock.
 The resets' arcs name both clocks and stay untimed there. With propagated
-clocks the worst setup slack was 19.1 ps (``scan_out[11]``, 658.8 ps from
-``clk``), and the slowest output of ``reg_clk`` was ``csr_ack`` at 425.8 ps.
-With no delay outside, hold at the inputs misses by up to 231.9 ps
-(``slot_desc[8]``). The port budgets cover this, because they count from the
-mean clock arrival inside the block, 303.6 ps after the pin at SS.
+clocks the latest output of ``clk`` was ``scan_out[1]`` at 600.4 ps (77.5 ps
+of slack), and the latest of ``reg_clk`` was ``csr_ack`` at 382.4 ps. With
+no delay outside, hold at the inputs misses by up to 241.8 ps
+(``slot_desc[21]``). The port budgets cover this, because they count from
+the mean clock arrival inside the block, 299.6 ps after the pin at SS.
 
 Clocks and resets
 -----------------
@@ -149,6 +149,34 @@ clock pin is at most 380 ps at SS, so that the front end's and the
 equalizer's trees can be balanced against it. Both resets are asynchronous
 to assert and are released inside the block. ``scan_mode`` must be 0 in
 mission mode.
+
+The release layout gives these figures at SS (``make check-insertion`` and
+sign-off's clock check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - latest arrival at any flop or macro clock pin, flat
+     - 345.0 ps
+     - 380 ps
+   * - latest arrival at a lane's ``clk`` pin
+     - 211.3 ps
+     - 240 ps
+   * - latest arrival inside a lane, from its pin
+     - 103.7 ps
+     - 120 ps
+   * - mean arrival at the port registers, ``clk`` and ``reg_clk``
+     - 299.6 ps and 119.9 ps
+     - \-
+   * - skew at the registers of ``clk``
+     - 50.1 ps
+     - \-
+
+The SRAM clock pins arrive ahead of the flops that drive them, by design
+(specification, clock tree), so their arrivals lie below the flops'.
 
 Port budgets
 ------------
@@ -190,10 +218,25 @@ corner and each VSS bump 25 um east of a VDD bump. The M9 straps are placed
 for that map, three of each rail under every pad. A different bump map needs
 ``bump_pitch`` and ``bump_first`` changed in the top's layout settings and
 the sign-off's supply sources written again by ``scripts/bump_sources.py``.
-The static drop inside the block is at most 2.0% of the supply at the top level
-and 1.0% inside a lane, which leaves the rest of the SoC's budget to the
-package and the SoC grid. Each SRAM is taken at 1.2 mW in that analysis, an
-estimate, because the kit's memories have no power model.
+The static drop inside the block is at most 2.0% of the supply at the top
+level and 1.0% inside a lane, which leaves the rest of the SoC's budget to
+the package and the SoC grid. Sign-off measured 1.13% (VDD) and 1.28% (VSS)
+at the top, with the bumps above as its sources, and 0.23% in a lane, on the
+full-load workload (86.2 mW at TT). Each SRAM is taken at 1.2 mW in that
+analysis, an estimate, because the kit's memories have no power model.
+
+Limits of the memories' views
+-----------------------------
+
+The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeram7_128x64``) come with one typical Liberty view, an abstract LEF and
+no layout or power model. Every figure that rests on them is an estimate:
+
+* timing through an SRAM at SS and FF, taken from the typical view with
+  twice the derate (10%), including the top's Liberty arcs that pass one;
+* their power, 1.2 mW each, and the drop that it causes;
+* DRC and LVS of the top, which read each SRAM as an empty cell with its
+  pins, so nothing inside the macros is checked.
 
 Test
 ----
@@ -202,4 +245,8 @@ The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
 Chain 15 holds the ``reg_clk`` registers and the others the ``clk``
 registers, so no chain crosses clocks. The ASAP7 scan flops have an inverting
 output, so a chain with an odd number of flops returns the complement of its
-input. The lengths of the chains are in the layout flow's chain report.
+input. Each lane contributes two chains of 404 flops, which the top joins
+into its own. Chains 0 to 4 hold 1,438 flops, chains 5 to 14 hold 1,437
+(lane chains counted in), and chain 15 holds 354, as the layout flow's
+chain report (``5_scan_stitch.scan_chains.txt``) gives them. Shift runs at
+200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -529,9 +529,9 @@ FF). The global-route stage mends every end under 3 ps, and the routed ECO
 every end under 2 ps on extracted parasitics, against the difference between
 its extraction and sign-off's. A lane keeps 10 ps at every stage, since its
 hold reads a few ps worse in flat timing than alone. The routed tree
-gives, at SS, 286 to 326 ps to the top's flops, 303 to 328 ps to the SRAM
-clock pins, 185 to 198 ps to the lanes' clock pins and up to 104 ps inside a
-lane, against 380, 240 and 120 ps.
+of release 1.0 gives, at SS, 290 to 345 ps to the top's flops, 208 to 283 ps
+to the SRAM clock pins, 196 to 211 ps to the lanes' clock pins and up to
+104 ps inside a lane, against 380, 240 and 120 ps.
 
 Power grid
 ----------

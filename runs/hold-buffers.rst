@@ -92,11 +92,16 @@ ECO's own report at SS and FF.
      - 84,770
      - 16,741
      - -5.5, +0.3
-   * - all three fixes
+   * - all three fixes (failed equivalence, below)
      - 897 (1, 243, 653)
      - 75,639
      - 15,404
      - +4.9, +2.1
+   * - and the chain's end taken at its port buffer (release 1.0)
+     - 878
+     - 75,632
+     - 15,206
+     - +1.3, +2.1
 
 The control run shows that leaving out the padding alone removes a quarter
 of the buffers, and that the SRAM schedule and the chain order remove the
@@ -104,3 +109,17 @@ rest. The order in 15 ps steps raised the first-pass overflow by 43%. With
 5 ps steps it was 14,798, and 15,404 in the last layout, 2% over the start.
 The routed wire length grew from 761.8 mm to 780.9 mm (2.5%) with the
 ordered chains.
+
+The first layout with all three fixes failed equivalence (no relation found
+between the registers in 775 s, where the layout before took 27 s). The
+reordering had moved the start of the path from a chain's last flop to its
+``scan_out`` port, and on one chain that path began with an inverter that
+also drove logic. The chain's end is now taken at the port's buffer, and
+the release layout is proved equal to the RTL in 36 s.
+
+Sign-off of the release layout (``release-1.0.rst``) gave setup +9.9 ps and
+hold +0.3 ps at the top, against the ECO's own +1.3 ps and +2.1 ps. Its
+full-load power was 86.2 mW, against 86.3 mW before, and the standard
+cells' share in ``make check-power`` 32.40 mW against 32.6 mW. The top's
+placed cells fell from 88,129 to 75,609 and its cell area from 14,547 to
+13,461 um2.

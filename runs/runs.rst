@@ -109,6 +109,26 @@ not have.
      - 1 track
      - 0
      - 88,129
+   * - release 1.0, ``make signoff`` from a fresh clone
+     - 05b3bda
+     - ``chest_lane``
+     - ECO on the routed database
+     - sign-off +18.4
+     - 0
+     - sign-off +8.9
+     - 4 tracks on the first pass
+     - 0
+     - 5,322
+   * - release 1.0, ``make signoff`` from a fresh clone
+     - 05b3bda
+     - ``chest``
+     - ECO on the routed database
+     - +1.3 (sign-off +9.9)
+     - 0
+     - +2.1 (sign-off +0.3)
+     - 1 track (15,206 on the first pass)
+     - 0
+     - 75,609
 
 Records
 -------
@@ -121,6 +141,13 @@ Records
 * ``top-signoff-pass.rst``: the supply grid on the bump grid, the scan-enable
   repair, the top's passing sign-off, the output skid register and the
   release run of ``make signoff``.
+* ``repeatability.rst``: three builds of one commit compared stage by
+  stage, and sign-off's power and drop on identical inputs.
+* ``hold-buffers.rst``: the causes of the top's hold buffers and the runs
+  that removed them.
+* ``release-1.0.rst``: the release run of ``make signoff`` and
+  ``make handoff`` at 05b3bda, every target's figure, and what was not
+  checked. Power reports: ``power-reports.txt``.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

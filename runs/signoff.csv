@@ -2,31 +2,31 @@ name,figure,value
 chest,bench_power_from_ns,52693.1
 chest,bench_power_to_ns,77281.9
 chest,bench_slot_cycles,29353
-chest,cell_area_um2,14547.3
+chest,cell_area_um2,13461.4
 chest,core_area_um2,65840.9
 chest,die_area_um2,68211.1
 chest,excepted_endpoints,2032
 chest,exceptions,17
-chest,hold_slack_ns,0.008393
+chest,hold_slack_ns,0.000334
 chest,max_delays_ns,11.2779
 chest,period_ns,0.6779
-chest,power_mw,86.296
-chest,setup_slack_ns,0.009907
-chest,synth_cells,69002
+chest,power_mw,86.2273
+chest,setup_slack_ns,0.009867
+chest,synth_cells,68975
 chest,timed_endpoints,89395
-chest,wire_length_um,762020
+chest,wire_length_um,780742
 chest_lane,bench_power_from_ns,52693.1
 chest_lane,bench_power_to_ns,77281.9
 chest_lane,bench_slot_cycles,29353
-chest_lane,cell_area_um2,808.563
+chest_lane,cell_area_um2,808.184
 chest_lane,core_area_um2,1062.88
 chest_lane,die_area_um2,1135.72
 chest_lane,excepted_endpoints,0
 chest_lane,exceptions,3
-chest_lane,hold_slack_ns,0.01011
+chest_lane,hold_slack_ns,0.008886
 chest_lane,period_ns,0.6779
-chest_lane,power_mw,2.82839
-chest_lane,setup_slack_ns,0.017993
+chest_lane,power_mw,2.84271
+chest_lane,setup_slack_ns,0.018356
 chest_lane,synth_cells,4656
 chest_lane,timed_endpoints,3516
-chest_lane,wire_length_um,17392.5
+chest_lane,wire_length_um,18258.2

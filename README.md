@@ -10,45 +10,51 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 
 ![top level after the routed ECO](runs/chest_layout.png)
 
-**Status: signed off.** Both levels pass their whole sign-off (SIGNOFF PASS)
-in a release run of `make signoff` on commit `d37ba0e`, which also passes
-every project check and equivalence of both levels
-(`runs/top-signoff-pass.rst`). Nothing stands in `signoff/pending`. The RTL
-is frozen as of commit `46ea0a6`. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. Since the
-freeze, one change has landed: the output skid register (`cc496fa`), whose
-reason is the path from `est_ready` in the routed top's timing report. The
-layout and sign-off figures below come from commit `d37ba0e`, the function
-figures from `5beabb7` onwards, unless a row names another run.
+**Release 1.0: commit `05b3bda`, signed off at both levels.** A fresh clone
+of that commit ran `make signoff`: both levels gave SIGNOFF PASS, and every
+project check and the equivalence of both levels passed. `make handoff` then
+built the views for chip integration (`runs/release-1.0.rst`). Nothing
+stands in `signoff/pending`. The RTL is frozen as of commit `46ea0a6`. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. Since the freeze, one change has landed: the
+output skid register (`cc496fa`), whose reason is the path from `est_ready`
+in the routed top's timing report. Every figure below comes from the release
+run on `05b3bda` unless a row names another run.
 
 Closed: the specification, model, RTL and testbench, both levels routed to
-GDS and signed off, every project check, and RTL freeze. Open, with no target
-missed: the top carries 13,396 hold buffers, because the kit's hold delay
-cells are barred by the platform's dont-use list, and sign-off's drop and
-power figures moved by up to 10% between runs on the same or nearly the same
-layout, which was not looked into.
+GDS and signed off, every project check, RTL freeze, the hold buffers at the
+top (13,396 to 878, fixed at their causes, `runs/hold-buffers.rst`), the
+repeatability of the flow and of sign-off (`runs/repeatability.rst`),
+balanced scan chains, the check of the clock gates while idle, and the
+hand-off views. Open, with no target missed: the top's sign-off hold slack is
+only +0.3 ps; two mutants that hold a clock gate open survive in sign-off's
+count, since its bench sees only the ports, and are caught by the project's
+gate check (`make check-gates`); every SRAM figure rests on the kit's
+single typical view and abstract, so timing through the SRAMs, their power
+(1.2 mW each) and the DRC and LVS of the top, which read them as empty cells,
+are estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +9.9 ps, lane +18.0 ps (sign-off, both modes, SS and FF) | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +8.4 ps, lane +10.1 ps (sign-off); flat across both levels +8.7 ps | same, `make check-flat-timing` |
-| Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS and FF at both levels | same |
-| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc and slack checks pass at both levels | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Clock insertion delay | <= 380 ps | 343.1 ps to every flop and macro pin, flat; 216.8 ps to the lane pins (240); 104.3 ps inside a lane (120) | `make check-insertion` |
-| Floorplan | 2:1 at 62% | 362.88 x 181.44 um core, 62.2%; pins, macros and layers pass | `make chest-check` |
+| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +9.9 ps, lane +18.4 ps (sign-off, both modes, SS, TT and FF) | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
+| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +0.3 ps, lane +8.9 ps (sign-off); flat across both levels +2.1 ps | same, `make check-flat-timing` |
+| Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS, TT and FF at both levels | same |
+| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc, clocks and slack checks pass at both levels | same |
+| Clock insertion delay | <= 380 ps | 345.0 ps to every flop and macro pin, flat; 211.3 ps to the lane pins (240); 103.7 ps inside a lane (120) | `make check-insertion` |
+| Floorplan and die area goal | 2:1 at 62%, <= 68,300 um2 | 362.88 x 181.44 um core, 62.4%; die 68,211 um2; pins, macros and layers pass | `make chest-check`, sign-off goals |
 | Layers | signals to M7, M8 and M9 for power | pass | `make chest-check`, sign-off routing |
-| SLVT share | <= 28% of cells | 13.0% | `make check-cells` |
-| Flops behind clock gates | >= 85% | 98.1% | `make check-cells` |
-| Static IR drop | top 2.0%, lane 1.0% (3% in all) | top 1.09% (VDD) and 1.01% (VSS); lane 0.24% | `runs/top-signoff-pass.rst`, `runs/chest_lane-signoff.txt` |
-| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 4.6%, quarter load 18.2% (1.50, 5.92 and 32.6 mW of standard-cell power at TT) | `make check-power` |
-| Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | bench run `workload` |
-| Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes), 20 SRAMs; 104,134 after the routed ECO (88,129 top, 3 x 5,335 lane), of which 13,396 are hold buffers in the top | `runs/first-placement.rst`, `runs/top-signoff-pass.rst` |
-| Full scan and clock gating | 16 chains | 16 chains flushed at the top, 2 per lane | `make check-scan` |
+| SLVT share | <= 28% of cells | 19.3% | `make check-cells` |
+| Flops behind clock gates | >= 85% | 98.1%; every unit gate closed while its unit is idle in all 12 bench runs | `make check-cells`, `make check-gates` |
+| Static IR drop | top 2.0%, lane 1.0% | top 1.13% (VDD) and 1.28% (VSS); lane 0.23% | `runs/chest-signoff.txt`, `runs/chest_lane-signoff.txt` |
+| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 4.5%, quarter load 18.2% (1.44, 5.89 and 32.40 mW of standard-cell power at TT); 86.2 mW at full load in sign-off, SRAMs estimated | `make check-power`, `runs/power-reports.txt` |
+| Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | sign-off goals, bench run `workload` |
+| Size | about 85,000 cells and 20 SRAMs, placed | 86,574 cells at first placement of both levels (three lanes, `runs/first-placement.rst`), 20 SRAMs; 91,575 after the routed ECO (75,609 top, 3 x 5,322 lane), of which 878 are hold buffers in the top | sign-off placement |
+| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top, 2 per lane; 1,437 to 1,438 flops, 0.0% | `make check-scan` |
 | Output bit for bit against the model | all runs | 12 of 12 runs pass | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; two of the three survivors of the first draw hold a clock gate open and fail `make check-gates` | sign-off mutants, `make check-gates` |
-| Coverage | >= 90% lines and branches | 99.8% and 99.3% | sign-off coverage, `runs/chest-signoff.txt` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; lane 30 of 30, 20 of 20 | sign-off mutants |
+| Coverage | >= 90% lines and branches | top 99.8% and 99.3%, lane 100% | sign-off coverage |
 | Equivalence, last netlist against RTL | proved | proved at both levels (`make equiv-lane equiv-top`); sign-off equiv passes | `runs/chest-signoff.txt` |
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest_lane-signoff.txt` |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `runs/chest_lane-signoff.txt` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks) | `runs/chest-signoff.txt` |
 
 ## Documents
@@ -61,7 +67,7 @@ layout, which was not looked into.
 | `doc/verification.rst` | testbench runs, what each checks, mutants that no test reaches |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `doc/integration.rst` | views, clocks, budgets, power and test for chip integration |
-| `runs/` | run table, run records, layout pictures and sign-off excerpts |
+| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`), layout pictures, sign-off excerpts and power reports |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 ## Building and testing
