@@ -501,7 +501,7 @@ bounds skew at 40 ps at the top and 20 ps in a lane.
 
 The SRAMs need 50 ps of setup and of hold at every corner (their single
 typical view), so each SRAM clock pin is scheduled ahead of the flops that
-drive its inputs. With ``L`` the lead of the SRAM clock over a driving
+drive its inputs. With ``L`` the advance of the SRAM clock over a driving
 flop's clock at FF, the hold slack at an SRAM input is about
 ``0.95 (L + t_cq + t_d) - 50 - 8 - 0.05 t_u``, where ``t_cq`` is the flop's
 clock-to-output (35 to 38 ps for SDFH at FF), ``t_d`` the wire and any
@@ -519,7 +519,7 @@ tap at the top of that branch, takes the flop with the worst hold path into
 the SRAM, and moves the tap down that flop's clock path to the deepest net
 that still leaves 10 ps of hold slack at FF, checking that setup into the
 SRAM keeps at least 100 ps at SS. The tap never leaves the branch below the
-SRAM's own clock gate. The flow writes the chosen tap, slacks and lead of
+SRAM's own clock gate. The flow writes the chosen tap, slacks and advance of
 every SRAM with the clock tree stage.
 
 Hold is repaired in three places, each only at the ends under its margin.
