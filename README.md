@@ -32,7 +32,10 @@ count, since its bench sees only the ports, and are caught by the project's
 gate check (`make check-gates`); every SRAM figure rests on the kit's
 single typical view and abstract, so timing through the SRAMs, their power
 (1.2 mW each) and the DRC and LVS of the top, which read them as empty cells,
-are estimates.
+are estimates; the layout tool and sign-off's timer read an output delay on a
+reference register from opposite ends of its clock arrival (about 40 ps
+apart at `est_data[0]`), and which one an SoC's timer follows was not
+checked.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
