@@ -20,7 +20,9 @@ check_missing = { python3 checks/verdict.py $(1); exit 1; }
 check_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1 || (tail -20 $(1); false)
 check_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
-CHECK_RTL := $(TOP_RTL)
+CHECK_RTL ?= $(TOP_RTL)
+CHECK_TB ?= tb/chest_tb.sv
+CHECK_DESIGN ?= design.json
 CHECK_CASES := $(wildcard tests/cases/*/*)
 
 # simulation models of the kit's cells and the SRAMs
@@ -110,10 +112,10 @@ check-xprop:
 
 # unit clock gates closed while their units are idle, in every bench run on
 # the RTL, with the gate check bound into the bench
-CHECK_GATE_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) tb/chest_tb.sv tb/chest_gate_check.sv
-$(CHECK_DIR)/gates/runs.txt: $(CHECK_GATE_FILES) $(CHECK_CASES) design.json checks/gates.py
+CHECK_GATE_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) $(CHECK_TB) tb/chest_gate_check.sv
+$(CHECK_DIR)/gates/runs.txt: $(CHECK_GATE_FILES) $(CHECK_CASES) $(CHECK_DESIGN) checks/gates.py
 	@mkdir -p $(@D)
-	python3 checks/gates.py runs design.json > $@.new
+	python3 checks/gates.py runs $(CHECK_DESIGN) > $@.new
 	while read name plusargs; do \
 	  $(check_sim) --top chest_tb $(CHECK_GATE_FILES) $$plusargs > $(@D)/$$name.log 2>&1; \
 	  echo $$? > $(@D)/$$name.status; \
@@ -129,17 +131,17 @@ check-gates:
 # fast. The run on the netlists then records activity from the window's
 # start and stops at its end, and the judgement compares both windows.
 CHECK_POWER_RUNS := workload partial idle
-CHECK_BENCH := tb/chest_tb.sv $(CHECK_CASES)
+CHECK_BENCH := $(CHECK_TB) $(CHECK_CASES)
 $(CHECK_DIR)/power/%.rtl.log: $(CHECK_RTL) $(CHECK_BENCH) checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
 	@mkdir -p $(@D)
 	$(check_sim) --top chest_tb $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) \
-	  tb/chest_tb.sv +test=$* > $@ 2>&1 || true
+	  $(CHECK_TB) +test=$* > $@ 2>&1 || true
 $(CHECK_DIR)/power/%.window: $(CHECK_DIR)/power/%.rtl.log checks/power.py
 	python3 checks/power.py window $< $@
 $(CHECK_DIR)/power/%.saif: $(CHECK_DIR)/power/%.window $(CHECK_NETLISTS) $(CHECK_CELLS) checks/sram_models.sv \
     checks/power_window.sv $(CHECK_BENCH)
 	$(check_sim) --top chest_tb --top power_window -nospecify $(CHECK_CELLS) checks/sram_models.sv $(CHECK_NETLISTS) \
-	  tb/chest_tb.sv checks/power_window.sv +test=$* +power_to_ns=$$(cut -d' ' -f2 $<) \
+	  $(CHECK_TB) checks/power_window.sv +test=$* +power_to_ns=$$(cut -d' ' -f2 $<) \
 	  --activity $@ --activity-scope chest_tb.dut --activity-from $$(cut -d' ' -f3 $<) \
 	  > $(CHECK_DIR)/power/$*.log 2>&1 || (tail -20 $(CHECK_DIR)/power/$*.log; rm -f $@; false)
 $(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/power.tcl constraints/chest.func.sdc
