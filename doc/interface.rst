@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of ``chest``,
 fully enough to verify the block from it. The arithmetic that links the
 DMRS stream to the estimates is in the specification.
 
+It covers releases 1.0 and 1.1, which differ only in two register fields.
+Release 1.1 reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST`` and
+gives 0x01 in ``ID[15:8]``, where release 1.0 gives 0x00. The estimates of
+both releases are the same bit for bit.
+
 Ports
 -----
 
@@ -64,7 +69,7 @@ Ports
      - 1
      - ``clk``
      - west
-     - last element of a DMRS symbol
+     - last element of a DMRS symbol, checked in release 1.1
    * - ``slot_valid``
      - in
      - 1
@@ -170,6 +175,7 @@ Ports
 
 Every input goes straight to a flop, and every output comes from a flop (a
 ready or valid output through an AND with its domain's synchronized reset).
+The one exception is ``dmrs_last`` in release 1.0, which has no load.
 The SDC drives every input from ``BUFx2_ASAP7_75t_R`` and loads every output
 with 4 fF.
 
@@ -244,8 +250,15 @@ symbol in ascending RB order over the allocation, and six elements per RB in
 ascending subcarrier order of the CDM group. ``dmrs_last`` is high on the
 last element of each symbol, and on no other. A symbol therefore holds
 ``6 rb_count`` elements, and a slot ``6 rb_count dmrs_count``. Both ports'
-pilots share the elements through the frequency OCC. ``dmrs_last`` in any
-other place is a protocol error whose outcome is not specified.
+pilots share the elements through the frequency OCC.
+
+A marker on an element that is not its symbol's last, or a symbol's last
+element without one, is a protocol error. In both releases the slot is still
+ingested, fitted and evaluated by the descriptor's counts, so its estimates
+do not change. Release 1.0 ignores the error, and release 1.1 also sets
+``SLOT_ERROR.LAST``. Only accepted elements are checked. Elements outside a
+slot are not accepted and are not checked, and a dropped descriptor takes no
+element.
 
 ``dmrs_ready`` is high only while a slot is in ingest and the pilot
 generator is ready, so elements that arrive before their descriptor wait.
@@ -295,8 +308,9 @@ start once ``csr_ack`` is low.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4348_00LL
-     - [31:16] 0x4348, [7:0] ``LANES``
+     - 0x4348_RRLL
+     - [31:16] 0x4348, [15:8] release ``RR`` (0x00 for 1.0, 0x01 for 1.1),
+       [7:0] ``LANES``
    * - 0x0001
      - ``ERROR``
      - W1C
@@ -313,7 +327,8 @@ start once ``csr_ack`` is low.
      - ``SLOT_ERROR``
      - W1C, ``clk``
      - 0
-     - [0] ``DESC``: an illegal descriptor was dropped
+     - [0] ``DESC``: an illegal descriptor was dropped; [1] ``LAST``, release
+       1.1 only: an accepted DMRS element had a misplaced ``dmrs_last``
    * - 0x0020
      - ``NOISE_SCALE``
      - RW, setting
@@ -348,8 +363,15 @@ start once ``csr_ack`` is low.
      - entry ``e = (addr - 0x1000) >> 1``; an even address is bits [31:0] and
        an odd one bits [63:32]
 
-Unused bits read 0 and ignore writes. Any other address reads 0, ignores
-writes and is acknowledged normally.
+Unused bits read 0 and ignore writes, so ``SLOT_ERROR.LAST`` reads 0 in
+release 1.0. Any other address reads 0, ignores writes and is acknowledged
+normally.
+
+The bits of ``ERROR`` and ``SLOT_ERROR`` are sticky. Each is set by its
+event and cleared by a write with 1 in its position, and an event in the
+same cycle as that write leaves the bit set. ``SLOT_ERROR`` is in the
+``clk`` domain, so ``rst_n`` clears both of its bits and ``reg_rst_n`` alone
+leaves them as they were.
 
 Registers marked ``setting`` live in the ``reg_clk`` domain, and each has a
 working copy in the ``clk`` domain. A write updates the register and then

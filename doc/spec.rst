@@ -35,6 +35,8 @@ Names and sizes
      - ``func`` and ``shift``
    * - sizing parameter
      - ``LANES`` in ``chest``, 3 to 8
+   * - releases
+     - 1.0, and 1.1 with the framing check, read in ``ID[15:8]``
    * - supplies
      - ``VDD``, ``VSS``
 
@@ -286,7 +288,7 @@ Units
    * - ``chest``
      - top: reset synchronizers, unit clock gates, memories, lanes, output ports
    * - ``chest_ingest``
-     - Gold generator, derotation, despreading, RB averaging, noise, DMRS buffer and noise store writes
+     - port stage, Gold generator, derotation, despreading, RB averaging, noise, DMRS buffer and noise store writes, framing check (release 1.1)
    * - ``chest_gold``
      - the pilot generator with its jump
    * - ``chest_classifier``
@@ -294,9 +296,9 @@ Units
    * - ``chest_sequencer``
      - descriptor check, slot contexts, class registers, binding of settings
    * - ``chest_csr``
-     - registers on ``reg_clk``, request and acknowledge crossing, resend after reset
+     - ``ID`` and the registers on ``reg_clk``, request and acknowledge crossing, resend after reset
    * - ``chest_csr_target``
-     - the ``clk`` side of the crossing: working copies, basis access, slot status
+     - the ``clk`` side of the crossing: working copies, basis access, slot status, ``SLOT_ERROR``
    * - ``chest_solve``
      - Gram matrices, noise loading, four pivot stages (``chest_solve_stage``, ``chest_recip``)
    * - ``chest_dispatch``
@@ -341,6 +343,10 @@ DMRS buffer and noise store write), ``class_valid[1:0]`` and
 ``class_value[5:0]`` (port ``p`` in bits ``3p + 2 : 3p``), valid with
 ``ingest_done``. Ingest drives the DMRS ``ready`` towards the top.
 
+Ingest to CSR target, release 1.1 only: ``last_error`` (pulse, an accepted
+element had a misplaced ``dmrs_last``). Sequencer to CSR target:
+``desc_error`` (pulse, a descriptor was dropped).
+
 Sequencer to back end (solve and dispatch): ``fit_start`` (pulse), the slot
 parameters, ``bound_class[5:0]``, ``noise_scale[15:0]`` and
 ``noise_floor[14:0]``, held until ``issue_done``. Back end to sequencer:
@@ -373,6 +379,44 @@ is registered inside the lane. A result leaves ``LANE_LATENCY`` (8) cycles
 after its operation enters, and a lane takes an operation at most every second
 cycle. ``op_vec`` holds four complex values, entry ``m`` in bits
 ``32m + 31 : 32m``, and ``op_row`` four 16-bit values.
+
+Framing check
+-------------
+
+The ingest's port stage registers every accepted element, with
+``dmrs_last`` in ``port_last`` and its own end-of-symbol flag
+``port_symbol_end`` (from the descriptor's element count), all behind the
+``accept`` enable. ``port_valid`` is high in the cycle after each
+acceptance. Release 1.0 reads ``port_last`` only in a simulation assertion,
+so synthesis removes it and ``dmrs_last`` has no load in the routed 1.0 top.
+
+Release 1.1 registers ``port_valid & (port_last ^ port_symbol_end)``, one XOR
+of two port-stage flops, once in ``last_error`` and sends it to the CSR
+target as a one-cycle pulse. The CSR target keeps it in the sticky flop
+``last_flag`` beside the ``DESC`` flag and returns it as bit 1 of
+``SLOT_ERROR``. A pulse sets the flop and a write of 0x11 with data bit 1
+clears it, and the pulse wins when both come in one cycle. ``rst_n`` resets
+both flops. The ``ID`` value of ``chest_csr`` carries the release in bits
+15:8 (0x00 for 1.0, 0x01 for 1.1). The assertion on ``port_last`` is
+removed, because the register bit replaces it.
+
+``last_error`` loads in every cycle, and ``last_flag`` is a single flop,
+below the eight-flop groups that get a leaf gate. Both sit on ungated leaves
+of their unit clocks (the ingest unit clock and ``clk``). ``port_last``
+joins the other port-stage flops behind their ``accept`` leaf gate. The
+ingest unit clock runs during reset and for four cycles after the ingest
+goes idle, which is long after the last pulse, so ``last_error`` always
+returns to 0 before the clock stops.
+
+No timing budget changes. The compare sits between two flops of the port
+stage near the DMRS pins, and the pulse has a whole cycle to reach the CSR
+target. ``dmrs_last`` gains its first load, a port-stage flop like those of
+``dmrs_data``, under the same 305 ps input budget.
+
+Release 1.1 is made as a functional ECO on the routed release 1.0 top. The
+1.0 RTL, scripts and database stay as they are, and the change is kept as
+patches that the build applies to a copy of the sources. The section on the
+release 1.1 ECO describes its implementation on the routed database.
 
 Clocks, resets and scan
 -----------------------
@@ -560,4 +604,6 @@ RTL freeze
 The RTL is frozen as of commit ``46ea0a6``. A later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit message names that reason. One
 change has landed since: the output skid register (commit ``cc496fa``), for
-the path from ``est_ready`` in the routed top's timing report.
+the path from ``est_ready`` in the routed top's timing report. The release
+1.1 framing check leaves the frozen sources unchanged, because it is made as
+a functional ECO.

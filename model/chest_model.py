@@ -246,6 +246,9 @@ class Descriptor:
 
 H_SCALE = 3862
 
+# an element is a DMRS line, dmrs_data with dmrs_last in bit 128
+DMRS_LAST = 1 << 128
+
 
 def derotate(sample, sign):
     y_re, y_im = sample
@@ -277,6 +280,25 @@ def noise_contribution(pairs_per_antenna):
             total += abs(pairs[pair + 1][0] - pairs[pair][0])
             total += abs(pairs[pair + 1][1] - pairs[pair][1])
     return usat16(rnd(total, 4))
+
+
+def symbol_end(descriptor, index):
+    return (index + 1) % (ELEMENTS_PER_RB * descriptor.rb_count) == 0
+
+
+def framing_errors(descriptor, elements):
+    """Indices of the elements whose dmrs_last (bit 128) differs from their symbol end."""
+    return [
+        index for index, element in enumerate(elements)
+        if bool(element & DMRS_LAST) != symbol_end(descriptor, index)
+    ]
+
+
+def mark_symbol_ends(descriptor, elements):
+    return [
+        element | DMRS_LAST if symbol_end(descriptor, index) else element & ~DMRS_LAST
+        for index, element in enumerate(elements)
+    ]
 
 
 def ingest(descriptor, elements):
@@ -484,6 +506,13 @@ ADDR_BASIS = 0x1000
 ERROR_BASIS_BUSY = 1
 ERROR_CLK_RESET = 2
 SLOT_ERROR_DESC = 1
+SLOT_ERROR_LAST = 2
+
+# release: ID[15:8] and the SLOT_ERROR bits it implements
+RELEASES = {
+    "1.0": (0x00, SLOT_ERROR_DESC),
+    "1.1": (0x01, SLOT_ERROR_DESC | SLOT_ERROR_LAST),
+}
 
 # address: (mask, reset value)
 SETTINGS = {
@@ -532,8 +561,12 @@ class SlotResult:
 # block
 
 class Chest:
-    def __init__(self, lanes=6):
+    def __init__(self, lanes=6, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
         self.lanes = lanes
+        self.release = release
+        self.release_code, self.slot_error_mask = RELEASES[release]
         self.basis = [[0] * TERMS for _ in range(BASIS_ENTRIES)]
         self.classes = ClassRegisters()
         self.reset_register_domain()
@@ -555,7 +588,7 @@ class Chest:
         elif address == ADDR_ERROR:
             self.error &= ~data & 3
         elif address == ADDR_SLOT_ERROR:
-            self.slot_error &= ~data & 1
+            self.slot_error &= ~data & self.slot_error_mask
         elif ADDR_BASIS <= address < ADDR_BASIS + 2 * BASIS_ENTRIES:
             if slot_in_progress:
                 self.error |= ERROR_BASIS_BUSY
@@ -569,7 +602,7 @@ class Chest:
 
     def csr_read(self, address, slot_in_progress=False):
         if address == ADDR_ID:
-            return 0x43480000 | (self.lanes & 0xFF)
+            return 0x43480000 | self.release_code << 8 | (self.lanes & 0xFF)
         if address == ADDR_ERROR:
             return self.error
         if address == ADDR_SLOT_STATUS:
@@ -605,6 +638,8 @@ class Chest:
         # ingest and classifier
         thresholds = self.thresholds()
         estimates, noise = ingest(descriptor, elements)
+        if self.slot_error_mask & SLOT_ERROR_LAST and framing_errors(descriptor, elements):
+            self.slot_error |= SLOT_ERROR_LAST
         measured = measure_classes(descriptor, estimates, thresholds)
         self.classes.end_ingest(measured)
 

@@ -497,5 +497,119 @@ class EndToEndTest(unittest.TestCase):
             self.assertLess(abs(complex(*value) - expected), gain_tolerance(expected))
 
 
+class FramingCheckTest(unittest.TestCase):
+    def setUp(self):
+        self.descriptor = Descriptor(30, 2, 3, 3, (2, 7, 11, 0), 6, 0x2A5)
+        generator = random.Random(5)
+        channel = [
+            [complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3)) for _ in range(4)]
+            for _ in range(2)
+        ]
+        self.elements = model.mark_symbol_ends(self.descriptor, transmit(self.descriptor, channel))
+        self.symbol_length = 6 * self.descriptor.rb_count
+
+    def chest(self, release):
+        chest = model.Chest(release=release)
+        for address, data in model.basis_load_writes(polynomial_basis()):
+            chest.csr_write(address, data)
+        return chest
+
+    def moved(self, old, new):
+        elements = list(self.elements)
+        if old is not None:
+            elements[old] &= ~model.DMRS_LAST
+        if new is not None:
+            elements[new] |= model.DMRS_LAST
+        return elements
+
+    def slot_error_after(self, elements, release="1.1"):
+        chest = self.chest(release)
+        chest.run_slot(self.descriptor.encode(), elements)
+        return chest.csr_read(model.ADDR_SLOT_ERROR)
+
+    def test_markers_of_a_correct_slot(self):
+        ends = [index for index, element in enumerate(self.elements) if element & model.DMRS_LAST]
+        self.assertEqual(ends, [11, 23, 35])
+        self.assertEqual(model.framing_errors(self.descriptor, self.elements), [])
+
+    def test_id_gives_release(self):
+        self.assertEqual(model.Chest(lanes=6).csr_read(model.ADDR_ID), 0x43480006)
+        self.assertEqual(model.Chest(lanes=6, release="1.1").csr_read(model.ADDR_ID), 0x43480106)
+        chest = model.Chest(lanes=3, release="1.1")
+        chest.csr_write(model.ADDR_ID, 0)
+        self.assertEqual(chest.csr_read(model.ADDR_ID), 0x43480103)
+        with self.assertRaises(ValueError):
+            model.Chest(release="1.2")
+
+    def test_correct_slot_leaves_last_clear(self):
+        self.assertEqual(self.slot_error_after(self.elements), 0)
+
+    def test_early_marker_sets_last(self):
+        elements = self.moved(2 * self.symbol_length - 1, 2 * self.symbol_length - 2)
+        self.assertEqual(model.framing_errors(self.descriptor, elements), [22, 23])
+        self.assertEqual(self.slot_error_after(elements), model.SLOT_ERROR_LAST)
+
+    def test_late_marker_sets_last(self):
+        elements = self.moved(self.symbol_length - 1, self.symbol_length)
+        self.assertEqual(model.framing_errors(self.descriptor, elements), [11, 12])
+        self.assertEqual(self.slot_error_after(elements), model.SLOT_ERROR_LAST)
+
+    def test_missing_marker_sets_last(self):
+        for index in (self.symbol_length - 1, len(self.elements) - 1):
+            with self.subTest(index=index):
+                elements = self.moved(index, None)
+                self.assertEqual(model.framing_errors(self.descriptor, elements), [index])
+                self.assertEqual(self.slot_error_after(elements), model.SLOT_ERROR_LAST)
+
+    def test_stray_marker_sets_last(self):
+        elements = self.moved(None, 0)
+        self.assertEqual(self.slot_error_after(elements), model.SLOT_ERROR_LAST)
+
+    def test_release_10_ignores_markers(self):
+        elements = self.moved(self.symbol_length - 1, self.symbol_length)
+        self.assertEqual(self.slot_error_after(elements, release="1.0"), 0)
+        chest = self.chest("1.0")
+        chest.run_slot(Descriptor(200, 100, 1, 2, (1, 2, 0, 0), 0, 0).encode(), [])
+        chest.csr_write(model.ADDR_SLOT_ERROR, model.SLOT_ERROR_LAST)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_DESC)
+
+    def test_estimates_follow_descriptor(self):
+        reference = self.chest("1.0").run_slot(self.descriptor.encode(), self.elements)
+        unmarked = [element & ~model.DMRS_LAST for element in self.elements]
+        for elements in (self.moved(self.symbol_length - 1, self.symbol_length), unmarked):
+            result = self.chest("1.1").run_slot(self.descriptor.encode(), elements)
+            self.assertEqual(result.beats, reference.beats)
+
+    def test_write_one_clears(self):
+        chest = self.chest("1.1")
+        chest.run_slot(self.descriptor.encode(), self.moved(len(self.elements) - 1, None))
+        chest.csr_write(model.ADDR_SLOT_ERROR, 0)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
+        chest.csr_write(model.ADDR_SLOT_ERROR, model.SLOT_ERROR_DESC)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
+        chest.run_slot(self.descriptor.encode(), self.elements)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
+        chest.csr_write(model.ADDR_SLOT_ERROR, 0xFFFFFFFE)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), 0)
+
+    def test_beside_desc(self):
+        chest = self.chest("1.1")
+        illegal = Descriptor(200, 100, 1, 2, (1, 2, 0, 0), 0, 0)
+        chest.run_slot(illegal.encode(), self.moved(0, 1))
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_DESC)
+        chest.run_slot(self.descriptor.encode(), self.moved(None, 0))
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), 3)
+        chest.csr_write(model.ADDR_SLOT_ERROR, model.SLOT_ERROR_DESC)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
+
+    def test_resets(self):
+        chest = self.chest("1.1")
+        chest.run_slot(self.descriptor.encode(), self.moved(None, 0))
+        chest.reset_register_domain()
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
+        chest.reset_clock_domain()
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
