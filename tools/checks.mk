@@ -23,6 +23,7 @@ check_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 CHECK_RTL ?= $(TOP_RTL)
 CHECK_TB ?= tb/chest_tb.sv
 CHECK_DESIGN ?= design.json
+CHECK_GATE_CHECK ?= tb/chest_gate_check.sv
 CHECK_CASES := $(wildcard tests/cases/*/*)
 
 # simulation models of the kit's cells and the SRAMs
@@ -112,7 +113,7 @@ check-xprop:
 
 # unit clock gates closed while their units are idle, in every bench run on
 # the RTL, with the gate check bound into the bench
-CHECK_GATE_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) $(CHECK_TB) tb/chest_gate_check.sv
+CHECK_GATE_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) $(CHECK_TB) $(CHECK_GATE_CHECK)
 $(CHECK_DIR)/gates/runs.txt: $(CHECK_GATE_FILES) $(CHECK_CASES) $(CHECK_DESIGN) checks/gates.py
 	@mkdir -p $(@D)
 	python3 checks/gates.py runs $(CHECK_DESIGN) > $@.new
