@@ -132,6 +132,7 @@ FORCE:
 
 # equivalence checking and continuous integration
 include tools/equiv.mk
+include eco.mk
 include ci.mk
 include signoff.mk
 include tools/checks.mk

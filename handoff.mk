@@ -16,9 +16,26 @@ chest-views: $(TOP_VIEWS)
 # collected in one folder with a list of checksums. The power reports are
 # taken as make check-power left them.
 
-HANDOFF := $(BUILD)/handoff
+# Release 1.1 takes the top from the ECO's database and the lanes from
+# 1.0; HANDOFF_RELEASE=1.0 gives release 1.0's views.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 HANDOFF_MODES := func shift
-export HANDOFF_STAGE := $(FINAL_STAGE)
+HANDOFF_ROOT_chest_lane := $(BUILD)
+HANDOFF_STAGE_chest_lane := $(FINAL_STAGE)
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_ROOT_chest := $(BUILD)
+HANDOFF_STAGE_chest := $(FINAL_STAGE)
+HANDOFF_CHECKS := $(abspath $(BUILD))/checks
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_ROOT_chest := $(ECO)
+HANDOFF_STAGE_chest := 11_eco
+HANDOFF_CHECKS := $(abspath $(ECO))/checks
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_LOG := handoff_$(HANDOFF_RELEASE)
+HANDOFF_PORTS := $(BUILD)/handoff_ports-$(HANDOFF_RELEASE)
 
 # One parasitics file for each RC model of the extraction rules, which count
 # their models on the DensityRate line.
@@ -36,35 +53,41 @@ HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $$(HANDOFF
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_ROOT_$(1))/$(1)/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_ROOT_$(1))/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # netlist as sign-off reads it, without taps and fill
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).v $$@
+	cp $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).v $$@
 
 # abstract with its straps, netlist with taps, fill and supplies, parasitics
-$$(HANDOFF_PHYSICAL_$(1)) &: $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/$(1).lef flow/handoff.tcl flow/common.tcl
+$$(HANDOFF_PHYSICAL_$(1)) &: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb $(HANDOFF_ROOT_$(1))/$(1)/$(1).lef \
+  flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
-	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LEF=$(BUILD)/$(1)/$(1).lef HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" \
-	  HANDOFF_STRAP_LAYERS="$(HANDOFF_STRAP_LAYERS_$(1))" $$(call pnr_session,$(1),flow/handoff.tcl,handoff)
-	@grep "^handoff:" $(BUILD)/$(1)/logs/handoff.log
+	HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) HANDOFF_LEF=$(abspath $(HANDOFF_ROOT_$(1))/$(1)/$(1).lef) \
+	  HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" HANDOFF_STRAP_LAYERS="$(HANDOFF_STRAP_LAYERS_$(1))" \
+	  BUILD_DIR=$(abspath $(HANDOFF_ROOT_$(1))) HANDOFF_STAGE=$(HANDOFF_STAGE_$(1)) \
+	  $$(call pnr_session,$(1),flow/handoff.tcl,$(HANDOFF_LOG))
+	@grep "^handoff:" $(BUILD)/$(1)/logs/$(HANDOFF_LOG).log
 
 # Constraints with every value resolved, written in one session and read
 # back in another, which fails unless every port delay and the worst slacks
 # come out the same.
-$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/$(FINAL_STAGE).odb constraints/$(1).%.sdc flow/handoff_sdc.tcl flow/common.tcl
-	@mkdir -p $$(@D) $(BUILD)/$(1)/handoff $(BUILD)/$(1)/logs
-	HANDOFF_MODE=$$* HANDOFF_ROLE=write HANDOFF_SDC=$$@.new HANDOFF_PORTS=$(BUILD)/$(1)/handoff/$$*.ports \
-	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,handoff_sdc_$$*)
-	HANDOFF_MODE=$$* HANDOFF_ROLE=check HANDOFF_SDC=$$@.new HANDOFF_PORTS=$(BUILD)/$(1)/handoff/$$*.ports \
-	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,handoff_sdc_$$*_check)
-	@grep "^handoff_sdc:" $(BUILD)/$(1)/logs/handoff_sdc_$$*_check.log
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb constraints/$(1).%.sdc \
+  flow/handoff_sdc.tcl flow/common.tcl
+	@mkdir -p $$(@D) $(HANDOFF_PORTS) $(BUILD)/$(1)/logs
+	HANDOFF_MODE=$$* HANDOFF_ROLE=write HANDOFF_SDC=$$(abspath $$@.new) HANDOFF_PORTS=$(abspath $(HANDOFF_PORTS))/$(1).$$*.ports \
+	  BUILD_DIR=$(abspath $(HANDOFF_ROOT_$(1))) HANDOFF_STAGE=$(HANDOFF_STAGE_$(1)) \
+	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,$(HANDOFF_LOG)_sdc_$$*)
+	HANDOFF_MODE=$$* HANDOFF_ROLE=check HANDOFF_SDC=$$(abspath $$@.new) HANDOFF_PORTS=$(abspath $(HANDOFF_PORTS))/$(1).$$*.ports \
+	  BUILD_DIR=$(abspath $(HANDOFF_ROOT_$(1))) HANDOFF_STAGE=$(HANDOFF_STAGE_$(1)) \
+	  $$(call pnr_session,$(1),flow/handoff_sdc.tcl,$(HANDOFF_LOG)_sdc_$$*_check)
+	@grep "^handoff_sdc:" $(BUILD)/$(1)/logs/$(HANDOFF_LOG)_sdc_$$*_check.log
 	mv $$@.new $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -76,10 +99,10 @@ $(HANDOFF)/chest/chest.func.sdc $(HANDOFF)/chest/chest.shift.sdc: $(LANE_VIEWS)
 # They are named by absolute path, so that make takes them as they are and
 # never starts the power runs from here.
 HANDOFF_POWER := $(foreach run,$(CHECK_POWER_RUNS),$(foreach suffix,txt rpt saif,$(HANDOFF)/power/$(run).$(suffix)))
-$(abspath $(BUILD))/checks/power/%.rpt $(abspath $(BUILD))/checks/power/%.saif:
-	@echo "missing $@: run make check-power"; false
-$(HANDOFF)/power/%: $(abspath $(BUILD))/checks/power/%
-	@for database in $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb); do \
+$(HANDOFF_CHECKS)/power/%.rpt $(HANDOFF_CHECKS)/power/%.saif:
+	@echo "missing $@: run make check-power (release 1.0) or make eco-check-power (release 1.1)"; false
+$(HANDOFF)/power/%: $(HANDOFF_CHECKS)/power/%
+	@for database in $(foreach level,$(LEVELS),$(HANDOFF_ROOT_$(level))/$(level)/$(HANDOFF_STAGE_$(level)).odb); do \
 	  test $< -nt $$database || { echo "$< is older than $$database: run make check-power"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
@@ -96,16 +119,16 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_ALL)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_NAMES) > MANIFEST.new && mv MANIFEST.new MANIFEST
 
 handoff: $(HANDOFF)/MANIFEST
-	@echo "handoff: $(words $(HANDOFF_NAMES)) files and MANIFEST in $(HANDOFF)"
+	@echo "handoff: release $(HANDOFF_RELEASE), $(words $(HANDOFF_NAMES)) files and MANIFEST in $(HANDOFF)"
 
 # The top's abstract and SS view read alone, under a wrapper.
-HANDOFF_READ := $(BUILD)/handoff_read
+HANDOFF_READ := $(BUILD)/handoff_read-$(HANDOFF_RELEASE)
 handoff-read: $(HANDOFF)/chest/chest.lef $(HANDOFF)/chest/chest_SS.lib $(HANDOFF)/chest/chest.func.sdc flow/handoff_read.tcl
 	@mkdir -p $(HANDOFF_READ) $(BUILD)/chest/logs
 	HANDOFF_CELL=chest HANDOFF_LEF=$(HANDOFF)/chest/chest.lef HANDOFF_LIB=$(HANDOFF)/chest/chest_SS.lib \
 	  HANDOFF_SDC=$(HANDOFF)/chest/chest.func.sdc HANDOFF_READ_DIR=$(HANDOFF_READ) \
-	  $(call pnr_session,chest,flow/handoff_read.tcl,handoff_read)
-	@grep -E "WARNING|ERROR" $(BUILD)/chest/logs/handoff_read.log || echo "handoff-read: no warnings while reading"
+	  $(call pnr_session,chest,flow/handoff_read.tcl,$(HANDOFF_LOG)_read)
+	@grep -E "WARNING|ERROR" $(BUILD)/chest/logs/$(HANDOFF_LOG)_read.log || echo "handoff-read: no warnings while reading"
 	@cat $(HANDOFF_READ)/chest.txt
 
 .PHONY: handoff handoff-read chest-views

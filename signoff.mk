@@ -5,9 +5,10 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
-  check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top
+  check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top \
+  signoff-chest_eco $(addprefix eco-,$(ECO_CHECKS)) eco-equiv
 
-.PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-chest_eco
 
 signoff: signoff-layout
 	@failed=""; \
@@ -22,6 +23,7 @@ signoff-layout:
 	$(MAKE) chest_lane-gds
 	$(MAKE) chest_lane-views
 	$(MAKE) chest-gds
+	$(MAKE) eco-gds
 
 # The top's supply sources are committed, since every sign-off run reads
 # them. They must match the straps of the layout being signed.
@@ -33,7 +35,7 @@ signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
 # one whole sign-off run at a time, each in its own folder
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS)) signoff-chest_eco: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 check-floorplan: chest_lane-check chest-check
