@@ -164,3 +164,114 @@ prefixes and the switch between ``func`` and ``shift`` gave no failing case.
 The SRAM read path, the port margins, the bank mappings for ingest and the
 fit phase, the edge pin counts and the share of the IR-drop limit between
 the levels were recomputed and hold.
+
+Release 1.1
+-----------
+
+The framing check of release 1.1 changes the architecture, so it was
+reviewed the same way, from the requirements, the specification and the
+change alone, by working cases through it. Rows R19 to R22 come from a
+review of the plan for the change, and R23 to R27 from the review of the
+change and its RTL patch, which also ran the patched RTL under its own
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - A new flop hung on its neighbours' leaf sits behind the port stage's
+       ``accept`` gate. With one RB, one DMRS symbol and the marker missing on
+       element 6, ``accept`` falls after that element, no gated edge captures
+       the mismatch and ``LAST`` never sets; a pulse caught before a stall
+       stays at 1 and sets ``LAST`` again after every clear; with no edges
+       during reset it can read 1 after reset.
+     - serious
+     - Each new flop keeps the gating of the patched netlist: ``port_last``
+       behind the ``accept`` gate, the pulse and the sticky bit on ungated
+       leaves. The ECO stage finds the gate through the registers that share
+       the flop's clock in that netlist and stops on a mismatch.
+     - bench run ``framing`` (marker missing on a slot's last element, a bad
+       marker before a ``dmrs_valid`` gap, a clear after the stall),
+       equivalence of the ECO netlist, sign-off's gate-level runs
+   * - R20
+     - ``dmrs_last`` has no load in release 1.0, hence no port buffer, and
+       sign-off's electrical check wants one at every switching port.
+     - serious
+     - The ECO buffers ``dmrs_last`` at its pin, and its sign-off
+       configuration drops the allowance for an unread input.
+     - sign-off electrical and structure checks on the ECO layout
+   * - R21
+     - The leaf that takes ``port_last`` gains a pin and is routed again, and a
+       chain stitch changes its predecessor's load, while release 1.0 closed
+       hold with little margin at FF. Repairing only the new paths misses
+       them.
+     - serious
+     - Hold repair over every end in both modes on the routed database, at
+       the global-route margin, then skew at the port registers checked again.
+     - the ECO record's hold before and after, sign-off slack at SS and FF in
+       both modes
+   * - R22
+     - Patching only the register table leaves the DMRS stream section, the
+       run table and the configuration's reasons stale.
+     - minor
+     - The documents are edited in place for both releases.
+     - reading the landed change
+   * - R23
+     - The plan says the port stage already registers ``dmrs_last``. That
+       holds for the RTL only: release 1.0 reads ``port_last`` in an
+       assertion alone, so synthesis removed it, and the routed 1.0 top has
+       no such flop.
+     - serious
+     - The ECO adds ``port_last`` as a third new flop, behind the ``accept``
+       gate of the other port-stage flops, with the port buffer of R20.
+     - equivalence of the ECO netlist, sign-off port budgets and skew at the
+       port registers
+   * - R24
+     - The specification put the compare between two flops near the DMRS
+       pins. In the 1.0 placement ``port_symbol_end`` stands about 127 um
+       from the ``port_data`` flops, beside the ingest's worst setup path.
+     - minor
+     - The text is corrected. The ECO places ``port_last`` by its leaf gate,
+       near ``port_symbol_end``, and the new loads on 1.0 signals take
+       buffered copies or a buffer of their own.
+     - sign-off slack at SS on the ECO layout
+   * - R25
+     - The specification called ``last_error`` a one-cycle pulse. With the
+       marker on every element of a 1 RB symbol it is high for five cycles in
+       a row.
+     - minor
+     - The text says that it is high one cycle for each misplaced element;
+       the CSR target takes it as a level, so the function is unchanged.
+     - bench run ``framing`` (marker on every element)
+   * - R26
+     - The interface said that ``reg_rst_n`` alone leaves ``SLOT_ERROR`` as it
+       was. A clearing write that ``reg_rst_n`` abandons after the ``clk``
+       side has executed it has already cleared the bit.
+     - minor
+     - The interface says so, as it does for an abandoned basis write.
+     - not covered by a bench run; ``framing`` asserts ``reg_rst_n`` with no
+       access in flight (verification document, release 1.1)
+   * - R27
+     - The verification document read ``ID`` for ``LANES`` only, checked only
+       ``SLOT_ERROR.DESC``, and no run drove a misplaced marker, while the
+       removed assertion was release 1.0's only check of the marker.
+     - minor
+     - The release 1.1 bench checks the whole ``ID`` value, ``LAST`` at the
+       end of every run, and adds the run ``framing``.
+     - bench runs of release 1.1, the new-logic mutants
+
+Checked and found sound in the review of the change: every marker error on
+1 RB with one symbol and on 273 RBs with four, ``dmrs_valid`` gaps and
+``dmrs_ready`` stalls around a symbol end, the pulse falling three cycles
+after the last accepted element and about 50 cycles before the ingest's
+clock stops, ``rst_n`` in mid-stream, a random start state, the read of
+0x0011 while ``rst_n`` is asserted, a clear in the same cycle as a new
+error, a basis write to 0x1011, back-to-back slots, a dropped descriptor,
+elements offered before a descriptor, the ``ID`` value and the synthesis
+clock gating of the three new flops.

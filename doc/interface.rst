@@ -371,7 +371,9 @@ The bits of ``ERROR`` and ``SLOT_ERROR`` are sticky. Each is set by its
 event and cleared by a write with 1 in its position, and an event in the
 same cycle as that write leaves the bit set. ``SLOT_ERROR`` is in the
 ``clk`` domain, so ``rst_n`` clears both of its bits and ``reg_rst_n`` alone
-leaves them as they were.
+leaves them as they were. A clearing write that ``reg_rst_n`` abandons may
+still clear them, if the ``clk`` side executed it before the reset, as an
+abandoned basis write may already have written.
 
 Registers marked ``setting`` live in the ``reg_clk`` domain, and each has a
 working copy in the ``clk`` domain. A write updates the register and then

@@ -392,7 +392,8 @@ so synthesis removes it and ``dmrs_last`` has no load in the routed 1.0 top.
 
 Release 1.1 registers ``port_valid & (port_last ^ port_symbol_end)``, one XOR
 of two port-stage flops, once in ``last_error`` and sends it to the CSR
-target as a one-cycle pulse. The CSR target keeps it in the sticky flop
+target. It is high for one cycle for each misplaced element, so elements
+misplaced back to back keep it high for as many cycles. The CSR target keeps it in the sticky flop
 ``last_flag`` beside the ``DESC`` flag and returns it as bit 1 of
 ``SLOT_ERROR``. A pulse sets the flop and a write of 0x11 with data bit 1
 clears it, and the pulse wins when both come in one cycle. ``rst_n`` resets
@@ -408,15 +409,17 @@ ingest unit clock runs during reset and for four cycles after the ingest
 goes idle, which is long after the last pulse, so ``last_error`` always
 returns to 0 before the clock stops.
 
-No timing budget changes. The compare sits between two flops of the port
-stage near the DMRS pins, and the pulse has a whole cycle to reach the CSR
-target. ``dmrs_last`` gains its first load, a port-stage flop like those of
+No timing budget changes. The compare reads two flops of the port stage
+and the pulse has a whole cycle to reach the CSR target, both inside the
+``clk`` domain. In the 1.0 placement ``port_symbol_end`` stands about 116 um
+from the DMRS pins, so the ECO places ``port_last`` near it, on the same
+leaf gate, and the wire from the pin takes the input budget. ``dmrs_last`` gains its first load, a port-stage flop like those of
 ``dmrs_data``, under the same 305 ps input budget.
 
 Release 1.1 is made as a functional ECO on the routed release 1.0 top. The
 1.0 RTL, scripts and database stay as they are, and the change is kept as
-patches that the build applies to a copy of the sources. The section on the
-release 1.1 ECO describes its implementation on the routed database.
+patches that the build applies to a copy of the sources. Its
+implementation on the routed database is described under "Release 1.1 ECO".
 
 Clocks, resets and scan
 -----------------------
@@ -597,6 +600,63 @@ a bump row as the supply's sources, 88 for VDD and 84 for VSS, and
 ``scripts/bump_sources.py`` writes them from the routed top. A grid whose M9
 straps stood 21.6 um apart, out of step with the bumps, reached only 24 and
 20 points and dropped 4.45% of the supply, against the limit of 2.0%.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 holds no spare cells, so release 1.1 is an all-layer functional
+ECO on the routed 1.0 top database. The patched copy of the sources is
+synthesized with the 1.0 settings and views. Synthesis does not map
+unchanged logic to the same cells when a distant part changes (the patched
+netlist differs from 1.0's in most cell counts and keeps one register that
+1.0 merged), so the changed registers are found on the RTL instead. Both
+RTL trees are elaborated to single-bit gates, and a register bit is changed
+when the structure of its next-state logic, followed back to registers,
+ports, macros and constants, differs, or when it is new. For this patch
+that gives the three new flops (``u_ingest.port_last``,
+``u_ingest.last_error``, ``u_csr_target.last_flag``) and two changed ones:
+``u_csr_target.cross_read_data[1]``, which returns ``SLOT_ERROR``, and
+``u_csr.csr_rdata[8]``, whose next state holds the ``ID`` value.
+
+The ECO stage then works on the routed 1.0 database with every 1.0 cell
+locked.
+
+* The data cone of each changed or new register is copied cell for cell
+  from the patched netlist, back to registers, ports and macros, whose 1.0
+  nets it reads. Buffers in a cone are left out. Register names match, and
+  the new flops take their scan twins.
+* ``dmrs_last`` gets a port buffer at its pin, as the flow buffers every
+  input.
+* The old data cones of the changed registers lose their loads, and every
+  gate left without a load goes, back through the cone.
+* New cells start at the mean of the cells that they connect to and are
+  legalized into free sites. A new load on a 1.0 signal takes the copy of
+  the same polarity in that signal's buffer tree whose driver is nearest.
+  Where that driver is more than 15 um away, a buffer beside it takes the
+  new loads, so that no 1.0 path sees a long wire. The reset synchronizer's
+  output, which drives one gate in 1.0 and sets the timing of
+  ``est_valid`` and ``dmrs_ready``, lost 53 ps without it.
+* Each new flop hangs on the nearest leaf of the clock or gate that the
+  patched netlist gives it, found through the registers that share its
+  clock net there, and the stage stops if a leaf or a changed register's
+  own leaf comes from another gate.
+* Each new flop joins the ``clk`` chain of the nearest scanned register,
+  right after it, and takes its scan enable.
+* Hold is repaired in both modes over every end at the global-route margin
+  (3 ps), with buffers only, since the new loads on leaves and scan nets
+  move 1.0 paths. The stage stops if any 1.0 cell moved, changed or went
+  beyond the swept gates.
+* The nets of new cells and the nets that gained or lost pins lose their
+  wires and are routed again incrementally, and the stage fills, extracts
+  and writes the database, netlist and parasitics.
+
+The lanes and the SRAMs are untouched, and the lanes' 1.0 views serve the
+ECO. A metal-only change is not possible, because release 1.0 has no spare
+cells and the change needs three flops and over a hundred gates, so every
+layer from the cells up changes where new cells stand. The ECO record in
+``runs/`` lists the changed layers, the bounds on the added, removed and
+rerouted figures that it derives from the patch, and the timing before and
+after.
 
 RTL freeze
 ----------

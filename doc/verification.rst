@@ -48,7 +48,7 @@ These checks run at the ports throughout, whatever the run.
        is pending, and after a limit scaled to the case's size
 
 Before the first slot every run applies the power-up reset, reads ``ID``
-(``LANES`` from 3 to 8), writes ``setup.hex`` and checks that ``ERROR`` is 0
+(0x4348 and the release in the upper bytes, ``LANES`` from 3 to 8), writes ``setup.hex`` and checks that ``ERROR`` is 0
 and ``SLOT_STATUS`` reads 4. The bench also checks each case against the
 descriptor fields: the element and beat counts, and the ``last`` markers.
 
@@ -159,11 +159,222 @@ Runs
        case then runs and is checked.
      - R12, R16
 
-The sign-off plusargs are ``+test=workload``, ``+test=partial``,
+The release 1.0 sign-off plusargs are ``+test=workload``, ``+test=partial``,
 ``+test=idle``, ``+test=overlap``, ``+test=small``, ``+test=stalls +seed=1``,
 ``+test=stalls +seed=2 +case=workload``, ``+test=settings``,
 ``+test=traffic``, ``+test=reset_clk``, ``+test=reset_reg`` and
 ``+test=reset_both``. Together they take about 3 s of processor time at RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST`` and reads
+0x01 in ``ID`` [15:8]. Its testbench is the release 1.0 testbench with the
+patch in ``eco/``, which make applies to a copy together with the RTL patch
+(``make eco-src``). Every release 1.0 test runs in it unchanged, with these
+additions:
+
+* ``ID`` must read 0x4348_01LL.
+* At the end of every test, once its last slot has left, ``SLOT_ERROR.LAST``
+  must read 0, because every marker in the cases is in place. A set bit
+  fails the run with ``SLOT_ERROR.LAST set at the end of test NAME``. In the
+  ``stalls`` runs the idle inputs carry random markers, which must not set it.
+* ``+test=`` may name several tests separated by commas. They run one after
+  another, each from its own power-up reset with its own case and its own
+  watchdog limit, so each makes the checks of a run of its own.
+* ``+test=framing`` drives misplaced markers. ``+case=`` does not change its
+  cases.
+
+Release 1.1 removes the ingest's simulation assertion on the marker. The
+register checks of ``framing`` replace it.
+
+The sign-off bench allows twelve runs, so ``reset_clk`` and ``reset_reg``
+share one run and ``framing`` takes the freed place. The release 1.1
+plusargs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - Verilator
+     - simulator
+   * - ``+test=workload``
+     - 0.55 s
+     - 0.96 s
+   * - ``+test=partial``
+     - 0.30 s
+     - 0.34 s
+   * - ``+test=idle``
+     - 0.47 s
+     - 0.29 s
+   * - ``+test=overlap``
+     - 0.19 s
+     - 0.23 s
+   * - ``+test=small``
+     - 0.20 s
+     - 0.30 s
+   * - ``+test=stalls +seed=1``
+     - 0.16 s
+     - 0.20 s
+   * - ``+test=stalls +seed=2 +case=workload``
+     - 1.04 s
+     - 0.67 s
+   * - ``+test=settings``
+     - 0.21 s
+     - 0.19 s
+   * - ``+test=traffic``
+     - 0.54 s
+     - 0.50 s
+   * - ``+test=reset_clk,reset_reg``
+     - 0.45 s
+     - 0.53 s
+   * - ``+test=reset_both``
+     - 0.66 s
+     - 0.42 s
+   * - ``+test=framing``
+     - 0.49 s
+     - 0.44 s
+
+The times are wall-clock times of one run on the patched RTL, the Verilator
+build aside (about 50 s). Together the runs take about 5 s in either.
+
+The framing run
+~~~~~~~~~~~~~~~
+
+The ingest counts each symbol's elements from the descriptor, so a misplaced
+marker changes no estimate. ``framing`` drives the elements of the ``small``
+case, and then slot 0 of ``workload``, with some markers moved, and checks
+every beat against the case's estimates. The bench keeps its own copy of
+``LAST``: an accepted element whose marker was moved sets it, and ``rst_n``
+or a write of 1 to bit 1 clears it. After each slot ``SLOT_ERROR`` must read
+exactly that copy in bit 1 and 0 in ``DESC``. A set ``LAST`` must then be kept
+by a write of 0 and cleared by a write of 1, so the bit reads 0 after a
+correct slot only if it was cleared. After each illegal descriptor ``DESC``
+is checked as in ``small`` and ``SLOT_ERROR`` must then read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - marker
+     - also
+   * - ``small`` 0: 16 RBs, 4 symbols
+     - early in symbol 0, missing at the end of symbol 1
+     - The stream stops right after the element without its marker. ``LAST``
+       must read 1 in the gap, be cleared by a write in the gap and still read
+       0 200 cycles later, which a pulse not qualified by the element's
+       acceptance would set again. The bit is set again in symbol 1, and
+       ``rst_n`` alone is asserted in symbol 2. The first access after the
+       reset reads 0, and once the settings are valid ``LAST`` reads 0 with
+       ``ERROR`` at 0.
+   * - ``small`` 0 again
+     - doubled in symbol 1, missing on the slot's last element
+     - offered from the first ``clk`` cycle after ``rst_n``
+   * - ``small`` 1: 67 RBs, 3 symbols
+     - late (symbol 0's marker on the first element of symbol 1)
+     - Random ``dmrs_valid`` gaps, with random data and markers on the idle
+       inputs. ``reg_rst_n`` alone in the evaluation while ``LAST`` is set:
+       the first access after the reset reads 0x2 and the settings read their
+       reset values.
+   * - ``small`` 4: 1 RB, 2 symbols, then illegal 5 and 6
+     - on every element
+     - ``SLOT_ERROR`` reads 3 with both bits set, and a write of 1 to either
+       bit leaves the other set.
+   * - ``small`` 7: 1 RB, 1 symbol
+     - missing on element 6, its last
+     -
+   * - ``small`` 10 and 16: 4 RBs, 1 and 3 symbols
+     - in place
+     - ``LAST`` must read 0
+   * - ``small`` 13: 4 RBs, 2 symbols
+     - doubled in symbol 0
+     -
+   * - ``small`` 19: 4 RBs, 4 symbols
+     - moved on single elements
+     - the clear in the cycle of a new error, below
+   * - ``small`` 21: 6 RBs, 3 symbols
+     - on every element
+     -
+   * - ``small`` 22: 2 RBs, 3 symbols
+     - early in the last symbol
+     -
+   * - ``workload`` 0: 273 RBs, 4 symbols
+     - doubled in symbol 0, late from symbol 1, missing on the last element
+     - after a power-up reset with the ``workload`` case, with random
+       ``dmrs_valid`` gaps
+
+The interface specification gives a new error precedence over a clear in
+the same cycle. The bench finds that cycle from the ports. For slot 19,
+``clk`` runs at 1 ns, exactly ten cycles to a ``reg_clk`` cycle, so every
+access meets ``clk`` at the same phase and executes the same number of
+``clk`` cycles after its ``csr_req`` rises. The stream is held, and each
+attempt lets one element with a moved marker through, accepted a chosen
+number of cycles (the offset) after ``csr_req`` rises. A read of
+``SLOT_ERROR`` shows the error while the marker's pulse comes before the
+read's own cycle. Reads at offsets from 2 upwards find the first offset at
+which the error no longer shows, where the pulse falls in the access's cycle.
+Clears are then placed one offset before it, at it and one after, and must
+leave ``LAST`` at 0, 1 and 1. The first shows that the window was hit, since
+a clear one cycle after the error removes it, and the second is the case
+itself. The run fails if no read shows the error or every read does. The
+method takes a write and a read of ``SLOT_ERROR`` to pass the crossing
+alike. On the patched RTL reads show an error accepted up to 31 cycles after
+the request, and the clears at 31, 32 and 33 cycles leave 0, 1 and 1.
+
+The framing run was seen to fail on the release 1.0 RTL and on hand mutants
+of the release 1.1 logic, each applied to a copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - first failure in ``framing``
+   * - release 1.0 RTL
+     - ``ID`` reads 0x4348_0003. With ``+keep_going`` every check of ``LAST``
+       fails (29 failures, ``LAST`` never sets), and the removed ingest
+       assertion fires on the moved markers.
+   * - clear removed
+     - ``LAST`` still set after the clear in the gap
+   * - clear wins over a new error
+     - the clear at the window's cycle leaves ``LAST`` at 0
+   * - pulse not qualified by the accepted element
+     - ``LAST`` still set after the clear in the gap
+   * - pulse on the wrong polarity
+     - ``LAST`` set in the first access after ``rst_n``. The end-of-test
+       check fails ``small`` and ``workload`` too.
+   * - ``LAST`` also reset by ``reg_rst_n``
+     - the first access after ``reg_rst_n`` reads 0
+   * - ``LAST`` not reset by ``rst_n``
+     - the first access after ``rst_n`` reads 0x2
+   * - clear taken from data bit 0
+     - ``LAST`` still set after the clear in the gap
+   * - ``ID`` release byte 0x00
+     - ``ID`` reads 0x4348_0003
+
+Sign-off's mutant draw over the patched RTL gave 27 of 30 and 18 of 20 in
+control, the same survivors as release 1.0, and none of its mutants fell in
+the new logic, since the draw follows each expression's own text. The
+thirteen mutants of ``eco/mutants.tsv`` therefore cover the new logic as a
+check of the project (``make eco-mutants``). Each is one change of a kind
+that sign-off draws (an operator or signal inverted or stuck, a constant
+bit inverted, a reset lost) in a copy of the patched RTL, and each must
+fail one of the twelve runs; the unchanged copy must pass all of them. All
+thirteen are caught: the compare's valid, inputs and polarity, the port
+stage's marker, the reset values of the pulse and of ``LAST``, the set, the
+clear's data bit, address and data qualifier, ``LAST`` in the read data and
+the release byte of ``ID``. The check was seen to fail on an equivalent
+change (``last_flag | 1'b0`` in the read data), which no run can catch.
+
+The gate check of release 1.0 follows the bench's slots by their numbers.
+With several tests in one run each test numbers its slots from 0 again, so
+the check's patch in ``eco/`` restarts its count when the bench's slot count
+falls; without it the check took the ingest as idle through the second test
+of ``+test=reset_clk,reset_reg`` and through ``framing``.
+
+Not covered by a run: a clearing write of ``SLOT_ERROR`` that ``reg_rst_n``
+abandons (design review R26), whose outcome the interface leaves open, and
+the marker on every element of the 273 RB slot, which ``framing`` applies to
+slots of 1, 4 and 6 RBs only.
 
 Power windows
 -------------
