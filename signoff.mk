@@ -6,7 +6,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
   check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top \
-  signoff-chest_eco $(addprefix eco-,$(ECO_CHECKS)) eco-equiv
+  signoff-chest_eco $(addprefix eco-,$(ECO_CHECKS)) eco-equiv eco-mutants
 
 .PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-chest_eco
 

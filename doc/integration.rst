@@ -9,15 +9,20 @@ specification.
 Views
 -----
 
-``make handoff`` builds the views of both levels from the last stage of each
-(``FINAL_STAGE``, by default the routed ECO round ``10_eco``) into
-``build/handoff/``, and lists every file with its SHA-256 checksum in
-``build/handoff/MANIFEST``. The top's files are the views of the macro. The
+``make handoff`` builds the views of release 1.1 into
+``build/handoff-1.1/``: the top from the release 1.1 ECO database
+(``11_eco``) and the lane from its last stage (``FINAL_STAGE``, by default
+the routed ECO round ``10_eco``), which release 1.1 leaves as release 1.0
+built it. It lists every file with its SHA-256 checksum in ``MANIFEST``.
+``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views, with the
+top from ``10_eco``, into ``build/handoff-1.0/``. Both releases have the
+same ports, pins, outline and bumps, so a release 1.1 macro drops into a
+release 1.0 floorplan. The top's files are the views of the macro. The
 lane's files are needed wherever the top's netlist is read, because it
 instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
 SPEF in ns and pF.
 
-.. list-table:: Views of the top, ``build/handoff/chest/``
+.. list-table:: Views of the top, ``build/handoff-1.1/chest/``
    :header-rows: 1
 
    * - file
@@ -58,7 +63,7 @@ SPEF in ns and pF.
      - all
      - constraints of each mode with every value resolved (see below)
 
-.. list-table:: Views of the lane, ``build/handoff/chest_lane/``
+.. list-table:: Views of the lane, ``build/handoff-1.1/chest_lane/``
    :header-rows: 1
 
    * - file
@@ -86,7 +91,7 @@ SPEF in ns and pF.
      - all
      - constraints of each mode with every value resolved
 
-.. list-table:: Power, ``build/handoff/power/``
+.. list-table:: Power, ``build/handoff-1.1/power/``
    :header-rows: 1
 
    * - file
@@ -246,7 +251,10 @@ Chain 15 holds the ``reg_clk`` registers and the others the ``clk``
 registers, so no chain crosses clocks. The ASAP7 scan flops have an inverting
 output, so a chain with an odd number of flops returns the complement of its
 input. Each lane contributes two chains of 404 flops, which the top joins
-into its own. Chains 0 to 4 hold 1,438 flops, chains 5 to 14 hold 1,437
-(lane chains counted in), and chain 15 holds 354, as the layout flow's
-chain report (``5_scan_stitch.scan_chains.txt``) gives them. Shift runs at
+into its own. In release 1.0 chains 0 to 4 hold 1,438 flops, chains 5 to
+14 hold 1,437 (lane chains counted in), and chain 15 holds 354, as the
+layout flow's chain report (``5_scan_stitch.scan_chains.txt``) gives them.
+Release 1.1 adds its three flops to chains 0 and 2 (1,439 each) and 5
+(1,438), as the ECO's chain report gives them, so a test program must take
+each release's lengths. Shift runs at
 200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -89,7 +89,11 @@ description and testbench with coverage and mutants at both levels, the
 unit clock gates while their units are idle (`make check-gates`), the
 layout flow at full size through detailed routing at both levels with a gate
 on its routed reports, the early sign-off checks of constraints and taps, the floorplan and
-scan checks, and equivalence of each level's last netlist with its RTL.
+scan checks, and equivalence of each level's last netlist with its RTL. For
+release 1.1 it also runs the patched design and testbench through sign-off's
+lock, design and bench checks, the ECO stage on the routed 1.0 top with the
+same gate on its reports, and the equivalence of the ECO's netlist with the
+patched RTL.
 
 Other targets:
 
@@ -97,9 +101,12 @@ Other targets:
 | --- | --- |
 | `make chest_lane-final`, `make chest-final` | a level from synthesis to GDS |
 | `make chest_lane-views`, `make chest-views` | each level's LEF and Liberty, one corner a session |
-| `make handoff` | the views of both levels for chip integration in `build/handoff/`, with their checksums (integration notes, Views) |
+| `make handoff` | the release 1.1 views for chip integration in `build/handoff-1.1/`, with their checksums (integration notes, Views); `HANDOFF_RELEASE=1.0` gives release 1.0's in `build/handoff-1.0/` |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
+| `make eco-src`, `make eco-synth`, `make eco-cones` | release 1.1: the patched copy of the sources in `build/eco/src`, its synthesis, and the registers that the patch changes with the cones to copy |
+| `make eco`, `make eco-views`, `make eco-gds` | release 1.1: the ECO stage on the routed 1.0 top, its views and GDS |
+| `make eco-equiv`, `make eco-mutants`, `make eco-checks` | release 1.1: equivalence of the ECO netlist with the patched RTL, mutants of the new logic, and every project check on the ECO layout with the 1.0 lanes |
 | `make check-insertion check-flat-timing check-cells check-power check-scan check-xprop check-gates` | the project's own checks |
-| `make signoff` | both levels from the sources to GDS, the sign-off of each level, and every project check; fails at the end if any step failed |
-| `signoff run signoff/chest_lane.toml`, then `signoff run signoff/chest.toml` | sign-off of each level alone |
+| `make signoff` | both levels of release 1.0 and the release 1.1 ECO from the sources to GDS, the sign-off of the lane, the 1.0 top and the ECO, and every project check on both layouts; fails at the end if any step failed |
+| `signoff run signoff/chest_lane.toml`, `signoff run signoff/chest.toml`, `signoff run signoff/chest_eco.toml` | sign-off of the lane, the 1.0 top and the release 1.1 top alone |
 | `python3 model/gen_cases.py` | regenerate the test cases from the reference model |
