@@ -33,9 +33,11 @@ signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
 	  { echo "signoff/chest.bumps.toml does not match the layout's M9 straps; $(BUILD)/chest/bumps.toml does"; false; }
 
 # one whole sign-off run at a time, each in its own folder
-# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+# SIGNOFF_FLAGS=--release applies the release bars to every run, and
+# SIGNOFF_FLAGS_NAME adds flags to one configuration's run; --record writes
+# its figures into runs/signoff.csv, where the record check compares them.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)) signoff-chest_eco: signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*)
 
 check-floorplan: chest_lane-check chest-check

@@ -130,6 +130,17 @@ not have.
      - 0
      - 75,609
 
+   * - release 1.1 ECO, development build
+     - 37c417a
+     - ``chest``
+     - functional ECO on the routed 1.0 top
+     - +1.3 (sign-off +9.9)
+     - 0
+     - +3.1 (sign-off +0.8)
+     - \-
+     - 0
+     - 75,755
+
 Records
 -------
 
@@ -148,6 +159,9 @@ Records
 * ``release-1.0.rst``: the release run of ``make signoff`` and
   ``make handoff`` at 05b3bda, every target's figure, and what was not
   checked. Power reports: ``power-reports.txt``.
+* ``eco-1.1.rst``: the release 1.1 ECO, its changed registers, the bounds
+  that it derives from the patch, the layers it changed, the three attempts
+  at its timing and its hold before and after.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
