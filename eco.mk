@@ -128,3 +128,10 @@ eco-mutants: $(ECO_SRC)/design.json $(BUILD)/checks/cells/clock_gates.v eco/muta
 	  --sim "$(check_sim)" --models "$(BUILD)/checks/cells/clock_gates.v checks/sram_models.sv" \
 	  --design $(ECO_SRC)/design.json
 .PHONY: eco-mutants
+
+# picture of the ECO's top for runs/, supply grid hidden
+$(ECO)/chest_11_eco.png: $(ECO)/chest/11_eco.odb flow/picture.tcl | $(ECO)/chest_lane
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(ECO)) LEVEL=chest IMAGE_STAGE=11_eco IMAGE_WIDTH=900 OUT=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/picture.tcl > $(ECO)/chest/logs/picture.log 2>&1
+eco-picture: $(ECO)/chest_11_eco.png
+.PHONY: eco-picture
