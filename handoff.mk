@@ -12,9 +12,9 @@ $(TOP_VIEWS): LANE_VIEW_STAGE = $(FINAL_STAGE)
 chest-views: $(TOP_VIEWS)
 
 # hand-off views
-# Each level's views are taken from its last stage, $(FINAL_STAGE), and
-# collected in one folder with a list of checksums. The power reports are
-# taken as make check-power left them.
+# Each level's views are taken from its last stage and collected in one
+# folder with a list of checksums. The power reports are taken as make
+# check-power (release 1.0) or make eco-check-power (release 1.1) left them.
 
 # Release 1.1 takes the top from the ECO's database and the lanes from
 # 1.0; HANDOFF_RELEASE=1.0 gives release 1.0's views.
