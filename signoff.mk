@@ -34,8 +34,10 @@ signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
 
 # one whole sign-off run at a time, each in its own folder
 # SIGNOFF_FLAGS=--release applies the release bars to every run, and
-# SIGNOFF_FLAGS_NAME adds flags to one configuration's run; --record writes
-# its figures into runs/signoff.csv, where the record check compares them.
+# SIGNOFF_FLAGS_NAME adds flags to one configuration's run. --record writes
+# a run's figures into runs/signoff.csv, where the record check compares
+# them. Sign-off refuses it beside --release, so a configuration's figures
+# are recorded by a run of their own before a release run.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)) signoff-chest_eco: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*)
