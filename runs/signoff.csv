@@ -15,6 +15,22 @@ chest,setup_slack_ns,0.009867
 chest,synth_cells,68975
 chest,timed_endpoints,89395
 chest,wire_length_um,780742
+chest_eco,bench_power_from_ns,52693.1
+chest_eco,bench_power_to_ns,77281.9
+chest_eco,bench_slot_cycles,29353
+chest_eco,cell_area_um2,13473.7
+chest_eco,core_area_um2,65840.9
+chest_eco,die_area_um2,68211.1
+chest_eco,excepted_endpoints,2036
+chest_eco,exceptions,17
+chest_eco,hold_slack_ns,0.000818
+chest_eco,max_delays_ns,11.2779
+chest_eco,period_ns,0.6779
+chest_eco,power_mw,86.1769
+chest_eco,setup_slack_ns,0.009867
+chest_eco,synth_cells,68546
+chest_eco,timed_endpoints,89407
+chest_eco,wire_length_um,782518
 chest_lane,bench_power_from_ns,52693.1
 chest_lane,bench_power_to_ns,77281.9
 chest_lane,bench_slot_cycles,29353
