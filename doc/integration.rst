@@ -135,8 +135,11 @@ and lanes included (41,684.9 um2 for the top, against an outline of
 ``make handoff-read`` reads the top's abstract and SS view into a fresh
 session under a wrapper generated from the abstract's pins, checks that both
 files name the same pins, and times the wrapper with the clocks of
-``chest.func.sdc`` and no delay outside. On the release 1.0 layout both
-files were read without a warning. The session found 449 signal pins and two
+``chest.func.sdc`` and no delay outside. On the release 1.1 layout both
+files were read without a warning, with 449 signal pins, 902 timing arcs and
+443 ports timed against one clock, because ``dmrs_last`` now has its setup
+and hold arcs. On the release 1.0 layout both files were read without a
+warning. The session found 449 signal pins and two
 supply pins in each, 900 timing arcs, and 442 ports timed against one clock.
 The resets' arcs name both clocks and stay untimed there. With propagated
 clocks the latest output of ``clk`` was ``scan_out[1]`` at 600.4 ps (77.5 ps
@@ -155,29 +158,37 @@ equalizer's trees can be balanced against it. Both resets are asynchronous
 to assert and are released inside the block. ``scan_mode`` must be 0 in
 mission mode.
 
-The release layout gives these figures at SS (``make check-insertion`` and
-sign-off's clock check):
+The release layouts give these figures at SS (``make check-insertion``,
+``make eco-check-insertion`` and sign-off's clock check). The mean arrival
+and the skew are release 1.0's; release 1.1 adds three sinks to existing
+leaves.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - measured
+     - release 1.0
+     - release 1.1
      - limit
    * - latest arrival at any flop or macro clock pin, flat
      - 345.0 ps
+     - 345.5 ps
      - 380 ps
    * - latest arrival at a lane's ``clk`` pin
      - 211.3 ps
+     - 211.9 ps
      - 240 ps
    * - latest arrival inside a lane, from its pin
+     - 103.7 ps
      - 103.7 ps
      - 120 ps
    * - mean arrival at the port registers, ``clk`` and ``reg_clk``
      - 299.6 ps and 119.9 ps
+     - not measured
      - \-
    * - skew at the registers of ``clk``
      - 50.1 ps
+     - 50.2 ps
      - \-
 
 The SRAM clock pins arrive ahead of the flops that drive them, by design
@@ -225,9 +236,10 @@ for that map, three of each rail under every pad. A different bump map needs
 the sign-off's supply sources written again by ``scripts/bump_sources.py``.
 The static drop inside the block is at most 2.0% of the supply at the top
 level and 1.0% inside a lane, which leaves the rest of the SoC's budget to
-the package and the SoC grid. Sign-off measured 1.13% (VDD) and 1.28% (VSS)
-at the top, with the bumps above as its sources, and 0.23% in a lane, on the
-full-load workload (86.2 mW at TT). Each SRAM is taken at 1.2 mW in that
+the package and the SoC grid. Sign-off measured 1.13% (VDD) and 1.27% (VSS)
+at the release 1.1 top (1.13% and 1.28% at release 1.0), with the bumps
+above as its sources, and 0.23% in a lane, on the full-load workload
+(86.2 mW at TT in both releases). Each SRAM is taken at 1.2 mW in that
 analysis, an estimate, because the kit's memories have no power model.
 
 Limits of the memories' views
