@@ -3,13 +3,58 @@ Release 1.1
 
 Release 1.1 is commit c2757d1. A fresh clone of it, with an empty build
 folder, ran ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` in
-RUNTIME, then ``make handoff``, ``make handoff-read`` and
-``make handoff HANDOFF_RELEASE=1.0``. It built both levels of release 1.0
+84 minutes 19 seconds, then ``make handoff``, ``make handoff-read`` and
+``make handoff ``make handoff`` built the 29 files of release 1.1 and their checksums in
+``build/handoff-1.1/``: the top's views from the ECO database and the
+lane's from release 1.0. ``make handoff-read`` read the 1.1 top's LEF and SS
+Liberty without a warning: 449 signal and two supply pins, 902 timing arcs,
+443 ports timed against one clock and a library cell area of 41,697.2 um2.
+``make handoff HANDOFF_RELEASE=1.0`` built release 1.0's 29 files, whose
+``MANIFEST`` equals that of the release 1.0 run file for file. Power
+reports: ``power-reports-1.1.txt``. Sign-off excerpt of the 1.1 top:
+``chest_eco-signoff.txt``._RELEASE=1.0``. It built both levels of release 1.0
 from their sources to GDS, then the release 1.1 ECO on the routed 1.0 top,
 and signed off the lane, the 1.0 top and the 1.1 top, each with the release
 bars. Every project check passed on both layouts::
 
-RESULTS
+   SIGNOFF PASS chest_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   CHECK insertion_flat 345.0 380 PASS
+   CHECK insertion_lane_pins 211.3 240 PASS
+   CHECK insertion_in_lane 103.7 120 PASS
+   CHECK flat_setup_wns 0.0 0 PASS
+   CHECK flat_hold_worst 2.1 0 PASS
+   CHECK slvt_share 19.3 28 PASS
+   CHECK gated_flop_share 98.1 85 PASS
+   CHECK scan_chains_chest_lane 2 2 PASS
+   CHECK scan_balance_chest_lane 0.0 5.0 PASS
+   CHECK scan_chains_chest 16 16 PASS
+   CHECK scan_balance_chest 0.0 5.0 PASS
+   CHECK xprop_controls 0 0 PASS
+   CHECK gates_open_when_idle 0 0 PASS
+   CHECK power_idle_ratio 0.045 0.15 PASS
+   CHECK power_partial_ratio 0.182 0.4 PASS
+   equiv: chest_lane exit 0
+   equiv: chest exit 0
+   SIGNOFF PASS chest_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   CHECK insertion_flat 345.5 380 PASS
+   CHECK insertion_lane_pins 211.9 240 PASS
+   CHECK insertion_in_lane 103.7 120 PASS
+   CHECK flat_setup_wns 0.0 0 PASS
+   CHECK flat_hold_worst 3.1 0 PASS
+   CHECK slvt_share 19.3 28 PASS
+   CHECK gated_flop_share 98.1 85 PASS
+   CHECK scan_chains_chest_lane 2 2 PASS
+   CHECK scan_balance_chest_lane 0.0 5.0 PASS
+   CHECK scan_chains_chest 16 16 PASS
+   CHECK scan_balance_chest 0.1 5.0 PASS
+   CHECK xprop_controls 0 0 PASS
+   CHECK gates_open_when_idle 0 0 PASS
+   CHECK power_idle_ratio 0.045 0.15 PASS
+   CHECK power_partial_ratio 0.182 0.4 PASS
+   equiv: chest exit 0
+   CHECK eco_mutants 13 13 PASS
+   make signoff: every step passed
 
 The layouts that the clone built are byte for byte those of the
 development build and of the release 1.0 run: ``10_eco.def`` of the 1.0
@@ -99,7 +144,15 @@ each (an estimate) and the lanes by their own run, is 70.9 mW in both.
 Hand-off
 --------
 
-HANDOFF
+``make handoff`` built the 29 files of release 1.1 and their checksums in
+``build/handoff-1.1/``: the top's views from the ECO database and the
+lane's from release 1.0. ``make handoff-read`` read the 1.1 top's LEF and SS
+Liberty without a warning: 449 signal and two supply pins, 902 timing arcs,
+443 ports timed against one clock and a library cell area of 41,697.2 um2.
+``make handoff HANDOFF_RELEASE=1.0`` built release 1.0's 29 files, whose
+``MANIFEST`` equals that of the release 1.0 run file for file. Power
+reports: ``power-reports-1.1.txt``. Sign-off excerpt of the 1.1 top:
+``chest_eco-signoff.txt``.
 
 Not run or not checked
 ----------------------

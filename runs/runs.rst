@@ -141,6 +141,17 @@ not have.
      - 0
      - 75,755
 
+   * - release 1.1, ``make signoff`` from a fresh clone
+     - c2757d1
+     - ``chest``
+     - functional ECO on the routed 1.0 top
+     - sign-off +9.9
+     - 0
+     - +3.1 (sign-off +0.8)
+     - \-
+     - 0
+     - 75,755
+
 Records
 -------
 
@@ -159,6 +170,9 @@ Records
 * ``release-1.0.rst``: the release run of ``make signoff`` and
   ``make handoff`` at 05b3bda, every target's figure, and what was not
   checked. Power reports: ``power-reports.txt``.
+* ``release-1.1.rst``: the release run of ``make signoff`` and both
+  hand-offs at c2757d1, what the release bars found, and the table before
+  and after against release 1.0. Power reports: ``power-reports-1.1.txt``.
 * ``eco-1.1.rst``: the release 1.1 ECO, its changed registers, the bounds
   that it derives from the patch, the layers it changed, the three attempts
   at its timing and its hold before and after.
@@ -166,4 +180,5 @@ Records
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
 routed). Sign-off excerpts: ``chest_lane-signoff.txt``,
-``chest-signoff.txt``.
+``chest-signoff.txt``, ``chest_eco-signoff.txt``. Release 1.1 top:
+``chest_eco_layout.png``.
