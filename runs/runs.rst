@@ -141,6 +141,26 @@ not have.
      - 0
      - 75,755
 
+   * - release 1.1, first release run, failed at the ECO's sign-off (``--release --record`` refused)
+     - 869c4be
+     - ``chest``
+     - functional ECO on the routed 1.0 top
+     - +1.3
+     - 0
+     - +3.1
+     - \-
+     - 0
+     - 75,755
+   * - release 1.1, ECO figures recorded by a run of their own (SIGNOFF PASS)
+     - 728b601
+     - ``chest``
+     - functional ECO on the routed 1.0 top
+     - sign-off +9.9
+     - 0
+     - sign-off +0.8
+     - \-
+     - 0
+     - 75,755
    * - release 1.1, ``make signoff`` from a fresh clone
      - c2757d1
      - ``chest``
