@@ -152,7 +152,7 @@ not have.
      - 0
      - 75,755
    * - release 1.1, ECO figures recorded by a run of their own (SIGNOFF PASS)
-     - 728b601
+     - f47495b
      - ``chest``
      - functional ECO on the routed 1.0 top
      - sign-off +9.9
