@@ -196,6 +196,7 @@ module chest #(
   logic         slot_in_ingest;
   logic         slot_in_progress;
   logic         desc_error;
+  logic         last_error;
   logic [5:0]   class_next;
   logic [5:0]   class_holding;
   logic         csr_basis_we;
@@ -226,6 +227,7 @@ module chest #(
     .slot_in_backend     (output_active),
     .slot_in_progress    (slot_in_progress),
     .desc_error          (desc_error),
+    .last_error          (last_error),
     .class_next          (class_next),
     .class_holding       (class_holding),
     .basis_en            (csr_basis_en),
@@ -345,6 +347,7 @@ module chest #(
     .thresh       (thresh),
     .settings_valid (settings_valid),
     .ingest_done  (ingest_done),
+    .last_error   (last_error),
     .class_valid  (class_valid),
     .class_value  (class_value),
     .dmrs_en      (ingest_dmrs_en),

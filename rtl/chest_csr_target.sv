@@ -24,6 +24,7 @@ module chest_csr_target (
   input  logic         slot_in_backend,
   input  logic         slot_in_progress,
   input  logic         desc_error,
+  input  logic         last_error,
   input  logic [5:0]   class_next,
   input  logic [5:0]   class_holding,
 
@@ -53,6 +54,7 @@ module chest_csr_target (
   logic        setting_write;
   logic [31:0] register_read;
   logic        desc_flag;
+  logic        last_flag;
 
   logic        basis_enable_q;
   logic        basis_write_q;
@@ -97,7 +99,7 @@ module chest_csr_target (
     if (~op_write & ~op_basis) begin
       case (op_address)
         8'h10: register_read = {29'd0, settings_valid, slot_in_backend, slot_in_ingest};
-        8'h11: register_read = {31'd0, desc_flag};
+        8'h11: register_read = {30'd0, last_flag, desc_flag};
         8'h40: register_read = {17'd0, class_holding[5:3], 1'b0, class_holding[2:0], 1'b0, class_next[5:3], 1'b0, class_next[2:0]};
         default: register_read = 32'd0;
       endcase
@@ -204,6 +206,19 @@ module chest_csr_target (
     end
     else if (execute & op_write & ~op_basis & (op_address == 8'h11) & op_data[0]) begin
       desc_flag <= 1'b0;
+    end
+  end
+
+  // framing error, a new error wins over the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_flag <= 1'b0;
+    end
+    else if (last_error) begin
+      last_flag <= 1'b1;
+    end
+    else if (execute & op_write & ~op_basis & (op_address == 8'h11) & op_data[1]) begin
+      last_flag <= 1'b0;
     end
   end
 

@@ -16,6 +16,7 @@ module chest_ingest (
   input  logic [111:0]      thresh,
   input  logic              settings_valid,
   output logic              ingest_done,
+  output logic              last_error,
   output logic [1:0]        class_valid,
   output logic [5:0]        class_value,
   output logic [8:0]        dmrs_en,
@@ -251,6 +252,17 @@ module chest_ingest (
       port_last <= dmrs_last;
       port_symbol_end <= symbol_remaining == 11'd1;
       port_slot_end <= (symbol_remaining == 11'd1) & (symbols_left == 3'd1);
+    end
+  end
+
+  // framing check: an element whose dmrs_last differs from the ingest's own
+  // end-of-symbol flag, a pulse to SLOT_ERROR.LAST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_error <= 1'b0;
+    end
+    else begin
+      last_error <= port_valid & (port_last ^ port_symbol_end);
     end
   end
 
@@ -711,7 +723,6 @@ module chest_ingest (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($time == 0 || ((dmrs_en & (dmrs_en - 9'd1)) == 9'd0));
-      assert ($time == 0 || (~port_valid | (port_last == port_symbol_end)));
       assert ($time == 0 || (noise_valid == event_stage[8]));
       assert ($time == 0 || (~port_valid | gold_running));
     end
