@@ -132,7 +132,7 @@ FORCE:
 
 # equivalence checking and continuous integration
 include tools/equiv.mk
-include eco.mk
+include release.mk
 include ci.mk
 include signoff.mk
 include tools/checks.mk

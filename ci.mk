@@ -4,9 +4,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-eco
+.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
 
-ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-eco
+ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv
 
 ci-lock:
 	signoff lock
@@ -42,7 +42,7 @@ ci-layout-gate: ci-gate-chest_lane ci-gate-chest
 
 ci-gate-%:
 	$(call pnr_recipe,$*,flow/gate.tcl,)
-	python3 scripts/layout_gate.py $(BUILD)/$*/gate.rpt $(BUILD)/$*/$(GATE_STAGE).drc.rpt $* signoff/pending
+	python3 scripts/layout_gate.py $(BUILD)/$*/gate.rpt $(BUILD)/$*/$(GATE_STAGE).drc.rpt $* tb/pending
 
 ci-floorplan:
 	$(MAKE) chest_lane-check
@@ -51,12 +51,3 @@ ci-floorplan:
 ci-equiv:
 	$(MAKE) equiv-lane
 	$(MAKE) equiv-top
-
-# release 1.1: the patched bench, the ECO stage on the 1.0 routed top with
-# the same gate, and the equivalence of its netlist with the patched RTL
-ci-eco:
-	$(MAKE) eco-src
-	signoff run signoff/chest_eco.toml --only lock,design,bench --out $(CI)/chest_eco-function
-	$(MAKE) eco
-	$(MAKE) eco-gate
-	$(MAKE) eco-equiv

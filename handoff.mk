@@ -13,29 +13,19 @@ chest-views: $(TOP_VIEWS)
 
 # hand-off views
 # Each level's views are taken from its last stage and collected in one
-# folder with a list of checksums. The power reports are taken as make
-# check-power (release 1.0) or make eco-check-power (release 1.1) left them.
-
-# Release 1.1 takes the top from the ECO's database and the lanes from
-# 1.0; HANDOFF_RELEASE=1.0 gives release 1.0's views.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+# folder with a list of checksums, beside the power reports as make
+# check-power left them. Earlier releases hand off from their own commits
+# (release.mk).
+RELEASE := 2.0
+HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := func shift
 HANDOFF_ROOT_chest_lane := $(BUILD)
 HANDOFF_STAGE_chest_lane := $(FINAL_STAGE)
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ROOT_chest := $(BUILD)
 HANDOFF_STAGE_chest := $(FINAL_STAGE)
 HANDOFF_CHECKS := $(abspath $(BUILD))/checks
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_ROOT_chest := $(ECO)
-HANDOFF_STAGE_chest := 11_eco
-HANDOFF_CHECKS := $(abspath $(ECO))/checks
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
-HANDOFF_LOG := handoff_$(HANDOFF_RELEASE)
-HANDOFF_PORTS := $(BUILD)/handoff_ports-$(HANDOFF_RELEASE)
+HANDOFF_LOG := handoff_$(RELEASE)
+HANDOFF_PORTS := $(BUILD)/handoff_ports-$(RELEASE)
 
 # One parasitics file for each RC model of the extraction rules, which count
 # their models on the DensityRate line.
@@ -100,7 +90,7 @@ $(HANDOFF)/chest/chest.func.sdc $(HANDOFF)/chest/chest.shift.sdc: $(LANE_VIEWS)
 # never starts the power runs from here.
 HANDOFF_POWER := $(foreach run,$(CHECK_POWER_RUNS),$(foreach suffix,txt rpt saif,$(HANDOFF)/power/$(run).$(suffix)))
 $(HANDOFF_CHECKS)/power/%.rpt $(HANDOFF_CHECKS)/power/%.saif:
-	@echo "missing $@: run make check-power (release 1.0) or make eco-check-power (release 1.1)"; false
+	@echo "missing $@: run make check-power"; false
 $(HANDOFF)/power/%: $(HANDOFF_CHECKS)/power/%
 	@for database in $(foreach level,$(LEVELS),$(HANDOFF_ROOT_$(level))/$(level)/$(HANDOFF_STAGE_$(level)).odb); do \
 	  test $< -nt $$database || { echo "$< is older than $$database: run make check-power"; exit 1; }; \
@@ -119,10 +109,10 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_ALL)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_NAMES) > MANIFEST.new && mv MANIFEST.new MANIFEST
 
 handoff: $(HANDOFF)/MANIFEST
-	@echo "handoff: release $(HANDOFF_RELEASE), $(words $(HANDOFF_NAMES)) files and MANIFEST in $(HANDOFF)"
+	@echo "handoff: release $(RELEASE), $(words $(HANDOFF_NAMES)) files and MANIFEST in $(HANDOFF)"
 
 # The top's abstract and SS view read alone, under a wrapper.
-HANDOFF_READ := $(BUILD)/handoff_read-$(HANDOFF_RELEASE)
+HANDOFF_READ := $(BUILD)/handoff_read-$(RELEASE)
 handoff-read: $(HANDOFF)/chest/chest.lef $(HANDOFF)/chest/chest_SS.lib $(HANDOFF)/chest/chest.func.sdc flow/handoff_read.tcl
 	@mkdir -p $(HANDOFF_READ) $(BUILD)/chest/logs
 	HANDOFF_CELL=chest HANDOFF_LEF=$(HANDOFF)/chest/chest.lef HANDOFF_LIB=$(HANDOFF)/chest/chest_SS.lib \

@@ -6,9 +6,9 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
   check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top \
-  signoff-chest_eco $(addprefix eco-,$(ECO_CHECKS)) eco-equiv eco-mutants
+  framing-mutants
 
-.PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-chest_eco
+.PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS))
 
 signoff: signoff-layout
 	@failed=""; \
@@ -23,7 +23,6 @@ signoff-layout:
 	$(MAKE) chest_lane-gds
 	$(MAKE) chest_lane-views
 	$(MAKE) chest-gds
-	$(MAKE) eco-gds
 
 # The top's supply sources are committed, since every sign-off run reads
 # them. They must match the straps of the layout being signed.
@@ -39,7 +38,14 @@ signoff-bumps: $(BUILD)/chest/$(FINAL_STAGE).odb
 # them. Sign-off refuses it beside --release, so a configuration's figures
 # are recorded by a run of their own before a release run.
 SIGNOFF_FLAGS ?=
-$(addprefix signoff-,$(LEVELS)) signoff-chest_eco: signoff-%:
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*)
 
 check-floorplan: chest_lane-check chest-check
+
+# Sign-off's mutant draw, taken from the text of each expression, has no
+# mutant in the framing check, so its own list is run against the bench.
+framing-mutants: $(BUILD)/checks/cells/clock_gates.v checks/framing_mutants.tsv scripts/framing_mutants.py
+	python3 scripts/framing_mutants.py --list checks/framing_mutants.tsv --out $(BUILD)/framing_mutants \
+	  --sim "$(check_sim)" --models "$(BUILD)/checks/cells/clock_gates.v checks/sram_models.sv" --design design.json
+.PHONY: framing-mutants

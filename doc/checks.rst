@@ -78,11 +78,11 @@ Checks
        a clock edge while its unit is idle
      - 0
      - the RTL, every sign-off run of the testbench
-   * - ``eco-mutants``
-     - ``eco_mutants``: mutants of the release 1.1 logic in
-       ``eco/mutants.tsv`` that some bench run catches
+   * - ``framing-mutants``
+     - ``framing_mutants``: mutants of the framing check in
+       ``checks/framing_mutants.tsv`` that some bench run catches
      - every one (13)
-     - the patched RTL and testbench
+     - the RTL and testbench
 
 Inputs
 ------
@@ -109,13 +109,8 @@ is given another:
      - 0 runs flat timing and power without SPEF, for a trial before
        routing; both checks then fail whatever their figures
    * - ``CHECK_RTL``, ``CHECK_TB``, ``CHECK_DESIGN``, ``CHECK_GATE_CHECK``
-     - the release 1.0 sources
+     - the sources
      - RTL, testbench, design file and gate check of the simulations
-
-For release 1.1, ``make eco-checks`` (or ``eco-check-NAME`` for one) runs
-every check above on the ECO's top (``build/eco/chest/11_eco.odb``) with the
-release 1.0 lanes, and on the patched RTL, testbench and gate check under
-``build/eco/src``. Its files go to ``build/eco/checks/``.
 
 For each level, the place-and-route tool writes the netlist
 (``build/checks/LEVEL/final.v``) from the database and, when the database is

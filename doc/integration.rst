@@ -9,20 +9,20 @@ specification.
 Views
 -----
 
-``make handoff`` builds the views of release 1.1 into
-``build/handoff-1.1/``: the top from the release 1.1 ECO database
-(``11_eco``) and the lane from its last stage (``FINAL_STAGE``, by default
-the routed ECO round ``10_eco``), which release 1.1 leaves as release 1.0
-built it. It lists every file with its SHA-256 checksum in ``MANIFEST``.
-``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views, with the
-top from ``10_eco``, into ``build/handoff-1.0/``. Both releases have the
-same ports, pins, outline and bumps, so a release 1.1 macro drops into a
-release 1.0 floorplan. The top's files are the views of the macro. The
+``make handoff`` builds the views of the main line's release into
+``build/handoff-2.0/`` from each level's last stage (``FINAL_STAGE``, by
+default the routed ECO round ``10_eco``) and lists every file with its
+SHA-256 checksum in ``MANIFEST``. An earlier release's views come from its
+own commit: ``make release-build-1.1`` checks it out under
+``build/release-1.1/tree`` and rebuilds it, and ``make handoff`` there gives
+release 1.1's views (and ``HANDOFF_RELEASE=1.0`` release 1.0's). Every
+release has the same ports, pins, outline and bumps, so a later macro drops
+into an earlier floorplan. The top's files are the views of the macro. The
 lane's files are needed wherever the top's netlist is read, because it
 instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
 SPEF in ns and pF.
 
-.. list-table:: Views of the top, ``build/handoff-1.1/chest/``
+.. list-table:: Views of the top, ``build/handoff-2.0/chest/``
    :header-rows: 1
 
    * - file
@@ -63,7 +63,7 @@ SPEF in ns and pF.
      - all
      - constraints of each mode with every value resolved (see below)
 
-.. list-table:: Views of the lane, ``build/handoff-1.1/chest_lane/``
+.. list-table:: Views of the lane, ``build/handoff-2.0/chest_lane/``
    :header-rows: 1
 
    * - file
@@ -91,7 +91,7 @@ SPEF in ns and pF.
      - all
      - constraints of each mode with every value resolved
 
-.. list-table:: Power, ``build/handoff-1.1/power/``
+.. list-table:: Power, ``build/handoff-2.0/power/``
    :header-rows: 1
 
    * - file
@@ -159,7 +159,7 @@ to assert and are released inside the block. ``scan_mode`` must be 0 in
 mission mode.
 
 The release layouts give these figures at SS (``make check-insertion``,
-``make eco-check-insertion`` and sign-off's clock check). The mean arrival
+run on each release's build, and sign-off's clock check). The mean arrival
 and the skew are release 1.0's; release 1.1 adds three sinks to existing
 leaves.
 

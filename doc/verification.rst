@@ -169,10 +169,9 @@ Release 1.1
 -----------
 
 Release 1.1 reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST`` and reads
-0x01 in ``ID`` [15:8]. Its testbench is the release 1.0 testbench with the
-patch in ``eco/``, which make applies to a copy together with the RTL patch
-(``make eco-src``). Every release 1.0 test runs in it unchanged, with these
-additions:
+0x01 in ``ID`` [15:8]. Its testbench, which now stands in the sources and is
+locked, is the release 1.0 testbench with these additions, and every release
+1.0 test runs in it unchanged:
 
 * ``ID`` must read 0x4348_01LL.
 * At the end of every test, once its last slot has left, ``SLOT_ERROR.LAST``
@@ -354,10 +353,10 @@ of the release 1.1 logic, each applied to a copy of the patched RTL:
 Sign-off's mutant draw over the patched RTL gave 27 of 30 and 18 of 20 in
 control, the same survivors as release 1.0, and none of its mutants fell in
 the new logic, since the draw follows each expression's own text. The
-thirteen mutants of ``eco/mutants.tsv`` therefore cover the new logic as a
-check of the project (``make eco-mutants``). Each is one change of a kind
+thirteen mutants of ``checks/framing_mutants.tsv`` therefore cover the new
+logic as a check of the project (``make framing-mutants``). Each is one change of a kind
 that sign-off draws (an operator or signal inverted or stuck, a constant
-bit inverted, a reset lost) in a copy of the patched RTL, and each must
+bit inverted, a reset lost) in a copy of the RTL, and each must
 fail one of the twelve runs; the unchanged copy must pass all of them. All
 thirteen are caught: the compare's valid, inputs and polarity, the port
 stage's marker, the reset values of the pulse and of ``LAST``, the set, the
@@ -367,7 +366,7 @@ change (``last_flag | 1'b0`` in the read data), which no run can catch.
 
 The gate check of release 1.0 follows the bench's slots by their numbers.
 With several tests in one run each test numbers its slots from 0 again, so
-the check's patch in ``eco/`` restarts its count when the bench's slot count
+the release 1.1 gate check restarts its count when the bench's slot count
 falls; without it the check took the ingest as idle through the second test
 of ``+test=reset_clk,reset_reg`` and through ``framing``.
 

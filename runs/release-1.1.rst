@@ -4,7 +4,12 @@ Release 1.1
 Release 1.1 is commit c2757d1. A fresh clone of it, with an empty build
 folder, ran ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` in
 84 minutes 19 seconds, then ``make handoff``, ``make handoff-read`` and
-``make handoff ``make handoff`` built the 29 files of release 1.1 and their checksums in
+``make handoff HANDOFF_RELEASE=1.0``. It built both levels of release 1.0
+from their sources to GDS, then the release 1.1 ECO on the routed 1.0 top,
+and signed off the lane, the 1.0 top and the 1.1 top, each with the release
+bars.
+
+``make handoff`` built the 29 files of release 1.1 and their checksums in
 ``build/handoff-1.1/``: the top's views from the ECO database and the
 lane's from release 1.0. ``make handoff-read`` read the 1.1 top's LEF and SS
 Liberty without a warning: 449 signal and two supply pins, 902 timing arcs,
@@ -12,10 +17,9 @@ Liberty without a warning: 449 signal and two supply pins, 902 timing arcs,
 ``make handoff HANDOFF_RELEASE=1.0`` built release 1.0's 29 files, whose
 ``MANIFEST`` equals that of the release 1.0 run file for file. Power
 reports: ``power-reports-1.1.txt``. Sign-off excerpt of the 1.1 top:
-``chest_eco-signoff.txt``._RELEASE=1.0``. It built both levels of release 1.0
-from their sources to GDS, then the release 1.1 ECO on the routed 1.0 top,
-and signed off the lane, the 1.0 top and the 1.1 top, each with the release
-bars. Every project check passed on both layouts::
+``chest_eco-signoff.txt``.
+
+Every project check passed on both layouts::
 
    SIGNOFF PASS chest_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -32,12 +32,12 @@ LANE_PIN_EDGE = "east"
 
 
 class Check:
-    """A miss counts unless signoff/pending lists floorplan/LEVEL/ITEM, with spaces as underscores."""
+    """A miss counts unless tb/pending lists floorplan/LEVEL/ITEM, with spaces as underscores."""
 
     def __init__(self, level):
         self.misses = 0
         self.listed = set()
-        pending = pathlib.Path("signoff/pending")
+        pending = pathlib.Path("tb/pending")
         if pending.exists():
             for line in pending.read_text().splitlines():
                 words = line.split()

@@ -105,7 +105,8 @@ scheme = "qualified"
 from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
 reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
 
-[[allow]]
-what = "unread_input"
-names = ["dmrs_last"]
-reason = "the ingest counts each symbol's elements from the descriptor, and dmrs_last is checked against that count by an assertion only, since the interface specification leaves a misplaced dmrs_last unspecified"
+# release 2.0: block power at full load, TT, activity of the bench run
+# workload; the SRAM part rests on the kit's views
+[[goal]]
+figure = "power_mw"
+max = 60

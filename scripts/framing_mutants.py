@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Mutants of the release 1.1 logic against the patched bench.
+"""Mutants of the framing check against the bench.
 
-    python3 scripts/eco_mutants.py --tree build/eco/src --list eco/mutants.tsv \
-        --out build/eco/mutants --sim "SIMULATOR COMMAND" --models "FILES" --design build/eco/src/design.json
+    python3 scripts/framing_mutants.py --list checks/framing_mutants.tsv \
+        --out build/framing_mutants --sim "SIMULATOR COMMAND" --models "FILES" --design design.json
 
-Each mutant is one text change in a copy of the patched RTL. The bench's
-runs are taken in turn, and the mutant is caught by the first that fails.
-The unchanged copy runs first and must pass every run, or the check fails.
+Each mutant is one text change in a copy of one RTL file. The bench's runs
+are taken in turn, and the mutant is caught by the first that fails. The
+unchanged design runs first and must pass every run, or the check fails.
 """
 import argparse
 import json
@@ -18,9 +18,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "checks"))
 from verdict import line, missing  # noqa: E402
 
-NAME = "eco_mutants"
+NAME = "framing_mutants"
 parser = argparse.ArgumentParser()
-parser.add_argument("--tree", required=True)
+parser.add_argument("--tree", default=".")
 parser.add_argument("--list", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--sim", required=True)
@@ -35,11 +35,11 @@ with open(args.list) as handle:
             continue
         fields = text.rstrip("\n").split("\t")
         if len(fields) != 4:
-            missing([NAME], "0", f"eco_mutants: unreadable line: {text.strip()}")
+            missing([NAME], "0", f"framing_mutants: unreadable line: {text.strip()}")
         path, before, after, what = fields
         mutants.append((path, before.replace("\\n", "\n"), after.replace("\\n", "\n"), what))
 if not mutants:
-    missing([NAME], "0", "eco_mutants: no mutants listed")
+    missing([NAME], "0", "framing_mutants: no mutants listed")
 
 with open(args.design) as handle:
     design = json.load(handle)
@@ -66,12 +66,12 @@ if os.path.exists(args.out):
     shutil.rmtree(args.out)
 os.makedirs(args.out)
 
-# the patched design as it is
+# the design as it is
 control = os.path.join(args.out, "control")
 os.makedirs(control)
 failed = simulate(control, rtl)
 if failed is not None:
-    print(f"eco_mutants: run {runs[failed]} fails on the patched RTL without a mutant")
+    print(f"framing_mutants: run {runs[failed]} fails on the RTL without a mutant")
     line(NAME, 0, len(mutants), False)
     raise SystemExit(1)
 
@@ -81,18 +81,18 @@ for number, (path, before, after, what) in enumerate(mutants):
     source = os.path.join(args.tree, path)
     text = open(source).read()
     if text.count(before) != 1:
-        print(f"eco_mutants: mutant {number} matches {text.count(before)} places in {path}")
+        print(f"framing_mutants: mutant {number} matches {text.count(before)} places in {path}")
         line(NAME, caught, len(mutants), False)
         raise SystemExit(1)
     os.makedirs(os.path.join(folder, os.path.dirname(path)))
     target = os.path.join(folder, path)
     with open(target, "w") as handle:
         handle.write(text.replace(before, after))
-    files = [target if file == source else file for file in rtl]
+    files = [target if os.path.normpath(file) == os.path.normpath(source) else file for file in rtl]
     failed = simulate(folder, files)
     verdict = "survived" if failed is None else f"caught by {runs[failed]}"
     caught += failed is not None
-    print(f"eco_mutants: {number:2d} {path}: {what}: {verdict}")
+    print(f"framing_mutants: {number:2d} {path}: {what}: {verdict}")
 
 passed = line(NAME, caught, len(mutants), caught == len(mutants))
 raise SystemExit(0 if passed else 1)
