@@ -127,6 +127,31 @@ check-gates:
 	@$(check_make) $(CHECK_DIR)/gates/runs.txt || $(call check_missing,gates_open_when_idle:0)
 	@python3 checks/gates.py judge $(CHECK_DIR)/gates/runs.txt
 
+# SRAM clock edges against accesses, in every bench run on the RTL, with the
+# SRAM clock check bound into the bench
+CHECK_SRAM_CLOCK_CHECK ?= tb/chest_sram_clock_check.sv
+CHECK_SRAM_FILES := $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) $(CHECK_TB) $(CHECK_SRAM_CLOCK_CHECK)
+$(CHECK_DIR)/sram_clocks/runs.txt: $(CHECK_SRAM_FILES) $(CHECK_CASES) $(CHECK_DESIGN) checks/sram_clocks.py
+	@mkdir -p $(@D)
+	python3 checks/sram_clocks.py runs $(CHECK_DESIGN) > $@.new
+	while read name plusargs; do \
+	  $(check_sim) --top chest_tb $(CHECK_SRAM_FILES) $$plusargs > $(@D)/$$name.log 2>&1; \
+	  echo $$? > $(@D)/$$name.status; \
+	done < $@.new
+	mv $@.new $@
+
+check-sram-clocks:
+	@$(check_make) $(CHECK_DIR)/sram_clocks/runs.txt || $(call check_missing,sram_clock_without_access:0 sram_access_without_clock:0)
+	@python3 checks/sram_clocks.py judge $(CHECK_DIR)/sram_clocks/runs.txt --macros 20
+
+# clock gate levels from each clock port to every clock pin, across both levels
+CHECK_TOP_NETLIST ?= $(CHECK_DIR)/chest/final.v
+CHECK_LANE_NETLIST ?= $(CHECK_DIR)/chest_lane/final.v
+
+check-gate-levels:
+	@$(check_make) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) || $(call check_missing,clock_gate_levels:2)
+	@python3 checks/gate_levels.py $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --limit 2
+
 # power of full load, partial load and idle
 # The window of each run is taken from the testbench on the RTL, which is
 # fast. The run on the netlists then records activity from the window's
@@ -155,5 +180,6 @@ check-power:
 	  $(call check_missing,power_idle_ratio:0.15 power_partial_ratio:0.4)
 	@python3 checks/power.py judge $(CHECK_DIR)/power
 
-.PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-power
+.PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
+  check-gate-levels check-power
 .PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
