@@ -78,6 +78,21 @@ Checks
        a clock edge while its unit is idle
      - 0
      - the RTL, every sign-off run of the testbench
+   * - ``check-sram-clocks``
+     - ``sram_clock_without_access``: bench runs in which an SRAM macro
+       takes a clock edge while its ``ce_in`` is not 1
+     - 0
+     - the RTL, every sign-off run of the testbench
+   * - ``check-sram-clocks``
+     - ``sram_access_without_clock``: bench runs in which an SRAM macro's
+       ``ce_in`` is 1 at a ``clk`` edge that its clock does not take
+     - 0
+     - the RTL, every sign-off run of the testbench
+   * - ``check-gate-levels``
+     - ``clock_gate_levels``: most clock gates on a path from a clock port
+       to a flop, latch or SRAM clock pin, lane flops included
+     - 2
+     - both netlists
    * - ``framing-mutants``
      - ``framing_mutants``: mutants of the framing check in
        ``checks/framing_mutants.tsv`` that some bench run catches
@@ -111,6 +126,13 @@ is given another:
    * - ``CHECK_RTL``, ``CHECK_TB``, ``CHECK_DESIGN``, ``CHECK_GATE_CHECK``
      - the sources
      - RTL, testbench, design file and gate check of the simulations
+   * - ``CHECK_SRAM_CLOCK_CHECK``
+     - ``tb/chest_sram_clock_check.sv``
+     - SRAM clock check bound into the bench
+   * - ``CHECK_TOP_NETLIST``, ``CHECK_LANE_NETLIST``
+     - ``build/checks/LEVEL/final.v``
+     - netlists of the gate level count, which can name those of another
+       build
 
 For each level, the place-and-route tool writes the netlist
 (``build/checks/LEVEL/final.v``) from the database and, when the database is
@@ -231,6 +253,87 @@ other reason, or that watched no gate, also fails the check. In the ``idle``
 run every unit must have been checked for at least the length of the power
 window.
 
+SRAM clocks
+-----------
+
+The testbench is run once for each of its sign-off plusargs on the RTL,
+with ``tb/chest_sram_clock_check.sv`` bound into it, and each log goes to
+``build/checks/sram_clocks/``. The rule that it applies is described in
+Verification, under SRAM clocks. Its probe is bound into the three SRAM
+model modules (``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeram7_128x64``), so every macro is watched whatever its wrapper does
+with the clock. At the end of a run each macro prints one line::
+
+   sram clocks: g_dmrs_bank[0].u_sram.u_macro edges 2007 accesses 2007 writes 729 idle 0 missed 0 reset 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - counts, from two ``clk`` edges into the power-up reset
+   * - ``edges``
+     - rising edges of the macro's ``clk``
+   * - ``accesses``
+     - edges with ``ce_in`` at 1
+   * - ``writes``
+     - accesses with ``we_in`` at 1
+   * - ``idle``
+     - edges with ``ce_in`` at 0 or unknown, outside the reset windows
+   * - ``missed``
+     - ``clk`` edges with ``ce_in`` at 1 that the macro's clock did not
+       take, outside the reset windows
+   * - ``reset``
+     - edges without an access inside the reset windows
+
+``checks/sram_clocks.py`` counts the runs that failed on each of the two
+rules. A run that failed for any other reason, a missing log, a line of the
+check that it cannot parse, or a run in which not exactly 20 macros
+reported, also fails the check. It prints each run's totals and each
+macro's counts over all runs, which compare the edges with the accesses.
+
+Clock gate levels
+-----------------
+
+``checks/gate_levels.py`` reads both netlists. From the clock pin of every
+flop, latch and SRAM macro at the top, and of every flop and latch in the
+lane, it follows the net back through buffers, inverters and clock gates
+(the kit's ``ICG`` cells) to a port and counts the gates on the way. Each
+lane instance's ``clk`` pin is followed at the top in the same way, and a
+lane flop's path is the sum of its lane instance's gates and its own, taken
+once for each instance. A clock pin that leads to any other cell, or to a
+net without a driver, fails the check, because its gates cannot be
+counted. The script prints how many clock pins of the top, of the SRAMs and
+of the lanes have each number of gates, and the first of the deepest paths.
+
+On the release 1.1 netlists (the ECO's top with three lanes and the release
+1.0 lane) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - top flops
+     - SRAM pins
+     - lane flops
+   * - 0
+     - 420
+     - 0
+     - 0
+   * - 1
+     - 1,044
+     - 20
+     - 24
+   * - 2
+     - 18,041
+     - 0
+     - 2,400
+
+The 420 ungated top flops are the synchronizers, the flops of the unit
+gates' enables, and the flops of the register block, the CSR target and the
+sequencer that no leaf gate took. Every SRAM pin has its bank group's unit
+gate, and every lane flop the lane's unit gate at the top and, for all but
+eight flops of each lane, a leaf gate inside it.
+
 Failing inputs
 --------------
 
@@ -274,6 +377,33 @@ Each check was seen to fail on a bad input, with the files under
    * - gates
      - the RTL with the wrapper module renamed
      - no gate watched, every run fails
+   * - SRAM clocks
+     - the release 1.1 RTL, whose SRAMs take every edge of their bank
+       group's unit gate
+     - every run fails on ``u_basis.u_macro`` clocked without an access in
+       the set-up, 12 of 12
+   * - SRAM clocks
+     - the RTL with each macro clock gated by its wrapper's ``en`` input, a
+       cycle before the access
+     - 12 of 12 fail as above
+   * - SRAM clocks
+     - the RTL with each macro clock gated by its wrapper's ``enable_q`` and
+       ``ce_in`` tied to 1
+     - 12 of 12 fail on ``sram_access_without_clock``
+   * - SRAM clocks
+     - the check without its binds on the SRAM models
+     - no macro seen, every run fails
+   * - gate levels
+     - the release 1.1 lane netlist with one more clock gate in front of a
+       leaf gate
+     - 3 levels on 21 lane flop pins, fails
+   * - gate levels
+     - the release 1.1 top netlist with one more clock gate in front of
+       ``u_gate_basis``
+     - 3 levels on 128 flop pins, fails
+   * - gate levels
+     - a lane leaf gate given an unknown cell name
+     - 21 clock pins not traced to a port, fails
    * - every check
      - the default stage before it exists
      - ``none``, fails
@@ -282,10 +412,11 @@ Running
 -------
 
 ``make check-insertion check-flat-timing check-cells check-scan
-check-xprop check-gates check-power`` runs them all once both levels are
-final. Until then, ``check-xprop`` and ``check-gates`` need only the RTL,
-and the others run on earlier stages with the variables above.
-``check-gates`` also runs in CI.
+check-xprop check-gates check-sram-clocks check-gate-levels check-power``
+runs them all once both levels are final. Until then, ``check-xprop``,
+``check-gates`` and ``check-sram-clocks`` need only the RTL, and the others
+run on earlier stages with the variables above. ``check-gates`` also runs in
+CI.
 
 ``make signoff`` builds both levels to GDS, checks that the committed supply
 sources match the routed top's M9 straps, runs the sign-off command on the

@@ -453,6 +453,45 @@ checked closed, and in the ``idle`` run every unit must have been checked
 through the whole power window. The netlists flatten the wrappers, so the
 check runs on the RTL only.
 
+SRAM clocks
+-----------
+
+From release 2.0 each SRAM macro has a clock gate of its own, which opens
+only in the cycles in which the macro is read or written. A macro is
+accessed on a rising edge of its ``clk`` at which its ``ce_in`` is 1. An
+open gate and a closed one give the same data at the ports, so
+``tb/chest_sram_clock_check.sv`` watches the macros from inside, with a
+probe bound into each of the three SRAM model modules. ``make
+check-sram-clocks`` binds it into ``chest_tb`` and runs every sign-off
+plusarg on the RTL (see Project checks). Two rules hold for every macro:
+
+* Every rising edge of the macro's ``clk`` finds ``ce_in`` at 1. An edge
+  with ``ce_in`` at 0 or unknown fails the run.
+* At every ``clk`` edge at which ``ce_in`` is 1, the macro's clock rises as
+  well. A chip enable that stays high on a stopped clock is either an access
+  that never happens or an enable that the wrapper did not clear.
+
+The first failure of each rule prints a line that names the macro::
+
+   BENCH FAIL SRAM macro u_basis.u_macro clocked without an access: ce_in 0 at a clk edge 1358 edges after rst_n rose
+
+The rules apply from two ``clk`` edges into the power-up reset, and edges
+are excused while ``rst_n`` is low and on the first three ``clk`` edges
+after it rises. The synchronized reset is ORed into every clock gate
+enable and releases on the second edge, and an SRAM gate's enable comes
+from a register, which holds it for one edge more. A design whose SRAM
+gates leave the reset out passes as well. Excused edges are counted apart
+from the others. ``scan_en`` stays low in every run, so shift is not
+covered.
+
+Every run prints, for each macro, its clock edges, accesses and writes, and
+the check fails unless all 20 macros report. The release 1.1 RTL fails
+every run, because each macro takes every edge of its bank group's unit
+gate. With ``+keep_going`` its ``workload`` run counts 2,007 accesses on
+46,808 edges for a DMRS bank, 10,935 on 88,103 for a coefficient bank and
+436 on 88,663 for the basis table. A copy of that RTL in which each wrapper
+gates its macro's clock by its registered enable passes all twelve runs.
+
 Targeted cases
 --------------
 
@@ -508,10 +547,11 @@ Where the specification leaves room, the bench takes these readings.
 * ``reg_rst_n`` is not asserted in the ingest, because a slot binds its noise
   settings at its fit start and would then take the resent reset values.
 
-The bench does not check internal events, apart from the clock gates, which
-``make check-gates`` checks outside the sign-off. The solve latency (R7), bank
-conflicts (R2) and the FIFO level (R3) are checked by assertions in the RTL,
-which run in every bench run.
+The bench does not check internal events, apart from the clock gates and
+the SRAM clocks, which ``make check-gates`` and ``make check-sram-clocks``
+check outside the sign-off. The solve latency (R7), bank conflicts (R2) and
+the FIFO level (R3) are checked by assertions in the RTL, which run in every
+bench run.
 
 Mutants that no test reaches
 ----------------------------
