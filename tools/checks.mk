@@ -180,6 +180,23 @@ check-power:
 	  $(call check_missing,power_idle_ratio:0.15 power_partial_ratio:0.4)
 	@python3 checks/power.py judge $(CHECK_DIR)/power
 
+# power by unit and by register group, for one run
+# The folder holds the check folder's layout, so that a release's netlists,
+# parasitics and activity can be reported from links to them.
+POWER_UNITS_DIR ?= $(CHECK_DIR)
+RUN ?= workload
+$(POWER_UNITS_DIR)/power_units/%.txt: $(POWER_UNITS_DIR)/power/%.saif $(POWER_UNITS_DIR)/chest/final.v \
+    $(POWER_UNITS_DIR)/chest_lane/final.v checks/power_units.tcl constraints/chest.func.sdc
+	@mkdir -p $(@D)
+	CHECK_FOLDER=$(POWER_UNITS_DIR) CHECK_ACTIVITY=$< CHECK_RESULT=$@ \
+	  CHECK_NO_PARASITICS=$(if $(filter 0,$(CHECK_PARASITICS)),1,0) \
+	  $(call check_pnr,$(POWER_UNITS_DIR)/power_units/$*.log,checks/power_units.tcl)
+
+power-units:
+	@$(check_make) $(POWER_UNITS_DIR)/power/$(RUN).txt \
+	  $(POWER_UNITS_DIR)/power_units/$(RUN).txt
+	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN)
+
 .PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
-  check-gate-levels check-power
+  check-gate-levels check-power power-units
 .PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
