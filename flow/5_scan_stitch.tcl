@@ -85,8 +85,9 @@ foreach inst [$block getInsts] {
 # and cut into chains of equal length. Each chain then takes about two
 # columns, so both its ends lie near the scan pins on the south edge. A
 # lane's chain that would carry a chain past its share waits for the start
-# of the next chain, so that the chains stay within a register or two of
-# each other.
+# of the next chain, and a waiting chain that does not fit there either
+# waits again, so that the chains stay within a register or two of each
+# other.
 set report [open [stage_file $stage.scan_chains txt] w]
 foreach {domain chains} [scan_domains] {
   set members [lsearch -all -inline -index 0 $elements $domain]
@@ -122,6 +123,11 @@ foreach {domain chains} [scan_domains] {
       if {[llength $members_here] > 0} {
         set member [lindex $members_here 0]
         set members_here [lrange $members_here 1 end]
+        set weight [lindex $member 3]
+        if {!$last_chain && $length > 0 && $length + $weight > $share} {
+          lappend waiting $member
+          continue
+        }
       } else {
         set member [lindex $queue $position]
         incr position
