@@ -208,6 +208,25 @@ operation (tag 1) with ``sat16(rnd(sum, 12))``.
 * Evaluation: the row is ``b[c][l][0..3]`` and the vector is ``x[0..3]``. The
   result is the estimate at symbol ``l`` (Q1.15).
 
+An operation's row is held in three registers on its way to the multipliers:
+the dispatch's bus register of its issue slot, the dispatch's operand
+register of the lane (``lane_op_row``) and the lane's operand row register.
+Each of them loads only when the row of an operation differs from the one it
+holds. The dispatch keeps with each of its copies the one-hot tag of the row
+register that the copy was taken from (one of the four projection or basis
+rows). A write to that row register clears the tag, and a copy loads when an
+operation selects another row register or its tag is clear. When both ports
+are allocated with the same bound class, the two basis rows of a symbol are
+the same table word, so every operation of the symbol selects the row of
+port 0. The lane compares its operand row register with its input register
+and loads it only when they differ. A flag that the lane's reset clears
+forces the first load, so the register also loads when it starts unknown.
+The lane's input register still takes the row with every operation, because
+a compare behind the ``op_row`` port does not fit the 400 ps input budget of
+the lane ports. The operand tag loads in both halves of an operation with the
+same value, so that it shares the gate of the operand vector. None of this
+delays an operation or changes a result.
+
 Slot schedule
 -------------
 
@@ -276,6 +295,42 @@ enable, write enable, address and write data of its macro, and registers the
 read data in the cycle that it arrives. A read presented at a wrapper's inputs
 in cycle ``t`` gives its data at the wrapper's output in cycle ``t + 3``.
 The wrappers clear the chip enable of an idle bank.
+
+The kit's SRAM views charge a full access for every clock edge, whatever the
+chip enable, so each macro is clocked by a gate of its own that opens only in
+the cycles of its reads and writes. The gate takes the root clock ``clk``,
+beside the unit gate of its bank group, and its enable is the wrapper's
+request flop, the one that drives the chip enable. The macro then sees
+exactly the edges at which its chip enable is set, while the wrapper's flops
+stay behind the unit gate. Each gate is named after the unit gate of its
+group, so that the gate check places it in that unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - gate instance
+   * - DMRS buffer
+     - ``g_dmrs_bank[b].u_gate_dmrs_bank``
+   * - noise store
+     - ``u_gate_noise_store``
+   * - basis table
+     - ``u_gate_basis_table``
+   * - coefficient store
+     - ``u_dispatch.u_coef_bank[b].u_gate_dispatch_bank``
+
+The request flop holds its value while the unit gate is closed, and the
+macro would then repeat its access on every edge. A request must therefore
+never be set at an edge at which the bank group's unit gate is closed. The
+unit gates stay open for four cycles after their phase ends, and an
+assertion in the top checks the rule for the DMRS, noise and basis banks in
+every simulation. The coefficient banks' last reads come with the last
+evaluation operation, while the dispatch's gate stays open until the last
+beat leaves the output. The
+gate's enable has no reset term, because the macro holds no state that a
+reset clears, and the unit gates are open during a reset, so every request
+flop is cleared within it. In ``shift``, ``scan_en`` opens these gates as it
+opens every other.
 
 Units
 -----
@@ -366,7 +421,9 @@ pivot's column first, so a stage adds 8 cycles. The solve takes 45 cycles
 from a system's noise read request to its projection.
 
 Memory read and write ports are per bank: ``en``, ``we``, ``addr`` and
-``wdata`` in, ``rdata`` out three cycles after ``en``. Where two units share a
+``wdata`` in, ``rdata`` out three cycles after ``en``. A wrapper also takes
+``macro_clk`` from its macro's gate and gives ``request``, its request flop,
+as that gate's enable. Where two units share a
 store (the ingest and the dispatch on the DMRS buffer, the solve, the
 dispatch and the register crossing on the basis table), the top ORs their
 requests, because the schedule never lets them meet. An assertion in the
@@ -456,7 +513,9 @@ buffers. A lane chain keeps its place.
 
 Clock gating has at most two levels on any path. A unit gate near the root
 stops each unit, each SRAM bank group and each lane while it is idle, and
-synthesis infers leaf gates on register groups of at least eight flops.
+synthesis infers leaf gates on register groups of at least eight flops. The
+gate of each SRAM stands on the root clock beside its group's unit gate, at
+the same depth, and passes only the edges of that SRAM's accesses.
 Clock buffers and gates are LVT.
 
 Size and lane count

@@ -99,52 +99,66 @@ module chest #(
   assign output_busy = backend_active | output_active | (|output_recent);
   assign basis_busy = csr_basis_en | (|basis_recent);
 
+  logic ingest_open;
+  logic solve_open;
+  logic output_open;
+  logic dmrs_open;
+  logic noise_open;
+  logic basis_open;
+
+  assign ingest_open = ingest_busy | ~rst_sync_n;
+  assign solve_open = fit_busy | ~rst_sync_n;
+  assign output_open = output_busy | ~rst_sync_n;
+  assign dmrs_open = ingest_busy | fit_busy | ~rst_sync_n;
+  assign noise_open = ingest_busy | fit_busy | ~rst_sync_n;
+  assign basis_open = fit_busy | output_busy | basis_busy | ~rst_sync_n;
+
   // unit clock gates
   chest_clock_gate u_gate_ingest (
     .clk         (clk),
-    .enable      (ingest_busy | ~rst_sync_n),
+    .enable      (ingest_open),
     .test_enable (scan_en),
     .gated_clk   (ingest_clk)
   );
 
   chest_clock_gate u_gate_solve (
     .clk         (clk),
-    .enable      (fit_busy | ~rst_sync_n),
+    .enable      (solve_open),
     .test_enable (scan_en),
     .gated_clk   (solve_clk)
   );
 
   chest_clock_gate u_gate_dispatch (
     .clk         (clk),
-    .enable      (output_busy | ~rst_sync_n),
+    .enable      (output_open),
     .test_enable (scan_en),
     .gated_clk   (dispatch_clk)
   );
 
   chest_clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (output_busy | ~rst_sync_n),
+    .enable      (output_open),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   chest_clock_gate u_gate_dmrs (
     .clk         (clk),
-    .enable      (ingest_busy | fit_busy | ~rst_sync_n),
+    .enable      (dmrs_open),
     .test_enable (scan_en),
     .gated_clk   (dmrs_clk)
   );
 
   chest_clock_gate u_gate_noise (
     .clk         (clk),
-    .enable      (ingest_busy | fit_busy | ~rst_sync_n),
+    .enable      (noise_open),
     .test_enable (scan_en),
     .gated_clk   (noise_clk)
   );
 
   chest_clock_gate u_gate_basis (
     .clk         (clk),
-    .enable      (fit_busy | output_busy | basis_busy | ~rst_sync_n),
+    .enable      (basis_open),
     .test_enable (scan_en),
     .gated_clk   (basis_clk)
   );
@@ -420,6 +434,8 @@ module chest #(
   ) u_dispatch (
     .clk            (dispatch_clk),
     .rst_n          (rst_sync_n),
+    .root_clk       (clk),
+    .scan_en        (scan_en),
     .fit_start      (fit_start),
     .rb_start       (fit_rb_start),
     .rb_count       (fit_rb_count),
@@ -458,7 +474,7 @@ module chest #(
 
     chest_clock_gate u_gate_lane (
       .clk         (clk),
-      .enable      (output_busy | ~rst_sync_n),
+      .enable      (output_open),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -498,43 +514,88 @@ module chest #(
 
   assign est_valid = est_valid_flop & rst_sync_n;
 
+  // SRAM clock gates
+  // Each macro has a gate of its own on the root clock, opened by its wrapper's
+  // request flop, so that it takes only the edges of its accesses. A request
+  // must never be set while the bank's unit gate is closed, since the request
+  // flop would then hold and the macro repeat its access on every edge.
+
   // dmrs buffer
   for (genvar b = 0; b < 9; b++) begin : g_dmrs_bank
+    logic macro_clk;
+    logic request;
+
+    chest_clock_gate u_gate_dmrs_bank (
+      .clk         (clk),
+      .enable      (request),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     chest_sram_256x128 u_sram (
-      .clk   (dmrs_clk),
-      .en    (ingest_dmrs_en[b] | dispatch_dmrs_en[b]),
-      .we    (ingest_dmrs_en[b] & ingest_dmrs_we[b]),
-      .addr  (({8{ingest_dmrs_en[b]}} & ingest_dmrs_addr[b]) | ({8{dispatch_dmrs_en[b]}} & dispatch_dmrs_addr[b])),
-      .wdata (ingest_dmrs_wdata[b]),
-      .rdata (dmrs_rdata[b])
+      .clk       (dmrs_clk),
+      .macro_clk (macro_clk),
+      .en        (ingest_dmrs_en[b] | dispatch_dmrs_en[b]),
+      .we        (ingest_dmrs_en[b] & ingest_dmrs_we[b]),
+      .addr      (({8{ingest_dmrs_en[b]}} & ingest_dmrs_addr[b]) | ({8{dispatch_dmrs_en[b]}} & dispatch_dmrs_addr[b])),
+      .wdata     (ingest_dmrs_wdata[b]),
+      .rdata     (dmrs_rdata[b]),
+      .request   (request)
     );
 
     assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) request |-> dmrs_open);
   end
 
   // noise store
+  logic noise_macro_clk;
+  logic noise_request;
+
+  chest_clock_gate u_gate_noise_store (
+    .clk         (clk),
+    .enable      (noise_request),
+    .test_enable (scan_en),
+    .gated_clk   (noise_macro_clk)
+  );
+
   chest_sram_256x64 u_noise (
-    .clk   (noise_clk),
-    .en    (ingest_noise_en | solve_noise_en),
-    .we    (ingest_noise_en & ingest_noise_we),
-    .addr  (({8{ingest_noise_en}} & ingest_noise_addr) | ({8{solve_noise_en}} & solve_noise_addr)),
-    .wdata (ingest_noise_wdata),
-    .rdata (noise_rdata)
+    .clk       (noise_clk),
+    .macro_clk (noise_macro_clk),
+    .en        (ingest_noise_en | solve_noise_en),
+    .we        (ingest_noise_en & ingest_noise_we),
+    .addr      (({8{ingest_noise_en}} & ingest_noise_addr) | ({8{solve_noise_en}} & solve_noise_addr)),
+    .wdata     (ingest_noise_wdata),
+    .rdata     (noise_rdata),
+    .request   (noise_request)
   );
 
   assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_noise_en && solve_noise_en));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) noise_request |-> noise_open);
 
   // basis table
+  logic basis_macro_clk;
+  logic basis_request;
+
+  chest_clock_gate u_gate_basis_table (
+    .clk         (clk),
+    .enable      (basis_request),
+    .test_enable (scan_en),
+    .gated_clk   (basis_macro_clk)
+  );
+
   chest_sram_128x64 u_basis (
-    .clk   (basis_clk),
-    .en    (csr_basis_en | solve_basis_en | dispatch_basis_en),
-    .we    (csr_basis_en & csr_basis_we),
-    .addr  (({7{csr_basis_en}} & csr_basis_addr) | ({7{solve_basis_en}} & solve_basis_addr) | ({7{dispatch_basis_en}} & dispatch_basis_addr)),
-    .wdata (csr_basis_wdata),
-    .rdata (basis_rdata)
+    .clk       (basis_clk),
+    .macro_clk (basis_macro_clk),
+    .en        (csr_basis_en | solve_basis_en | dispatch_basis_en),
+    .we        (csr_basis_en & csr_basis_we),
+    .addr      (({7{csr_basis_en}} & csr_basis_addr) | ({7{solve_basis_en}} & solve_basis_addr) | ({7{dispatch_basis_en}} & dispatch_basis_addr)),
+    .wdata     (csr_basis_wdata),
+    .rdata     (basis_rdata),
+    .request   (basis_request)
   );
 
   assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) basis_request |-> basis_open);
 
   // scan chains are inserted by the layout flow
   logic scan_unused;

@@ -4,6 +4,8 @@ module chest_dispatch #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    root_clk,
+  input  logic                    scan_en,
 
   input  logic                    fit_start,
   input  logic [8:0]              rb_start,
@@ -141,20 +143,32 @@ module chest_dispatch #(
   // coefficient store
   logic [8:0][127:0] coef_rdata;
 
+  // each macro on a gate of its own, beside the unit gate on the root clock
   for (genvar b = 0; b < 9; b++) begin : u_coef_bank
     logic       bank_write;
     logic [7:0] bank_addr;
+    logic       macro_clk;
+    logic       request;
 
     assign bank_write = coef_write & coef_bank[b];
     assign bank_addr = read_en[b] ? read_addr[b] : coef_addr;
 
+    chest_clock_gate u_gate_dispatch_bank (
+      .clk         (root_clk),
+      .enable      (request),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     chest_sram_256x128 u_sram (
-      .clk   (clk),
-      .en    (read_en[b] | bank_write),
-      .we    (bank_write),
-      .addr  (bank_addr),
-      .wdata (coef_data),
-      .rdata (coef_rdata[b])
+      .clk       (clk),
+      .macro_clk (macro_clk),
+      .en        (read_en[b] | bank_write),
+      .we        (bank_write),
+      .addr      (bank_addr),
+      .wdata     (coef_data),
+      .rdata     (coef_rdata[b]),
+      .request   (request)
     );
   end
 
@@ -166,6 +180,9 @@ module chest_dispatch #(
 
   // projection rows in the fit, basis rows of two symbols in the evaluation
   logic [3:0][63:0] rows;
+  logic [3:0]       rows_write;
+
+  assign rows_write = {4{matrix_load}} | row_load;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
@@ -251,6 +268,35 @@ module chest_dispatch #(
     end
   end
 
+  // Row copies keep the one-hot tag of the rows entry they hold, cleared when
+  // that entry is written, and load only when an operation selects another
+  // entry. In the evaluation a copy then loads only when the symbol or the
+  // class changes.
+  logic [SLOTS-1:0][3:0] bus_source;
+  logic [SLOTS-1:0]      bus_row_load;
+  logic [LANES-1:0][3:0] lane_source;
+  logic [LANES-1:0]      lane_row_load;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      bus_row_load[s] = stage_valid[4][s] & (stage_row_select[4][s] != bus_source[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_source <= '0;
+      lane_source <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        bus_source[s] <= (bus_row_load[s] ? stage_row_select[4][s] : bus_source[s]) & ~rows_write;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_source[i] <= (lane_row_load[i] ? bus_source[(i >= SLOTS) ? i - SLOTS : i] : lane_source[i]) & ~rows_write;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (|stage_valid[4]) begin
       bus_tag <= stage_tag[4];
@@ -259,6 +305,8 @@ module chest_dispatch #(
     for (int s = 0; s < SLOTS; s++) begin
       if (stage_valid[4][s]) begin
         bus_vector[s] <= vector_next[s];
+      end
+      if (bus_row_load[s]) begin
         bus_row[s] <= row_next[s];
       end
     end
@@ -272,6 +320,7 @@ module chest_dispatch #(
     logic take;
 
     assign take = bus_valid[SLOT] & (bus_half == 1'(HALF));
+    assign lane_row_load[i] = take & ((bus_source[SLOT] == 4'd0) | (bus_source[SLOT] != lane_source[i]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -284,8 +333,10 @@ module chest_dispatch #(
     always_ff @(posedge clk) begin
       if (take) begin
         lane_op_tag[i] <= bus_tag;
-        lane_op_row[i] <= bus_row[SLOT];
         lane_op_vec[i] <= bus_vector[SLOT];
+      end
+      if (lane_row_load[i]) begin
+        lane_op_row[i] <= bus_row[SLOT];
       end
     end
 

@@ -46,6 +46,7 @@ module chest_dispatch_eval #(
   // slot settings
   logic        both_ports;
   logic        first_port;
+  logic        shared_rows;
   logic [11:0] symbol_ops;
   logic [14:0] total_results;
   logic [1:0][6:0] class_base;
@@ -59,6 +60,7 @@ module chest_dispatch_eval #(
     if (fit_start) begin
       both_ports <= port_mask[0] & port_mask[1];
       first_port <= ~port_mask[0];
+      shared_rows <= port_mask[0] & port_mask[1] & (bound_class[2:0] == bound_class[5:3]);
       symbol_ops <= ops_next;
       for (int p = 0; p < 2; p++) begin
         class_base[p] <= {bound_class[3*p +: 3], 4'd0} - {3'd0, bound_class[3*p +: 3], 1'b0};
@@ -186,11 +188,14 @@ module chest_dispatch_eval #(
   assign slot_bank = 36'(bank_select);
   assign slot_row = 16'(row_select);
 
+  // With one class on both ports the two rows of a symbol are the same table
+  // word, so both ports select the port 0 copy and the row copies downstream
+  // keep their value across a change of port.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (issue_slot[s]) begin
         bank_select[s] <= candidate_bank[s];
-        row_select[s] <= 4'd1 << {symbol[0], slot_port[s]};
+        row_select[s] <= 4'd1 << {symbol[0], slot_port[s] & ~shared_rows};
       end
     end
     for (int b = 0; b < 9; b++) begin

@@ -73,7 +73,7 @@ module chest_lane (
   end
 
   // operand isolation
-  // the row loads once per operation and the vector once per half, so
+  // the row loads at most once per operation and the vector once per half, so
   // idle multipliers see constant operands
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,16 +84,35 @@ module chest_lane (
     end
   end
 
+  // the tag loads again in the second half with the same value, so that it
+  // shares the vector's gate
   always_ff @(posedge clk) begin
     if (input_valid_q | imag_due_q) begin
       operand_imag_q <= imag_due_q;
+      operand_tag_q <= input_tag_q;
+    end
+  end
+
+  // A lane often takes one basis row for many operations, so the row loads
+  // only when it differs. The known flag makes the first operation after
+  // reset load, also while the row is still unknown in simulation.
+  logic operand_row_known_q;
+  logic operand_row_differs;
+
+  assign operand_row_differs = ~operand_row_known_q | (input_row_q != operand_row_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_row_known_q <= 1'b0;
+    end
+    else if (input_valid_q) begin
+      operand_row_known_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid_q) begin
+    if (input_valid_q & operand_row_differs) begin
       operand_row_q <= input_row_q;
-      operand_tag_q <= input_tag_q;
     end
   end
 

@@ -1,10 +1,12 @@
 module chest_sram_128x64 (
   input  logic         clk,
+  input  logic         macro_clk,
   input  logic         en,
   input  logic         we,
   input  logic [6:0]   addr,
   input  logic [63:0]  wdata,
-  output logic [63:0]  rdata
+  output logic [63:0]  rdata,
+  output logic         request
 );
 
   logic         enable_q;
@@ -38,9 +40,12 @@ module chest_sram_128x64 (
     .addr_in (address_q),
     .we_in   (write_q),
     .wd_in   (write_data_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable_q)
   );
+
+  // macro_clk is gated by request, so the macro takes only its access edges
+  assign request = enable_q;
 
   // read data flops
   always_ff @(posedge clk) begin
