@@ -11,15 +11,25 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a tree of their own. Their pins
-# come off before the tree and are scheduled after it.
+# The tree builder would put the SRAMs on a tree of their own. Each SRAM's
+# own clock gate comes off the root before the tree and is scheduled after
+# it; an SRAM without a gate comes off by its own pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$pin getNet]]
+  set gate ""
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate ne ""} {
+    set pin [$gate findITerm CLK]
+  }
+  lappend sram_clocks [list $inst $gate [$pin getNet]]
   $pin disconnect
 }
 
@@ -34,7 +44,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # taps the branch of its clock net that feeds those registers, at the
 # latest net that still leaves sram_hold_target of hold slack at FF. Only
 # buffered copies of the SRAM's own clock net qualify, so every SRAM stays
-# behind its clock gate.
+# behind its clock gate. An SRAM with a gate of its own is tapped by that
+# gate's clock pin on the root tree, and the gate stands in for the buffer.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -88,8 +99,7 @@ proc worst_end {pins delay corner} {
   return [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
 }
 
-proc retap {buffer net} {
-  set input [$buffer findITerm A]
+proc retap {input net} {
   $input disconnect
   $input connect $net
   estimate_parasitics -placement
@@ -99,17 +109,22 @@ set db [ord::get_db]
 set schedule [open [stage_file $stage.sram_clocks txt] w]
 puts $schedule [format "%-44s %6s %9s %9s %9s %9s" sram depth hold_FF setup_SS lead_FF flops]
 foreach entry $sram_clocks {
-  lassign $entry inst root
-  set pin [[$inst findITerm clk] getBBox]
-  set name "clkbuf_sram_[$inst getId]"
-  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $root
+  lassign $entry inst gate root
+  if {$gate ne ""} {
+    set tap_pin [$gate findITerm CLK]
+  } else {
+    set pin [[$inst findITerm clk] getBBox]
+    set name "clkbuf_sram_[$inst getId]"
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set tap_pin [$buffer findITerm A]
+  }
+  $tap_pin connect $root
   estimate_parasitics -placement
 
   # The branch from the root net down to the clock pin of the register with
@@ -143,7 +158,7 @@ foreach entry $sram_clocks {
   set depth [llength $branch]
   foreach tap $branch {
     incr depth -1
-    retap $buffer $tap
+    retap $tap_pin $tap
     set hold [[worst_end $inputs min FF] slack]
     if {$hold >= $sram_hold_target * 1e-12} {
       break
