@@ -177,7 +177,7 @@ $(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/pow
 
 check-power:
 	@$(check_make) $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_DIR)/power/$(run).txt) || \
-	  $(call check_missing,power_idle_ratio:0.15 power_partial_ratio:0.4)
+	  $(call check_missing,power_full_cells_mw:29.2 power_idle_ratio:0.15 power_partial_ratio:0.4)
 	@python3 checks/power.py judge $(CHECK_DIR)/power
 
 # power by unit and by register group, for one run
