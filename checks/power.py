@@ -4,7 +4,7 @@ import re
 
 from verdict import line, missing
 
-NAMES = ["power_idle_ratio", "power_partial_ratio"]
+NAMES = ["power_full_cells_mw", "power_idle_ratio", "power_partial_ratio"]
 RUNS = ("workload", "partial", "idle")
 
 parser = argparse.ArgumentParser()
@@ -16,6 +16,7 @@ judge = commands.add_parser("judge")
 judge.add_argument("folder")
 judge.add_argument("--idle-limit", type=float, default=0.15)
 judge.add_argument("--partial-limit", type=float, default=0.40)
+judge.add_argument("--full-limit", type=float, default=29.2)
 args = parser.parse_args()
 
 
@@ -37,17 +38,12 @@ def write_window():
         file.write(f"{start:.3f} {end:.3f} {round(start * 1000)}\n")
 
 
-def cell_power(report):
-    # Standard cells only: the SRAMs' figure is the macro group, which the
-    # limits leave out.
-    groups = {}
-    with open(report) as file:
-        for text in file:
-            words = text.split()
-            if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad"):
-                groups[words[0]] = float(words[4])
-    return 1e3 * sum(groups.get(name, 0.0) for name in ("Sequential", "Combinational", "Clock")), \
-        1e3 * groups.get("Macro", 0.0)
+def cell_power(summary, path):
+    # Standard cells only: the SRAMs are the macro group, which the limits
+    # leave out. The timer's own figures are read, not the rounded report.
+    if "cells" not in summary or "macro" not in summary:
+        missing(NAMES, "-", f"power: {path} has no standard-cell or macro figure")
+    return float(summary["cells"]), float(summary["macro"])
 
 
 def judge_runs():
@@ -70,7 +66,7 @@ def judge_runs():
         summary = dict(zip(*[iter(open(paths["txt"]).read().split())] * 2))
         if summary.get("parasitics") != "extracted":
             trusted = False
-        cells, macros = cell_power(paths["rpt"])
+        cells, macros = cell_power(summary, paths["txt"])
         rows[run] = (float(start), float(end), cells, macros, summary.get("parasitics"))
 
     full = rows["workload"][2]
@@ -91,6 +87,7 @@ def judge_runs():
     idle = rows["idle"][2] / full
     partial = rows["partial"][2] / full
     passed = all([
+        line("power_full_cells_mw", f"{full:.2f}", args.full_limit, full <= args.full_limit and trusted),
         line("power_idle_ratio", f"{idle:.3f}", args.idle_limit, idle <= args.idle_limit and trusted),
         line("power_partial_ratio", f"{partial:.3f}", args.partial_limit, partial <= args.partial_limit and trusted),
     ])

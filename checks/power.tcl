@@ -31,9 +31,15 @@ read_saif -scope chest_tb/dut $activity
 report_activity_annotation > [file rootname $result].annotation.rpt
 report_power > [file rootname $result].rpt
 
+# the total, then sequential, combinational, clock, macro and pad, each as
+# internal, switching, leakage and total
 set total [sta::design_power [sta::cmd_corner]]
+if {[llength $total] != 24} {
+  error "power: [llength $total] figures where 24 were expected"
+}
+set cells [expr {([lindex $total 7] + [lindex $total 11] + [lindex $total 15]) * 1e3}]
 set file [open $result w]
-puts $file [format "parasitics %s internal %.4f switching %.4f leakage %.4f total %.4f" $parasitics \
+puts $file [format "parasitics %s internal %.4f switching %.4f leakage %.4f total %.4f cells %.4f macro %.4f" $parasitics \
   [expr {[lindex $total 0] * 1e3}] [expr {[lindex $total 1] * 1e3}] \
-  [expr {[lindex $total 2] * 1e3}] [expr {[lindex $total 3] * 1e3}]]
+  [expr {[lindex $total 2] * 1e3}] [expr {[lindex $total 3] * 1e3}] $cells [expr {[lindex $total 19] * 1e3}]]
 close $file
