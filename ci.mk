@@ -19,10 +19,11 @@ ci-function:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest-function
 	signoff run signoff/chest_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest_lane-function
 
-# The sign-off's bench sees only the ports, so the unit clock gates are
-# checked by the project's own run of the bench.
+# The sign-off's bench sees only the ports, so the unit and SRAM clock gates
+# are checked by the project's own runs of the bench.
 ci-gates:
 	$(MAKE) check-gates
+	$(MAKE) check-sram-clocks
 
 ci-flow:
 	$(MAKE) chest_lane-10_eco

@@ -5,8 +5,8 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
-  check-flat-timing check-cells check-scan check-xprop check-gates check-power equiv-lane equiv-top \
-  framing-mutants
+  check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks check-gate-levels \
+  check-power equiv-lane equiv-top framing-mutants
 
 .PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(LEVELS))
 
