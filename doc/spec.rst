@@ -619,14 +619,16 @@ next to the macro. Paths out of the SRAM gain ``L``, and their hold keeps
 ``0.9 x 218 ps - L`` of the SRAM's clock-to-output less the flop's hold
 and uncertainty, over 100 ps.
 
-Each SRAM clock pin therefore has a buffer of its own whose input taps the
-buffered branch of the SRAM's clock net. The flow times the block with the
-tap at the top of that branch, takes the flop with the worst hold path into
-the SRAM, and moves the tap down that flop's clock path to the deepest net
+From release 2.0 each SRAM clock pin is driven by the SRAM's own clock
+gate, which stands at the depth of its bank group's unit gate, and the gate
+takes the place of the buffer that release 1.x gave each SRAM clock pin.
+The gate's clock pin comes off the root before the tree is built. The flow
+then times the block with that pin on the root net, takes the flop with the
+worst hold path into the SRAM, and moves the gate's clock pin down that
+flop's clock path, over the root tree's buffers only, to the deepest net
 that still leaves 10 ps of hold slack at FF, checking that setup into the
-SRAM keeps at least 100 ps at SS. The tap never leaves the branch below the
-SRAM's own clock gate. The flow writes the chosen tap, slacks and advance of
-every SRAM with the clock tree stage.
+SRAM keeps at least 100 ps at SS. The flow writes the chosen tap, slacks and
+advance of every SRAM with the clock tree stage.
 
 Hold is repaired in three places, each only at the ends under its margin.
 The tree stage mends misses beyond 10 ps, because its estimates place clock

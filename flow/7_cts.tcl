@@ -44,8 +44,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # taps the branch of its clock net that feeds those registers, at the
 # latest net that still leaves sram_hold_target of hold slack at FF. Only
 # buffered copies of the SRAM's own clock net qualify, so every SRAM stays
-# behind its clock gate. An SRAM with a gate of its own is tapped by that
-# gate's clock pin on the root tree, and the gate stands in for the buffer.
+# behind its clock gate. An SRAM with a gate of its own has its buffer in
+# front of the gate, tapping the root tree above its unit gate.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -110,20 +110,20 @@ set schedule [open [stage_file $stage.sram_clocks txt] w]
 puts $schedule [format "%-44s %6s %9s %9s %9s %9s" sram depth hold_FF setup_SS lead_FF flops]
 foreach entry $sram_clocks {
   lassign $entry inst gate root
+  set pin [[$inst findITerm clk] getBBox]
+  set name "clkbuf_sram_[$inst getId]"
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   if {$gate ne ""} {
-    set tap_pin [$gate findITerm CLK]
+    [$gate findITerm CLK] connect $net
   } else {
-    set pin [[$inst findITerm clk] getBBox]
-    set name "clkbuf_sram_[$inst getId]"
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set tap_pin [$buffer findITerm A]
   }
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set tap_pin [$buffer findITerm A]
   $tap_pin connect $root
   estimate_parasitics -placement
 
@@ -137,10 +137,13 @@ foreach entry $sram_clocks {
   set start [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [$worst startpoint]]]]
   set allowed [tree_nets $root]
   set branch {}
+  set loads {}
+  set load $start
   set walk [[$start findITerm CLK] getNet]
   while {$walk ne "NULL"} {
     if {[dict exists $allowed [$walk getName]]} {
       lappend branch $walk
+      lappend loads $load
     }
     if {[$walk getId] == [$root getId]} {
       break
@@ -149,15 +152,29 @@ foreach entry $sram_clocks {
     if {$driver eq ""} {
       break
     }
+    set load [$driver getInst]
     set walk [driver_input $driver]
   }
   if {[llength $branch] == 0 || [[lindex $branch end] getId] != [$root getId]} {
     error "the clock of [$start getName] does not come from the root net of [$inst getName]"
   }
 
+  # Behind a gate of its own, the buffer stands beside the cell that the tap
+  # net drives on the branch and takes the run to the gate, so that the root
+  # tree gains no long wire.
   set depth [llength $branch]
-  foreach tap $branch {
+  set tried 0
+  foreach tap $branch load $loads {
     incr depth -1
+    if {$gate ne "" && $depth < $sram_top_depth && $tried} {
+      incr depth
+      break
+    }
+    set tried 1
+    if {$gate ne ""} {
+      lassign [$load getLocation] x y
+      $buffer setLocation $x $y
+    }
     retap $tap_pin $tap
     set hold [[worst_end $inputs min FF] slack]
     if {$hold >= $sram_hold_target * 1e-12} {
@@ -173,6 +190,28 @@ foreach entry $sram_clocks {
   }
 }
 close $schedule
+
+# early clocks
+if {[info exists early_clock_cells]} {
+  foreach inst [$block getInsts] {
+    set term [$inst findITerm CLK]
+    set early 0
+    foreach pattern $early_clock_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set early 1
+      }
+    }
+    if {$term eq "NULL" || !$early} {
+      continue
+    }
+    set driver [net_driver [$term getNet]]
+    set parent [driver_input $driver]
+    $term disconnect
+    $term connect $parent
+    puts "early clock: [$inst getName] on [$parent getName]"
+  }
+  estimate_parasitics -placement
+}
 global_connect
 
 # scan order by clock arrival

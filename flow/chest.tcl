@@ -38,6 +38,17 @@ set clock_max_skew 40
 set sram_hold_target 10
 set sram_setup_floor 100
 
+# A tap on the three highest nets of the root tree slowed every sink: six
+# taps on the net below the root buffer and nine on the next took the top's
+# insertion from 345 to 392 ps and the lane pins' from 212 to 272 ps. An
+# SRAM gate taps no higher, and hold repair mends what its inputs then lack.
+set sram_top_depth 3
+
+# The reset synchronizer's output masks the ready and valid outputs through
+# the whole reset tree, and it missed their output budget by 6 ps at the
+# routed stage. Its flops take their clock one tree level early.
+set early_clock_cells {u_reset_sync.*}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
