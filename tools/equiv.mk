@@ -16,7 +16,8 @@ EQUIV_TOP_STAGES ?= $(BUILD)/chest/stages
 # $(5) libraries, $(6) LEFs for a DEF, $(7) more reference options,
 # $(8) more edits of the netlist copy
 # The synthesis stages name black boxes without defining them, and eqcheck
-# then leaves out every stage, so each copy gets the boxes appended.
+# then leaves out every stage, so each copy that lacks them gets the boxes
+# appended. Synthesis by activity writes them into the stages itself.
 define equiv_recipe
 	@test -f $(3) || (echo "equiv: no netlist $(3)"; false)
 	@rm -rf $(EQUIV_BUILD)/$(1)
@@ -34,8 +35,9 @@ define equiv_recipe
 	  $(EQUIV_BUILD)/$(1)/in/net.v --top $(1) $(addprefix --drop ,$(EQUIV_SCAN_OUTPUTS)) $(8)
 
 	@cp -r $(4) $(EQUIV_BUILD)/$(1)/in/stages
-	@for stage in $(EQUIV_BUILD)/$(1)/in/stages/*.v; do \
-	  cat $(EQUIV_BUILD)/$(1)/in/ref.v.boxes >> $$stage; done
+	@box=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(EQUIV_BUILD)/$(1)/in/ref.v.boxes | head -1); \
+	for stage in $(EQUIV_BUILD)/$(1)/in/stages/*.v; do \
+	  grep -q "^module $$box\b" $$stage || cat $(EQUIV_BUILD)/$(1)/in/ref.v.boxes >> $$stage; done
 	@for stage in $(EQUIV_BUILD)/$(1)/in/stages/*.v.gz; do \
 	  [ -e "$$stage" ] && gzip -c $(EQUIV_BUILD)/$(1)/in/ref.v.boxes >> $$stage; done; true
 

@@ -1,7 +1,8 @@
 # gatesyn script, run from the repository root by tools.mk.
 # Environment: SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS,
 # SYNTH_MACRO_LIBS, SYNTH_BLACKBOXES, SYNTH_DONT_USE, SYNTH_CLOCK_GATE,
-# SYNTH_LEAK_PRICE, SYNTH_UNITS, THREADS.
+# SYNTH_LEAK_PRICE, SYNTH_UNITS, SYNTH_ACTIVITY,
+# SYNTH_ACTIVITY_SCOPE, SYNTH_POWER_WEIGHT, THREADS.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -58,7 +59,16 @@ read_rtl {*}$read_options {*}[setting SYNTH_SOURCES]
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
-synthesize -stages $out/stages
+# power
+# A dump of the ports over the workload's power window makes synthesis weigh
+# power by that activity, and choose the clock gates by it.
+set power_options {}
+if {[setting SYNTH_ACTIVITY] ne ""} {
+  read_activity -scope [setting SYNTH_ACTIVITY_SCOPE chest_tb/dut] -clock clk [setting SYNTH_ACTIVITY]
+  set power_options [list -power [setting SYNTH_POWER_WEIGHT 1]]
+}
+
+synthesize -stages $out/stages {*}$power_options
 
 report_results > $out/synth_results.rpt
 report_cell_usage -flat > $out/synth_cells.rpt

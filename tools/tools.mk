@@ -19,6 +19,7 @@ define synth_recipe
 	SYNTH_TOP=$(1) SYNTH_OUT=$(or $(6),$(BUILD)/$(1)) SYNTH_UNITS=$(7) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) \
 	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOXES="$(4)" \
 	SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_CLOCK_GATE=$(KIT_CLOCK_GATE) THREADS=$(THREADS) \
+	SYNTH_ACTIVITY=$(SYNTH_ACTIVITY_$(1)) SYNTH_ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE_$(1)) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
 	$(SYNTH) tools/synth.tcl > $(or $(6),$(BUILD)/$(1))/synth.log 2>&1 || (tail -30 $(or $(6),$(BUILD)/$(1))/synth.log; false)
 	@grep -E "FLOW-04[0-2]" $(or $(6),$(BUILD)/$(1))/synth.log || true
 endef
