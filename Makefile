@@ -45,8 +45,18 @@ LANE_VIEWS := $(BUILD)/chest_lane/chest_lane.lef \
 	$(foreach corner,SS TT FF,$(BUILD)/chest_lane/chest_lane_$(corner).lib)
 export LANE_VIEW_STAGE
 
+# activity for synthesis
+# Synthesis weighs power by the ports of each level over the bench run
+# workload's power window, on the RTL (activity.mk).
+ACTIVITY_DIR := $(BUILD)/activity
+SYNTH_ACTIVITY_chest := $(ACTIVITY_DIR)/chest.vcd
+SYNTH_ACTIVITY_chest_lane := $(ACTIVITY_DIR)/chest_lane.vcd
+SYNTH_ACTIVITY_SCOPE_chest_lane := chest_tb/dut/g_lane[0]/u_lane
+SYNTH_POWER_WEIGHT ?= 1
+
 # synthesis
-$(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools/synth.tcl flow/kit.mk FORCE
+$(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools/synth.tcl flow/kit.mk \
+  $(SYNTH_ACTIVITY_chest_lane) FORCE
 	$(stamp)
 $(BUILD)/chest_lane/synth.v: $(BUILD)/chest_lane/synth.sum
 	$(call synth_recipe,chest_lane,$(LANE_RTL),constraints/chest_lane.func.sdc,,)
@@ -54,7 +64,8 @@ $(BUILD)/chest_lane/synth.v: $(BUILD)/chest_lane/synth.sum
 # The top takes the lane's SS view once the lane is placed, and reads it as a
 # black box without timing before that.
 TOP_BOX_LIB := $(wildcard $(BUILD)/chest_lane/chest_lane_SS.lib)
-$(BUILD)/chest/synth.sum: $(TOP_RTL) constraints/chest.func.sdc tools/synth.tcl flow/kit.mk $(TOP_BOX_LIB) FORCE
+$(BUILD)/chest/synth.sum: $(TOP_RTL) constraints/chest.func.sdc tools/synth.tcl flow/kit.mk $(TOP_BOX_LIB) \
+  $(SYNTH_ACTIVITY_chest) FORCE
 	$(stamp)
 $(BUILD)/chest/synth.v: $(BUILD)/chest/synth.sum
 	$(call synth_recipe,chest,$(TOP_RTL),constraints/chest.func.sdc,chest_lane,$(SRAM_LIBS) $(TOP_BOX_LIB))
@@ -137,3 +148,4 @@ include ci.mk
 include signoff.mk
 include tools/checks.mk
 include handoff.mk
+include activity.mk

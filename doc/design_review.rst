@@ -275,3 +275,59 @@ clock stops, ``rst_n`` in mid-stream, a random start state, the read of
 error, a basis write to 0x1011, back-to-back slots, a dropped descriptor,
 elements offered before a descriptor, the ``ID`` value and the synthesis
 clock gating of the three new flops.
+
+Release 2.0
+-----------
+
+The release 2.0 plan (power recovery on a new implementation of the 1.1
+function) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR18
+     - A new clock gate level does not fit the clock budgets: one LVT gate
+       stage costs about 35 ps, against 1.1 margins of 34.5 ps flat, 28.1 ps
+       to the lane pins and 16.3 ps in a lane.
+     - serious
+     - At most two gate levels on any path. Each SRAM gate stands on the root
+       clock at the depth of its bank group's unit gate, and nothing is
+       added inside or above a lane.
+     - ``make check-gate-levels`` (2 levels at most across both levels) and
+       ``make check-insertion`` on the 2.0 layouts
+   * - DR19
+     - The plan's main levers were already built, so a standard-cell target
+       had no shown source.
+     - serious
+     - The 1.1 workload power was reported by unit and register group before
+       any change (``runs/power-analysis-1.1.rst``), and each RTL change
+       names the line that it answers.
+     - the 1.1 analysis record and the same report on 2.0
+   * - DR20
+     - SRAM chip selects save nothing: the kit's views charge 1.345 pJ on
+       every clock edge whatever the chip select.
+     - minor
+     - Each SRAM has a clock gate of its own, opened by its wrapper's request
+       flop, and its saving is marked as an estimate.
+     - ``make check-sram-clocks`` on every bench run: no macro edge without
+       an access and no access without an edge
+   * - DR21
+     - The locked gate check places a gate by a name that holds a unit gate's
+       name; a gate in the sequencer or CSR target would fail it.
+     - minor
+     - RTL gates stand only in the banks of units with a unit gate and are
+       named after it (``u_gate_dmrs_bank``, ``u_gate_noise_store``,
+       ``u_gate_basis_table``, ``u_gate_dispatch_bank``).
+     - ``make check-gates``: 30 gates watched, none open while its unit is
+       idle, in every bench run
+   * - DR22
+     - Folding the 1.1 patches into the sources drops the only mutant cover
+       of the framing check.
+     - minor
+     - The 13 framing mutants stay a project check on the 2.0 sources.
+     - ``make framing-mutants`` in ``make signoff``
