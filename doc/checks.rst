@@ -52,9 +52,10 @@ Checks
      - at least 85%
      - both netlists
    * - ``check-power``
-     - ``power_idle_ratio`` and ``power_partial_ratio``: standard-cell power
-       at TT of the idle and partial-load windows over that of full load
-     - 0.15 and 0.40
+     - ``power_full_cells_mw``: standard-cell power at TT of the full-load
+       window; ``power_idle_ratio`` and ``power_partial_ratio``: that of the
+       idle and partial-load windows over full load
+     - 29.2 mW, 0.15 and 0.40
      - both netlists, SPEF files and the activity of three runs
    * - ``check-scan``
      - ``scan_chains_chest_lane`` and ``scan_chains_chest``: chains that
@@ -206,7 +207,17 @@ check fails when the netlist run opens its window at another time than the
 RTL run did, which shows that the netlists are not the RTL's. Power is then
 reported at TT with the parasitics and the ``func`` constraints, and the
 ratios use the sequential, combinational and clock groups, without the
-SRAMs.
+SRAMs, as the timer gives them to four decimals. The group report rounds to
+three digits, and its sum read 32.40 mW for release 1.1, whose exact figure
+is 32.51 mW.
+
+``make power-units`` splits one run's power (``RUN``, by default
+``workload``) by unit, clock subtree, SRAM and register group, from the
+same netlists, parasitics and activity (``POWER_UNITS_DIR``, by default the
+check folder). ``checks/power_units.tcl`` writes each cell's power and the
+activity of every register output, clock gate and SRAM pin, and
+``checks/power_units.py`` attributes them. The cells must add up to the
+power check's total within 1 uW, or it fails.
 
 Every activity file is rebuilt by make from the committed RTL, testbench,
 test cases and check scripts, and from the netlists of the databases. A

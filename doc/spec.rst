@@ -513,7 +513,11 @@ buffers. A lane chain keeps its place.
 
 Clock gating has at most two levels on any path. A unit gate near the root
 stops each unit, each SRAM bank group and each lane while it is idle, and
-synthesis infers leaf gates on register groups of at least eight flops. The
+synthesis infers leaf gates on register groups of at least eight flops.
+From release 2.0 synthesis weighs power by the ports of each level over the
+workload's power window, so it chooses the leaf gates by activity and may
+put a register group of more than eight flops behind one gate with a tree
+of its own (about 500 leaf gates at the top, where release 1.1 had 2,415). The
 gate of each SRAM stands on the root clock beside its group's unit gate, at
 the same depth, and passes only the edges of that SRAM's accesses.
 Clock buffers and gates are LVT.
