@@ -2,7 +2,7 @@
 # Environment: SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS,
 # SYNTH_MACRO_LIBS, SYNTH_BLACKBOXES, SYNTH_DONT_USE, SYNTH_CLOCK_GATE,
 # SYNTH_LEAK_PRICE, SYNTH_UNITS, SYNTH_ACTIVITY,
-# SYNTH_ACTIVITY_SCOPE, SYNTH_POWER_WEIGHT, THREADS.
+# SYNTH_ACTIVITY_SCOPE, SYNTH_POWER_WEIGHT, SYNTH_EFFORT, THREADS.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -68,7 +68,7 @@ if {[setting SYNTH_ACTIVITY] ne ""} {
   set power_options [list -power [setting SYNTH_POWER_WEIGHT 1]]
 }
 
-synthesize -stages $out/stages {*}$power_options
+synthesize -stages $out/stages -effort [setting SYNTH_EFFORT medium] {*}$power_options
 
 report_results > $out/synth_results.rpt
 report_cell_usage -flat > $out/synth_cells.rpt
