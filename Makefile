@@ -54,6 +54,11 @@ SYNTH_ACTIVITY_chest_lane := $(ACTIVITY_DIR)/chest_lane.vcd
 SYNTH_ACTIVITY_SCOPE_chest_lane := chest_tb/dut/g_lane[0]/u_lane
 SYNTH_POWER_WEIGHT ?= 1
 
+# Synthesis by activity put word-wide register groups behind one gate, and
+# the top then missed 678 ps by 38.8 ps after the routed ECO stage at the
+# usual effort; high effort left 5.4 ps.
+SYNTH_EFFORT ?= high
+
 # synthesis
 $(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools/synth.tcl flow/kit.mk \
   $(SYNTH_ACTIVITY_chest_lane) FORCE
