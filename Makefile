@@ -46,18 +46,20 @@ LANE_VIEWS := $(BUILD)/chest_lane/chest_lane.lef \
 export LANE_VIEW_STAGE
 
 # activity for synthesis
-# Synthesis weighs power by the ports of each level over the bench run
-# workload's power window, on the RTL (activity.mk).
+# With SYNTH_POWER_WEIGHT above 0, synthesis weighs power by the ports of each
+# level over the bench run workload's power window, on the RTL (activity.mk).
+# It is off by default: at weight 1 it took full-load standard-cell power
+# from 32.5 to 29.2 mW, but the routed top then missed setup by 5 to 39 ps
+# and insertion by up to 17 ps, in runs that differed only in synthesis
+# effort and in the lane's view (runs/power-2.0-attempts.rst).
+SYNTH_POWER_WEIGHT ?= 0
+SYNTH_EFFORT ?= medium
 ACTIVITY_DIR := $(BUILD)/activity
+ifneq ($(SYNTH_POWER_WEIGHT),0)
 SYNTH_ACTIVITY_chest := $(ACTIVITY_DIR)/chest.vcd
 SYNTH_ACTIVITY_chest_lane := $(ACTIVITY_DIR)/chest_lane.vcd
 SYNTH_ACTIVITY_SCOPE_chest_lane := chest_tb/dut/g_lane[0]/u_lane
-SYNTH_POWER_WEIGHT ?= 1
-
-# Synthesis by activity put word-wide register groups behind one gate, and
-# the top then missed 678 ps by 38.8 ps after the routed ECO stage at the
-# usual effort; high effort left 5.4 ps.
-SYNTH_EFFORT ?= high
+endif
 
 # synthesis
 $(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools/synth.tcl flow/kit.mk \

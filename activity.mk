@@ -7,11 +7,11 @@ activity_dump = $(check_sim) --top chest_tb --top port_dump $(ACTIVITY_FILES) +t
   +dump_to_ns=$$(cut -d' ' -f2 $(CHECK_DIR)/power/workload.window) +dump_file=$(1) $(2) \
   > $(1:.vcd=.log) 2>&1 || (tail -20 $(1:.vcd=.log); false)
 
-$(SYNTH_ACTIVITY_chest) $(SYNTH_ACTIVITY_chest_lane) &: $(CHECK_DIR)/power/workload.window $(ACTIVITY_FILES) $(CHECK_CASES)
+$(ACTIVITY_DIR)/chest.vcd $(ACTIVITY_DIR)/chest_lane.vcd &: $(CHECK_DIR)/power/workload.window $(ACTIVITY_FILES) $(CHECK_CASES)
 	@mkdir -p $(ACTIVITY_DIR)
-	$(call activity_dump,$(SYNTH_ACTIVITY_chest),)
-	$(call activity_dump,$(SYNTH_ACTIVITY_chest_lane),+dump_lane)
-	@grep -h "^DUMP ports" $(SYNTH_ACTIVITY_chest:.vcd=.log) $(SYNTH_ACTIVITY_chest_lane:.vcd=.log)
+	$(call activity_dump,$(ACTIVITY_DIR)/chest.vcd,)
+	$(call activity_dump,$(ACTIVITY_DIR)/chest_lane.vcd,+dump_lane)
+	@grep -h "^DUMP ports" $(ACTIVITY_DIR)/chest.log $(ACTIVITY_DIR)/chest_lane.log
 
-activity: $(SYNTH_ACTIVITY_chest) $(SYNTH_ACTIVITY_chest_lane)
+activity: $(ACTIVITY_DIR)/chest.vcd $(ACTIVITY_DIR)/chest_lane.vcd
 .PHONY: activity
