@@ -188,6 +188,14 @@ foreach entry $sram_clocks {
   if {$setup < $sram_setup_floor} {
     error "setup into [$inst getName] is $setup ps after its clock was scheduled"
   }
+
+  # A gate drives its SRAM's pin alone, so it stands at the pin, where its
+  # output keeps the slew limit.
+  if {$gate ne ""} {
+    $gate setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
 }
 close $schedule
 

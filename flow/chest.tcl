@@ -44,6 +44,10 @@ set sram_setup_floor 100
 # SRAM gate taps no higher, and hold repair mends what its inputs then lack.
 set sram_top_depth 3
 
+# hold uncertainty at the SRAM clock pins in the flow, in ps: the SDC's 8
+# and the 8 by which sign-off read SRAM input hold worse
+set sram_hold_uncertainty 16
+
 # The reset synchronizer's output masks the ready and valid outputs through
 # the whole reset tree, and it missed their output budget by 6 ps at the
 # routed stage. Its flops take their clock one tree level early.
@@ -60,11 +64,12 @@ set setup_margin 0
 # hold margins by stage
 # The tree stage's estimates put clock arrivals a few ps from where routing
 # puts them, so it mends only misses beyond 10 ps. Each stage mends only the
-# ends under its margin. The routed ECO keeps 2 ps for the difference
-# between its extraction and sign-off's.
+# ends under its margin. The routed ECO keeps 3 ps for the difference
+# between its extraction and sign-off's, which read six scan-chain ends of
+# the 2.0 top up to 2.9 ps worse than the flow's 2 ps.
 set cts_hold_margin -10
 set route_hold_margin 3
-set eco_hold_margin 2
+set eco_hold_margin 3
 
 # scan
 # Chains 0 to 14 take the clk flops and the lanes' chains, chain 15 the

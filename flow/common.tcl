@@ -43,6 +43,25 @@ proc read_views {corners} {
 proc read_constraints {{mode func}} {
   read_sdc [file join constraints $::level.$mode.sdc]
   source $::env(KIT_RC)
+  sram_hold_uncertainty
+}
+
+# The SRAM views are typical only, and sign-off read hold into the SRAMs up
+# to 6 ps worse than the flow. The flow gives their clock pins more hold
+# uncertainty, so that repair pads those inputs further.
+proc sram_hold_uncertainty {} {
+  if {![info exists ::sram_hold_uncertainty] || [ord::get_db_block] eq "NULL"} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
+  }
 }
 
 # Port delays read before the tree count from the clock's edge, and those
