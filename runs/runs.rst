@@ -171,6 +171,56 @@ not have.
      - \-
      - 0
      - 75,755
+   * - release 1.1 rebuilt by ``make release-build-1.1``
+     - c2757d1
+     - both
+     - GDS and sign-off of the lane, the 1.0 top and the 1.1 top
+     - sign-off +9.9
+     - 0
+     - +3.1 (sign-off +0.8)
+     - \-
+     - 0
+     - 75,755
+   * - release 2.0 RTL, SRAM gates hung on the root tree
+     - 6ed3058
+     - ``chest``
+     - routed ECO
+     - -6.7
+     - -6.7
+     - +2.1
+     - \-
+     - 0
+     - \-
+   * - release 2.0, SRAM buffers off the trunk, early reset synchronizer
+     - a8e42ff
+     - ``chest``
+     - routed ECO
+     - 0.0
+     - 0
+     - +2.1
+     - \-
+     - 0
+     - \-
+   * - release 2.0, synthesis by activity (weight 1), sign-off
+     - 60149e4
+     - ``chest``
+     - GDS and sign-off
+     - sign-off -40.2
+     - \-
+     - sign-off -0.6
+     - \-
+     - 0
+     - 78,437
+   * - release 2.0, ``make signoff`` of the main line
+     - ccf15f3
+     - ``chest``
+     - GDS and sign-off
+     - sign-off +13.1
+     - 0
+     - sign-off -4.6 (SRAM inputs at FF)
+     - \-
+     - 0
+     - 76,876
 
 Records
 -------
@@ -196,6 +246,12 @@ Records
 * ``eco-1.1.rst``: the release 1.1 ECO, its changed registers, the bounds
   that it derives from the patch, the layers it changed, the three attempts
   at its timing and its hold before and after.
+* ``release-1.1-rebuild.rst``: release 1.1 rebuilt from its commit, with its
+  routed DEFs against the recorded checksums.
+* ``power-analysis-1.1.rst``: release 1.1's workload power by unit, clock
+  subtree, SRAM and register group, and the ranking of the levers.
+* ``power-2.0-attempts.rst``: the release 2.0 implementation runs, the
+  SRAM gates' clock tree, and the attempts at the standard-cell target.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

@@ -13,13 +13,28 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 **Main line: release 2.0, under way, not signed off.** Release 2.0 keeps the
 function of release 1.1 exactly and recovers power on a new implementation
 of every layer: block power at most 60 mW (1.1: 86.2 mW) and standard-cell
-power at most 29.2 mW at full load (1.1: 32.40 mW), with every 1.0 target
-held at both levels. The 1.1 changes now stand in the sources, so the RTL,
-testbench, gate check and design file are those that release 1.1 signed
-off, and the testbench, the SRAM model and the test cases are locked. The
-sign-off configurations sign off 2.0, and `signoff/chest.toml` carries the
-block-power goal. The pending list is `tb/pending`. Until 2.0 is signed off,
-the figures below are release 1.1's.
+power at most 29.2 mW at full load (1.1: 32.51 mW), with every 1.0 target
+held at both levels. The 1.1 changes now stand in the sources, and the
+testbench, the SRAM model and the test cases are locked. The sign-off
+configurations sign off 2.0, `signoff/chest.toml` carries the block-power
+goal, and the pending list is `tb/pending`.
+
+What 2.0 has so far: the power analysis of 1.1 by unit and register group
+(`runs/power-analysis-1.1.rst`), which ranked SRAM clock edges first
+(44.6 of 49.0 mW of SRAM power fell on cycles without an access); a clock
+gate of its own for each SRAM, opened by its wrapper's request flop, at the
+depth of its unit gate; basis-row copies that load only when their source
+changes; a clock tree that schedules the SRAM gates off the highest root
+nets; and checks of SRAM clock edges against accesses, of gate levels, and
+of full-load standard-cell power. `runs/power-2.0-attempts.rst` records the
+implementation runs and the three attempts at the standard-cell target.
+On the main line's layout, the power check gives 39.6 mW for the block and
+32.52 mW for the standard cells, and sign-off's `power_mw` is 53.6 mW, both
+SRAM figures resting on the kit's views. The standard-cell target is open
+in `tb/pending`: synthesis weighed by activity met it in one build
+(29.18 mW) but missed setup and the lane-pin insertion in the builds that
+make gives, so it stays an option (`SYNTH_POWER_WEIGHT`). Until 2.0 is
+signed off, the table below gives release 1.1's figures.
 
 **Release 1.1: commit `c2757d1`, signed off.** Release 1.1 reports a
 misplaced `dmrs_last` in `SLOT_ERROR.LAST` (bit 1 of 0x0011) and gives the
@@ -115,6 +130,8 @@ Other targets:
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
 | `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and its routed DEFs held to the release record's checksums |
 | `make framing-mutants` | the 13 mutants of the framing check against the bench |
+| `make power-units` | one bench run's power by unit, clock subtree, SRAM and register group (`POWER_UNITS_DIR`, `RUN`) |
+| `make check-sram-clocks`, `make check-gate-levels` | SRAM clock edges against accesses in every bench run; clock gate levels on every clock path of both netlists |
 | `make check-insertion check-flat-timing check-cells check-power check-scan check-xprop check-gates` | the project's own checks |
 | `make signoff` | both levels from the sources to GDS, the sign-off of the lane and the top, every project check and the framing mutants; fails at the end if any step failed |
 | `signoff run signoff/chest_lane.toml`, `signoff run signoff/chest.toml` | sign-off of the lane and the top alone |
