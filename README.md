@@ -33,8 +33,12 @@ On the main line's layout, the power check gives 39.6 mW for the block and
 SRAM figures resting on the kit's views. The standard-cell target is open
 in `tb/pending`: synthesis weighed by activity met it in one build
 (29.18 mW) but missed setup and the lane-pin insertion in the builds that
-make gives, so it stays an option (`SYNTH_POWER_WEIGHT`). Until 2.0 is
-signed off, the table below gives release 1.1's figures.
+make gives, so it stays an option (`SYNTH_POWER_WEIGHT`). Sign-off of the
+top is open too (`chest:slack` in `tb/pending`): on the layout of commit
+5e95148's scripts, `signoff run signoff/chest.toml --only slack,electrical`
+gave setup +16.1 ps and passed the electrical check, and hold at FF missed
+by 0.48 ps on three scan-chain ends. The lane gives SIGNOFF PASS. Until 2.0
+is signed off, the table below gives release 1.1's figures.
 
 **Release 1.1: commit `c2757d1`, signed off.** Release 1.1 reports a
 misplaced `dmrs_last` in `SLOT_ERROR.LAST` (bit 1 of 0x0011) and gives the
