@@ -256,5 +256,6 @@ Records
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
 routed). Sign-off excerpts: ``chest_lane-signoff.txt``,
-``chest-signoff.txt``, ``chest_eco-signoff.txt``. Release 1.1 top:
-``chest_eco_layout.png``.
+``chest-signoff.txt``, ``chest_eco-signoff.txt``, ``chest-2.0-signoff.txt``.
+Release 1.1 top: ``chest_eco_layout.png``. Release 2.0 top, main line's
+scripts at 5e95148, routed ECO: ``chest_2.0_layout.png``.
