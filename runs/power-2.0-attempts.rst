@@ -69,7 +69,7 @@ outputs through the whole reset tree.
      - 0.0
      - +2.1
      - 354.9 / 233.7 / 103.9
-     - 39.64 / 32.52 (same synthesis as the row above it with power)
+     - 39.68 / 32.56 (``make signoff`` at ccf15f3)
 
 Standard-cell power
 -------------------
@@ -82,7 +82,8 @@ about 10.7 mW, while the new gates and their buffers on the root tree
 toggle every cycle. Three attempts followed.
 
 1. The RTL's own changes (SRAM gates and basis-row copies that load on a
-   change) give 32.52 mW on the main line's layout. The row copies load
+   change) give 32.56 mW on the main line's layout (``make signoff`` at
+   ccf15f3). The row copies load
    24,024 and 31,668 times in the window where they loaded 39,312 times,
    which the sequential group (11.44 to 11.4 mW) barely shows.
 2. Synthesis weighed by the workload's activity (``SYNTH_POWER_WEIGHT``,
@@ -131,7 +132,7 @@ toggle every cycle. Three attempts followed.
 
 The main line keeps the synthesis that closed timing and insertion, and
 synthesis by activity stays as an option. The standard-cell target is open
-in the pending list at 32.52 mW.
+in the pending list at 32.56 mW.
 
 The sign-off run of the activity build at weight 1 and medium effort
 (commit 60149e4) gave, for the top::

@@ -28,9 +28,11 @@ changes; a clock tree that schedules the SRAM gates off the highest root
 nets; and checks of SRAM clock edges against accesses, of gate levels, and
 of full-load standard-cell power. `runs/power-2.0-attempts.rst` records the
 implementation runs and the three attempts at the standard-cell target.
-On the main line's layout, the power check gives 39.6 mW for the block and
-32.52 mW for the standard cells, and sign-off's `power_mw` is 53.6 mW, both
-SRAM figures resting on the kit's views. The standard-cell target is open
+In `make signoff` at commit ccf15f3 the power check gave 39.7 mW for the
+block and 32.56 mW for the standard cells (idle 0.058 and quarter load
+0.190 of it), and sign-off's `power_mw` was 53.6 mW, both SRAM figures
+resting on the kit's views. Every other project check passed there, the
+framing mutants (13 of 13) and both equivalence proofs included. The standard-cell target is open
 in `tb/pending`: synthesis weighed by activity met it in one build
 (29.18 mW) but missed setup and the lane-pin insertion in the builds that
 make gives, so it stays an option (`SYNTH_POWER_WEIGHT`). Sign-off of the
