@@ -221,6 +221,36 @@ not have.
      - \-
      - 0
      - 76,876
+   * - release 2.0, synthesis by activity (weight 1), untimed lane box at the top's synthesis
+     - 60149e4 (build of its own)
+     - ``chest``
+     - routed ECO
+     - 0.0
+     - 0
+     - +2.2
+     - \-
+     - 0
+     - \-
+   * - release 2.0, synthesis by activity at high effort
+     - 8d5ac50 (build of its own)
+     - ``chest``
+     - routed ECO
+     - -5.4 (flat -11.5)
+     - -18.0
+     - +1.1 flat
+     - \-
+     - 0
+     - \-
+   * - release 2.0, SRAM gate at its pin, SRAM hold uncertainty, ECO hold margin 3 ps
+     - 5e95148
+     - ``chest``
+     - routed ECO, sign-off slack and electrical
+     - sign-off +16.1
+     - 0
+     - sign-off -0.48 (3 scan-chain ends at FF)
+     - \-
+     - 0
+     - \-
 
 Records
 -------
