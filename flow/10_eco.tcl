@@ -26,7 +26,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $eco_hold_margin
 }
-repair_shift_hold $eco_hold_margin
+repair_shift_hold $eco_shift_hold_margin
 
 # scan enable tree, seen only without the case analysis
 unset_case_analysis [get_ports -quiet {scan_en scan_mode}]

@@ -70,6 +70,11 @@ set setup_margin 0
 set cts_hold_margin -10
 set route_hold_margin 3
 set eco_hold_margin 3
+# Shift paths (a flop's output straight into the next scan input) have the
+# whole period for setup, so the routed ECO holds them to a wider margin:
+# sign-off read three scan-chain ends into g_dmrs_bank[8].u_sram.write_data_q
+# 0.48 ps short of hold at FF after the ECO had held them to 3 ps.
+set eco_shift_hold_margin 8
 
 # scan
 # Chains 0 to 14 take the clk flops and the lanes' chains, chain 15 the

@@ -58,6 +58,7 @@ set setup_margin 0
 set cts_hold_margin 10
 set route_hold_margin 10
 set eco_hold_margin 0
+set eco_shift_hold_margin 0
 
 proc scan_domains {} {
   return {clk {0 1}}
