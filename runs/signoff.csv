@@ -2,19 +2,19 @@ name,figure,value
 chest,bench_power_from_ns,52693.1
 chest,bench_power_to_ns,77281.9
 chest,bench_slot_cycles,29353
-chest,cell_area_um2,13496.6
+chest,cell_area_um2,13674.9
 chest,core_area_um2,65840.9
 chest,die_area_um2,68211.1
 chest,excepted_endpoints,2076
 chest,exceptions,17
-chest,hold_slack_ns,-0.004556
+chest,hold_slack_ns,0.00429
 chest,max_delays_ns,11.2779
 chest,period_ns,0.6779
-chest,power_mw,53.5992
-chest,setup_slack_ns,0.013112
+chest,power_mw,53.6672
+chest,setup_slack_ns,0.016093
 chest,synth_cells,68795
 chest,timed_endpoints,89535
-chest,wire_length_um,770173
+chest,wire_length_um,773292
 chest_eco,bench_power_from_ns,52693.1
 chest_eco,bench_power_to_ns,77281.9
 chest_eco,bench_slot_cycles,29353
