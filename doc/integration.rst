@@ -236,11 +236,13 @@ for that map, three of each rail under every pad. A different bump map needs
 the sign-off's supply sources written again by ``scripts/bump_sources.py``.
 The static drop inside the block is at most 2.0% of the supply at the top
 level and 1.0% inside a lane, which leaves the rest of the SoC's budget to
-the package and the SoC grid. Sign-off measured 1.13% (VDD) and 1.27% (VSS)
-at the release 1.1 top (1.13% and 1.28% at release 1.0), with the bumps
-above as its sources, and 0.23% in a lane, on the full-load workload
-(86.2 mW at TT in both releases). Each SRAM is taken at 1.2 mW in that
-analysis, an estimate, because the kit's memories have no power model.
+the package and the SoC grid. Sign-off measured 1.01% (VDD) and 0.86% (VSS)
+at the release 2.0 top (release 1.1: 1.13% and 1.27%), with the bumps above
+as its sources, and 0.28% in a lane, on the full-load workload (53.7 mW at
+TT for release 2.0, 86.2 mW for release 1.1). The SRAMs' share rests on the
+kit's views, which charge a full access for every clock edge; release 2.0
+clocks each SRAM only in its read and write cycles, so the figure is an
+estimate, as is its saving.
 
 Limits of the memories' views
 -----------------------------
@@ -251,7 +253,8 @@ no layout or power model. Every figure that rests on them is an estimate:
 
 * timing through an SRAM at SS and FF, taken from the typical view with
   twice the derate (10%), including the top's Liberty arcs that pass one;
-* their power, 1.2 mW each, and the drop that it causes;
+* their power, which the views charge as a full access for every clock
+  edge, and the drop that it causes;
 * DRC and LVS of the top, which read each SRAM as an empty cell with its
   pins, so nothing inside the macros is checked.
 

@@ -606,6 +606,13 @@ because its bench may not reach inside the design.
        reaches the noise estimate.
 
 
+On the release 2.0 RTL (commit ``6e9f341``, release run of ``make
+signoff``), sign-off's draw caught 28 of 30 and 18 of 20 in control at the
+top, and 30 of 30 and 20 of 20 in the lane. The four survivors at the top
+are rows of the table above: the test enable inverted (drawn on the
+ingest unit's gate), ``fit_tail``, ``state_q`` and ``pair_span``. The
+basis table gate's enable mutant was not among them.
+
 Assertions from a random start
 ------------------------------
 

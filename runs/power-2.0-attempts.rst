@@ -132,7 +132,8 @@ toggle every cycle. Three attempts followed.
 
 The main line keeps the synthesis that closed timing and insertion, and
 synthesis by activity stays as an option. The standard-cell target is open
-in the pending list at 32.56 mW.
+in the pending list, at 32.65 mW since ``make signoff`` at 609dd81
+(``power-analysis-2.0.rst``).
 
 The sign-off run of the activity build at weight 1 and medium effort
 (commit 60149e4) gave, for the top::
@@ -145,3 +146,64 @@ The sign-off run of the activity build at weight 1 and medium effort
 and ``SIGNOFF PASS`` for the lane. Its ``power_mw`` of 50.8 mW (macros
 38.3 mW over the whole workload run, against the power check's window) met
 the block goal of 60 mW. The run was stopped in its power check.
+
+Further runs on the clock tree
+------------------------------
+
+The 2.0 analysis (``power-analysis-2.0.rst``) puts 11.0 mW of the 32.65 mW
+in the clock network: 4.64 mW in 300 BUFx12f buffers, and 3.15 mW in leaf
+gates that the tree builder sized from ICGx1 up to ICGx3 and ICGx4. Three
+runs on the top of 609dd81 tested these, each judged before routing. Power
+was estimated by a scratch timer script, not committed: the top's database
+with the lane's TT view, wires estimated from placement, and the SAIF of
+the power check's workload run at 609dd81. On the main line's tree stage it
+gave 8.97 mW of clock power for the top, against the power check's
+8.92 mW (11.00 mW less the three lanes' 2.08 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (top, from the main line's placement)
+     - tree latency at the tree stage (ps)
+     - setup at SS (ps)
+     - top clock power, estimate (mW)
+   * - main line, tree stage
+     - 211.8 to 333.0
+     - -75.6 (tree stage), +12.3 (routed)
+     - 8.97
+   * - leaf gates held at ICGx1 (larger gates not used)
+     - 264.8 to 387.9
+     - -75.1 (tree stage)
+     - 11.19
+   * - no BUFx12f below the root
+     - 237.8 to 364.8
+     - -68.3 (tree stage)
+     - 9.14
+
+With its gates held at ICGx1, the tree builder put buffers behind them
+(2,742 BUFx12f in the stage's DEF, against 274), and the tree grew 53 ps later and
+2.2 mW dearer. Without BUFx12f it took more levels of smaller buffers,
+26 ps later and 0.17 mW dearer. Neither was routed.
+
+A fourth build weighed synthesis by activity at weight 3, as make builds
+it, with the port-fed words ``u_ingest.port_data*``, ``u_output.est_data*``
+and ``u_classifier.threshold*`` kept out of clock gating
+(``set_clock_gating -except``, in a scratch copy of the synthesis script),
+so that no gate of a whole port word stands high in its tree. Synthesis
+gave the top 361 gates where the main line has 2,415. It missed setup by
+48.8 ps after routing (main line +12.3 ps): ``dmrs_valid`` now drives the
+select inputs of 128 multiplexers of ``u_ingest.port_data`` after its 305 ps
+port budget, and those flops take their clock 53 ps before the mean
+arrival::
+
+   Startpoint: dmrs_valid (input port clocked by clk)
+   Endpoint: u_ingest.port_data[80]$_DFFE_PP_
+                           366.04  366.04   clock network delay (propagated)
+                           305.00  671.04 v input external delay
+                           312.65  990.55   clock network delay (propagated)
+                                   -50.35   slack (VIOLATED)
+
+The run was stopped at its ECO stage. The scratch estimate on its routed
+top gave 5.20 mW of clock power against 8.97 mW, but the power check's SAIF
+does not name the new gates' enables, so their activity was propagated,
+not read, and that figure is not a measurement.

@@ -251,6 +251,56 @@ not have.
      - \-
      - 0
      - \-
+   * - release 2.0, shift paths held to 8 ps in the routed ECO, ``make signoff --record``
+     - 609dd81
+     - ``chest``
+     - sign-off
+     - sign-off +16.1 (flat 0)
+     - 0
+     - sign-off +4.3 (flat +7.1)
+     - \-
+     - 0
+     - 79,014 placed
+   * - release 2.0, leaf gates held at ICGx1 (scratch)
+     - 609dd81
+     - ``chest``
+     - clock tree
+     - -75.1
+     - \-
+     - not read
+     - \-
+     - \-
+     - \-
+   * - release 2.0, no BUFx12f below the root (scratch)
+     - 609dd81
+     - ``chest``
+     - clock tree
+     - -68.3
+     - \-
+     - not read
+     - \-
+     - \-
+     - \-
+   * - release 2.0, synthesis by activity at weight 3, port words without gates (scratch)
+     - 609dd81
+     - ``chest``
+     - routed, stopped in the ECO
+     - -50.4
+     - \-
+     - -3.8
+     - \-
+     - \-
+     - \-
+   * - release 2.0, release run of ``make signoff --release`` from a fresh clone
+     - 6e9f341
+     - both
+     - sign-off
+     - sign-off +16.1 (top), +24.2 (lane)
+     - 0
+     - sign-off +4.3 (top), +6.7 (lane)
+     - \-
+     - 0
+     - 79,014 placed, lane 5,378
 
 Records
 -------
@@ -282,10 +332,15 @@ Records
   subtree, SRAM and register group, and the ranking of the levers.
 * ``power-2.0-attempts.rst``: the release 2.0 implementation runs, the
   SRAM gates' clock tree, and the attempts at the standard-cell target.
+* ``power-analysis-2.0.rst``: the same report on the 2.0 layouts, which
+  places the power recovered by unit, clock subtree, SRAM and register
+  group.
+* ``release-2.0.rst``: the release run of ``make signoff`` and ``make
+  handoff`` at 6e9f341, and the table before and after against release 1.1.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
 routed). Sign-off excerpts: ``chest_lane-signoff.txt``,
 ``chest-signoff.txt``, ``chest_eco-signoff.txt``, ``chest-2.0-signoff.txt``.
-Release 1.1 top: ``chest_eco_layout.png``. Release 2.0 top, main line's
-scripts at 5e95148, routed ECO: ``chest_2.0_layout.png``.
+Release 1.1 top: ``chest_eco_layout.png``. Release 2.0 top, routed ECO of
+the release run (identical to 609dd81's): ``chest_2.0_layout.png``.

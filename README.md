@@ -8,92 +8,78 @@ port, and emits the channel of every antenna and port at all 14 symbols of the
 slot. It is a hard macro on ASAP7 at 1.475 GHz (677.9 ps at SS), with 20
 SRAMs and three hardened fit lanes (`chest_lane`).
 
-![release 1.1 top after its functional ECO](runs/chest_eco_layout.png)
+![release 2.0 top, routed](runs/chest_2.0_layout.png)
 
-**Main line: release 2.0, under way, not signed off.** Release 2.0 keeps the
-function of release 1.1 exactly and recovers power on a new implementation
-of every layer: block power at most 60 mW (1.1: 86.2 mW) and standard-cell
-power at most 29.2 mW at full load (1.1: 32.51 mW), with every 1.0 target
-held at both levels. The 1.1 changes now stand in the sources, and the
-testbench, the SRAM model and the test cases are locked. The sign-off
-configurations sign off 2.0, `signoff/chest.toml` carries the block-power
-goal, and the pending list is `tb/pending`.
+**Release 2.0: commit `6e9f341`, signed off at both levels; the
+standard-cell power target is open.** Release 2.0 keeps the function of
+release 1.1 exactly (`ID[15:8]` stays 0x01) and recovers power on a new
+implementation of every layer: each SRAM has a clock gate of its own,
+opened by its wrapper's request flop only in that macro's read and write
+cycles; the basis-row copies load only when the row changes; the clock tree
+schedules the SRAM gates off the highest root nets. The testbench, the SRAM
+model and the test cases are locked, and the release 1.1 changes stand in
+the sources. A fresh clone of `6e9f341` ran `make signoff
+SIGNOFF_FLAGS=--release`: the lane and the top gave SIGNOFF PASS, and every
+project check passed but the standard-cell bar of the power check
+(`runs/release-2.0.rst`). Sign-off's block power fell from 86.2 to 53.7 mW
+against the 60 mW goal, and the power check's from 84.2 to 39.8 mW; both
+rest on the kit's SRAM views, which charge a full access for every clock
+edge, so the figures and the saving are estimates. Standard-cell power at
+full load is 32.65 mW against the target of 29.2 mW (1.1: 32.51 mW): the
+SRAM gates and their buffers on the root tree add 0.45 mW, and the clock
+tree (11.0 mW) did not shrink; the attempts are in
+`runs/power-2.0-attempts.rst` and the analysis in
+`runs/power-analysis-2.0.rst`. The table gives 2.0's figures.
 
-What 2.0 has so far: the power analysis of 1.1 by unit and register group
-(`runs/power-analysis-1.1.rst`), which ranked SRAM clock edges first
-(44.6 of 49.0 mW of SRAM power fell on cycles without an access); a clock
-gate of its own for each SRAM, opened by its wrapper's request flop, at the
-depth of its unit gate; basis-row copies that load only when their source
-changes; a clock tree that schedules the SRAM gates off the highest root
-nets; and checks of SRAM clock edges against accesses, of gate levels, and
-of full-load standard-cell power. `runs/power-2.0-attempts.rst` records the
-implementation runs and the three attempts at the standard-cell target.
-In `make signoff` at commit ccf15f3 the power check gave 39.7 mW for the
-block and 32.56 mW for the standard cells (idle 0.058 and quarter load
-0.190 of it), and sign-off's `power_mw` was 53.6 mW, both SRAM figures
-resting on the kit's views. Every other project check passed there, the
-framing mutants (13 of 13) and both equivalence proofs included. The standard-cell target is open
-in `tb/pending`: synthesis weighed by activity met it in one build
-(29.18 mW) but missed setup and the lane-pin insertion in the builds that
-make gives, so it stays an option (`SYNTH_POWER_WEIGHT`). Sign-off of the
-top is open too (`chest:slack` in `tb/pending`): on the layout of commit
-5e95148's scripts, `signoff run signoff/chest.toml --only slack,electrical`
-gave setup +16.1 ps and passed the electrical check, and hold at FF missed
-by 0.48 ps on three scan-chain ends. The lane gives SIGNOFF PASS. Until 2.0
-is signed off, the table below gives release 1.1's figures.
-
-**Release 1.1: commit `c2757d1`, signed off.** Release 1.1 reports a
-misplaced `dmrs_last` in `SLOT_ERROR.LAST` (bit 1 of 0x0011) and gives the
-functional revision in `ID[15:8]` (0x01). It was made as a functional ECO on
-the routed release 1.0 top (`runs/eco-1.1.rst`). A fresh clone of `c2757d1`
-ran `make signoff SIGNOFF_FLAGS=--release`: the lane, the release 1.0 top
-and the release 1.1 top gave SIGNOFF PASS, and every project check passed on
-both layouts (`runs/release-1.1.rst`). `make release-build-1.1` checks that
-commit out under `build/` and runs its own `make signoff` there, which also
-rebuilds release 1.0. Every figure below comes from the 1.1 release run
-unless a row names another.
+**Release 1.1: commit `c2757d1`, signed off** (`runs/release-1.1.rst`).
+It reports a misplaced `dmrs_last` in `SLOT_ERROR.LAST` and gives the
+functional revision in `ID[15:8]`; it was made as a functional ECO on the
+routed release 1.0 top. `make release-build-1.1` checks that commit out
+under `build/` and runs its own `make signoff` there, which also rebuilds
+release 1.0 (`runs/release-1.1-rebuild.rst`).
 
 **Release 1.0: commit `05b3bda`, signed off at both levels**
 (`runs/release-1.0.rst`).
 
-Open, with no target of 1.1 missed: the top's sign-off hold slack is only
-+0.8 ps; two mutants that hold a clock gate open survive in sign-off's
-count, since its bench sees only the ports, and are caught by the project's
-gate check; sign-off's mutant draw has no mutant in the framing check, which
-the project's 13 mutants of that logic cover instead (`make
-framing-mutants`); every SRAM figure rests on the kit's single typical view
-and abstract, so timing through the SRAMs, their power (1.2 mW each) and the
+Open: the standard-cell power target (`power_full_cells_mw` in
+`tb/pending`); two mutants that hold a clock gate open survive in
+sign-off's count, since its bench sees only the ports, and are caught by
+the project's gate check; sign-off's mutant draw has no mutant in the
+framing check, which the project's 13 mutants of that logic cover instead
+(`make framing-mutants`); every SRAM figure rests on the kit's single
+typical view and abstract, so timing through the SRAMs, their power and the
 DRC and LVS of the top, which read them as empty cells, are estimates; the
 layout tool and sign-off's timer read an output delay on a reference
-register from opposite ends of its clock arrival (about 40 ps apart at
-`est_data[0]`), and which one an SoC's timer follows was not checked; no
-bench run abandons a clearing write of `SLOT_ERROR` with `reg_rst_n` (design
-review R26).
+register from opposite ends of its clock arrival, and which one an SoC's
+timer follows was not checked; no bench run abandons a clearing write of
+`SLOT_ERROR` with `reg_rst_n` (design review R26).
 
-| target | limit | release 1.1 | run |
+| target | limit | release 2.0 | run |
 | --- | --- | --- | --- |
-| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +9.9 ps, lane +18.4 ps (sign-off, both modes, SS, TT and FF) | `runs/chest_eco-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +0.8 ps, lane +8.9 ps (sign-off); flat across both levels +3.1 ps | same, `make check-flat-timing` on the 1.1 build |
+| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +16.1 ps, lane +24.2 ps (sign-off, both modes, SS, TT and FF) | `runs/chest-2.0-signoff.txt` |
+| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +4.3 ps, lane +6.7 ps (sign-off); flat across both levels +7.1 ps | same, `make check-flat-timing` |
 | Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS, TT and FF at both levels | same |
-| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc, clocks and slack checks pass; skew at the port registers 33.3 ps | same |
-| Clock insertion delay | <= 380 ps | 345.5 ps to every flop and macro pin, flat; 211.9 ps to the lane pins (240); 103.7 ps inside a lane (120) | `make check-insertion` |
-| Floorplan and die area goal | 2:1 at 62%, <= 68,300 um2 | 362.88 x 181.44 um core; die 68,211 um2; ports, pin order and outline as 1.0 | sign-off goals and frozen |
+| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc, clocks and slack checks pass; skew at the port registers 29.0 ps (33.9) | same |
+| Clock insertion delay | <= 380 ps | 354.4 ps to every flop and macro pin, flat; 232.8 ps to the lane pins (240); 103.9 ps inside a lane (120) | `make check-insertion` |
+| Clock gate levels | at most 2 on any clock path | 2 | `make check-gate-levels` |
+| SRAM clock edges | only in read and write cycles | every bench run: no edge without an access, no access without an edge | `make check-sram-clocks` |
+| Floorplan and die area goal | 2:1 at 62%, <= 68,300 um2 | 362.88 x 181.44 um core; die 68,211 um2; ports, pin order and outline as 1.0 | sign-off goals |
 | Layers | signals to M7, M8 and M9 for power | pass | sign-off routing |
-| SLVT share | <= 28% of cells | 19.3% | `make check-cells` |
+| SLVT share | <= 28% of cells | 15.3% | `make check-cells` |
 | Flops behind clock gates | >= 85% | 98.1%; every unit gate closed while its unit is idle in all 12 bench runs | `make check-cells`, `make check-gates` |
-| Static IR drop | top 2.0%, lane 1.0% | top 1.13% (VDD) and 1.27% (VSS); lane 0.23% | `runs/chest_eco-signoff.txt`, `runs/chest_lane-signoff.txt` |
-| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 4.5%, quarter load 18.2% (1.45, 5.89 and 32.40 mW of standard-cell power at TT); 86.2 mW at full load in sign-off, SRAMs estimated | `make check-power`, `runs/power-reports-1.1.txt` |
+| Static IR drop | top 2.0%, lane 1.0% | top 1.01% (VDD) and 0.86% (VSS); lane 0.28% | `runs/chest-2.0-signoff.txt` |
+| Block power at full load (sign-off `power_mw`) | <= 60 mW | 53.7 mW (1.1: 86.2 mW), SRAMs estimated | sign-off goals |
+| Standard-cell power at full load, TT | <= 29.2 mW | **32.65 mW, missed** (1.1: 32.51 mW); open in `tb/pending` | `make check-power` |
+| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 5.8%, quarter load 19.1% (1.90, 6.22 and 32.65 mW of standard cells) | `make check-power` |
 | Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | sign-off goals, bench run `workload` |
-| Size | about 85,000 cells and 20 SRAMs, placed | 75,755 top cells after the ECO (1.0: 75,609), 3 x 5,322 lane, 20 SRAMs; 900 hold buffers in the top (1.0: 878) | sign-off placement |
-| ECO figures | cells moved 0; added, removed and rerouted within the bounds from the patch | 0; 154 (230), 8 (123), 292 nets (1,173) | sign-off goals and frozen |
-| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top, 2 per lane; 1,437 to 1,439 flops, 0.1% | `make check-scan` |
-| Output bit for bit against the model | all runs | 12 of 12 runs pass, `framing` included | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; lane 30 of 30, 20 of 20; 13 of 13 in the new logic | sign-off mutants, `make framing-mutants` |
-| Coverage | >= 90% lines and branches | top 99.8% and 99.4%, lane 100% | sign-off coverage |
-| Equivalence, last netlist against RTL | proved | ECO netlist proved equal to the patched RTL (equivalence step of the 1.1 commit); sign-off equiv passes against the resynthesized patched netlist | `runs/chest_eco-signoff.txt` |
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `runs/chest_lane-signoff.txt` |
-| Sign-off, release 1.0 top | SIGNOFF PASS | SIGNOFF PASS (30 checks) | `runs/chest-signoff.txt` |
-| Sign-off, release 1.1 top | SIGNOFF PASS | SIGNOFF PASS (31 checks) | `runs/chest_eco-signoff.txt` |
+| Size | about 85,000 cells and 20 SRAMs, placed | 79,014 top cells, 3 x 5,378 lane, 20 SRAMs; 4,136 hold buffers in the top (1.1: 900) | sign-off placement |
+| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,439 to 1,440 flops, 0.1%), 2 per lane | `make check-scan` |
+| Output bit for bit against the model | all runs | 12 of 12 runs pass on the RTL and in sign-off's gate-level simulation of both levels | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 18 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 | sign-off mutants, `make framing-mutants` |
+| Coverage | >= 90% lines and branches | top 99.85% and 99.36%, lane 100% | sign-off coverage |
+| Equivalence, last netlist against RTL | proved | both levels' routed netlists proved equal to the RTL | `make equiv-lane equiv-top`, sign-off equiv |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.0-signoff.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.0-signoff.txt` |
 
 ## Documents
 
@@ -105,7 +91,7 @@ review R26).
 | `doc/verification.rst` | testbench runs, what each checks, mutants that no test reaches |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `doc/integration.rst` | views, clocks, budgets, power and test for chip integration |
-| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`), layout pictures, sign-off excerpts and power reports |
+| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`, release 2.0 in `runs/release-2.0.rst`), layout pictures, sign-off excerpts and power reports |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 ## Building and testing
