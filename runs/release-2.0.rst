@@ -183,7 +183,9 @@ rose by 0.14 mW at full load and by 0.45 mW in the idle window: the 20 SRAM
 gates and the buffers in front of them stand on the root tree and toggle on
 every cycle (0.43 mW). The hold buffers grew from 900 to 4,136 after the
 flow took 16 ps of hold uncertainty at the SRAM clock pins, where sign-off
-had read hold into the SRAM inputs 4.6 ps short with 8 ps.
+had read hold into the SRAM inputs 4.6 ps short with 8 ps. At full load
+the 4,136 hold buffers take 0.079 mW (``workload.instances`` of the power
+analysis), so they are no lever on the standard-cell target.
 
 Not run or not checked
 ----------------------

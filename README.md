@@ -42,9 +42,10 @@ release 1.0 (`runs/release-1.1-rebuild.rst`).
 (`runs/release-1.0.rst`).
 
 Open: the standard-cell power target (`power_full_cells_mw` in
-`tb/pending`); two mutants that hold a clock gate open survive in
-sign-off's count, since its bench sees only the ports, and are caught by
-the project's gate check; sign-off's mutant draw has no mutant in the
+`tb/pending`); four mutants survive sign-off's draw at the top: one holds
+a clock gate open, which its bench cannot see at the ports and the
+project's gate check catches, and three change no port value
+(`doc/verification.rst`, Mutants that no test reaches); sign-off's mutant draw has no mutant in the
 framing check, which the project's 13 mutants of that logic cover instead
 (`make framing-mutants`); every SRAM figure rests on the kit's single
 typical view and abstract, so timing through the SRAMs, their power and the
