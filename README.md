@@ -29,7 +29,8 @@ full load is 32.65 mW against the target of 29.2 mW (1.1: 32.51 mW): the
 SRAM gates and their buffers on the root tree add 0.45 mW, and the clock
 tree (11.0 mW) did not shrink; the attempts are in
 `runs/power-2.0-attempts.rst` and the analysis in
-`runs/power-analysis-2.0.rst`. The table gives 2.0's figures.
+`runs/power-analysis-2.0.rst`. The table gives the figures of that release
+run at `6e9f341` (records in `runs/`, commits 947948f and a5fcaeb).
 
 **Release 1.1: commit `c2757d1`, signed off** (`runs/release-1.1.rst`).
 It reports a misplaced `dmrs_last` in `SLOT_ERROR.LAST` and gives the
