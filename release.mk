@@ -3,14 +3,20 @@
 # work tree under the build folder and its own make signoff runs there. The
 # routed databases must then match the release record's checksums (first 12
 # digits of SHA-256). The commit's make runs with only the tool paths of
-# the environment, so that no setting of this tree reaches it.
+# the environment, so that no setting of this tree reaches it. A release whose
+# own make signoff ended with steps failed is judged by that list as well:
+# RELEASE_FAILED_<release> names the steps that its record lists as failed,
+# and the rebuild must end with exactly those (none for 1.0 and 1.1).
+RELEASE_COMMIT_2.0 := 6e9f341
+RELEASE_DEFS_2.0 := chest_lane/10_eco.def:89dcbd84c31b chest/10_eco.def:400059f60e27
+RELEASE_FAILED_2.0 := check-power
 RELEASE_COMMIT_1.1 := c2757d1
 RELEASE_DEFS_1.1 := chest_lane/10_eco.def:c087d9277cc9 chest/10_eco.def:0633b71fc6f7 eco/chest/11_eco.def:a4f08aba6344
 RELEASE_COMMIT_1.0 := 05b3bda
 RELEASE_DEFS_1.0 := chest_lane/10_eco.def:c087d9277cc9 chest/10_eco.def:0633b71fc6f7
 RELEASE_JOBS ?= 3
 
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 2.0
 $(addprefix release-build-,$(RELEASES)): release-build-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release-build: no release $*"; false; }
 	rm -rf $(BUILD)/release-$*
@@ -27,6 +33,13 @@ $(addprefix release-build-,$(RELEASES)): release-build-%:
 	  if [ "$$sum" = "$${entry##*:}" ]; then echo "release $*: $${entry%%:*} $$sum as recorded"; \
 	  else echo "release $*: $${entry%%:*} $${sum:-missing}, recorded $${entry##*:}"; status=1; fi; \
 	done; \
-	test "$$(cat $(BUILD)/release-$*/signoff.status)" = 0 || { echo "release $*: make signoff failed"; status=1; }; \
+	expected="$(strip $(RELEASE_FAILED_$*))"; \
+	failed=$$(sed -n 's/^make signoff: failed: *//p' $(BUILD)/release-$*/signoff.log | tail -1); \
+	if [ -z "$$expected" ]; then \
+	  if [ "$$(cat $(BUILD)/release-$*/signoff.status)" = 0 ]; then echo "release $*: make signoff passed, as recorded"; \
+	  else echo "release $*: make signoff failed: $${failed:-no step list in the log}, recorded none"; status=1; fi; \
+	elif [ "$$failed" = "$$expected" ] && [ "$$(cat $(BUILD)/release-$*/signoff.status)" != 0 ]; then \
+	  echo "release $*: failed steps $$failed, as recorded"; \
+	else echo "release $*: failed steps $${failed:-none or no step list in the log}, recorded $$expected"; status=1; fi; \
 	exit $$status
 .PHONY: $(addprefix release-build-,$(RELEASES))
