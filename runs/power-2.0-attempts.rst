@@ -154,11 +154,21 @@ The 2.0 analysis (``power-analysis-2.0.rst``) puts 11.0 mW of the 32.65 mW
 in the clock network: 4.64 mW in 300 BUFx12f buffers, and 3.15 mW in leaf
 gates that the tree builder sized from ICGx1 up to ICGx3 and ICGx4. Three
 runs on the top of 609dd81 tested these, each judged before routing. Power
-was estimated by a scratch timer script, not committed: the top's database
-with the lane's TT view, wires estimated from placement, and the SAIF of
-the power check's workload run at 609dd81. On the main line's tree stage it
-gave 8.97 mW of clock power for the top, against the power check's
-8.92 mW (11.00 mW less the three lanes' 2.08 mW).
+was estimated from the top's database with the lane's TT view, wires
+estimated from placement, and the SAIF of the power check's workload run
+at 609dd81. The estimate was first made by a scratch timer script. That
+script is now committed as ``checks/power_estimate.tcl`` (``make
+power-estimate ESTIMATE_DB=...``), and it gives the same figures to the
+last digit on the same databases: 8.9672, 11.1877 and 9.1389 mW. On the
+main line's tree stage it gave 8.97 mW of clock power for the top, against
+the power check's 8.92 mW (11.00 mW less the three lanes' 2.08 mW).
+
+The main line's figure can be rebuilt from the repository (``make
+chest-7_cts`` at 609dd81, then the power check's workload SAIF and ``make
+power-estimate``). The databases of the other two runs came from scratch
+edits of the tree stage's buffer and gate lists that were not committed,
+so their estimates cannot be rebuilt from the repository. The script was
+run again on the kept databases of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -206,4 +216,6 @@ arrival::
 The run was stopped at its ECO stage. The scratch estimate on its routed
 top gave 5.20 mW of clock power against 8.97 mW, but the power check's SAIF
 does not name the new gates' enables, so their activity was propagated,
-not read, and that figure is not a measurement.
+not read, and that figure is not a measurement. Its synthesis script was a
+scratch copy and its database was not kept, so the figure cannot be rebuilt
+from the repository.
