@@ -200,3 +200,20 @@ power-units:
 .PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
   check-gate-levels check-power power-units
 .PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
+
+# power estimate of a top database before routing, with the workload's
+# activity from the power check: make power-estimate ESTIMATE_STAGE=7_cts.
+# It builds nothing: the database, the lane's view and the activity must be
+# there already.
+ESTIMATE_STAGE ?= 7_cts
+ESTIMATE_DB ?= $(BUILD)/chest/$(ESTIMATE_STAGE).odb
+ESTIMATE_RESULT ?= $(CHECK_DIR)/power_estimate/$(notdir $(basename $(ESTIMATE_DB))).txt
+power-estimate:
+	@for file in $(ESTIMATE_DB) $(CHECK_DIR)/power/workload.saif $(BUILD)/chest_lane/chest_lane_TT.lib; do \
+	  test -f $$file || { echo "power-estimate: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(ESTIMATE_RESULT))
+	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_ACTIVITY=$(CHECK_DIR)/power/workload.saif ESTIMATE_RESULT=$(ESTIMATE_RESULT) \
+	  ESTIMATE_LANE_LIB=$(BUILD)/chest_lane/chest_lane_TT.lib \
+	  $(call check_pnr,$(basename $(ESTIMATE_RESULT)).log,checks/power_estimate.tcl)
+	@cat $(ESTIMATE_RESULT)
+.PHONY: power-estimate
