@@ -85,7 +85,7 @@ chest-units: $(BUILD)/chest/synth.v
 # layout stages
 # Each stage reads the database of the one before it and writes its own.
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_route 9_final 10_eco
-FLOW_COMMON := flow/common.tcl flow/scan_order.tcl flow/kit.mk $(PNR_HOOK_FILES)
+FLOW_COMMON := flow/common.tcl flow/scan_order.tcl flow/spares.tcl flow/kit.mk $(PNR_HOOK_FILES)
 
 define level_rules
 $(BUILD)/$(1)/%.sum: flow/%.tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).func.sdc constraints/$(1).shift.sdc FORCE

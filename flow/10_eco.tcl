@@ -17,9 +17,8 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [$net getITermCount]
 }
 
-# repair on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+# repair on the final stage's extracted wires
+read_spef [stage_file 9_final spef]
 global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design
@@ -76,9 +75,7 @@ check_placement -verbose
 save_stage
 write_verilog -remove_cells [concat $filler_cells $tap_cell] [stage_file $stage v]
 
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef [stage_file $stage spef]
-read_spef [stage_file $stage spef]
+read_signoff_parasitics $stage
 report_stage
 
 # paths into and out of each SRAM, at SS in both modes and FF for hold

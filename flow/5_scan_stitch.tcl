@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 4_global_place
+source [file join [file dirname [info script]] spares.tcl]
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -28,6 +29,7 @@ proc port_net {name} {
 }
 
 # Buffers and ties whose outputs lost every load go, until none is left.
+# Spare cells stay, with their open outputs.
 proc remove_dangling {} {
   set removed 1
   while {$removed} {
@@ -35,6 +37,9 @@ proc remove_dangling {} {
     foreach inst [$::block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match BUF* $master] && ![string match TIE* $master]} {
+        continue
+      }
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
         continue
       }
       set loads 0
@@ -169,5 +174,30 @@ foreach {domain chains} [scan_domains] {
 }
 close $report
 remove_dangling
+
+# spare cells with the tie cell that holds their inputs
+set report [open [stage_file $stage.spares txt] w]
+puts $report [format "%-24s %-20s %9s %9s %-6s %s" name master x_um y_um tile tie]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> column tile_row]} {
+    continue
+  }
+  set tie -
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tie [[$driver getInst] getName]
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts $report [format "%-24s %-20s %9.3f %9.3f %-6s %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($unit)}] [expr {$y / double($unit)}] ${column}_$tile_row $tie]
+}
+close $report
 
 save_stage

@@ -36,11 +36,10 @@ lassign [layer_range $signal_layers] bottom_layer top_layer
 detailed_route -output_drc [stage_file $stage.drc rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# Extraction drops the router's patches, so the database is saved first.
+# The stage is saved first, since extraction reads its DEF.
 save_stage
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+read_signoff_parasitics $stage
 report_stage
 set report [open [stage_file $stage rpt] a]
 puts $report "antenna violations before repair $antennas, after [check_antennas]"

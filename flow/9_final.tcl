@@ -11,10 +11,7 @@ save_stage
 write_verilog -remove_cells [concat $filler_cells $tap_cell] [stage_file $stage v]
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef [stage_file $stage spef]
-read_spef [stage_file $stage spef]
+read_signoff_parasitics $stage
 report_stage
 report_clock_skew >> [stage_file $stage rpt]
 report_clock_latency >> [stage_file $stage rpt]

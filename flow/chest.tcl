@@ -44,10 +44,6 @@ set sram_setup_floor 100
 # SRAM gate taps no higher, and hold repair mends what its inputs then lack.
 set sram_top_depth 3
 
-# hold uncertainty at the SRAM clock pins in the flow, in ps: the SDC's 8
-# and the 8 by which sign-off read SRAM input hold worse
-set sram_hold_uncertainty 16
-
 # The reset synchronizer's output masks the ready and valid outputs through
 # the whole reset tree, and it missed their output budget by 6 ps at the
 # routed stage. Its flops take their clock one tree level early.
@@ -61,20 +57,29 @@ set clock_layers M4-M7
 set place_density 0.70
 set setup_margin 0
 
+# spare cells
+# A group holds two scan flops and gates for a small compare and one bit of
+# a read multiplexer, about what the framing check of release 1.1 needed
+# (three flops, a compare and read-multiplexer cones) in one or two tiles.
+set spare_roles {dff0 dff1 inv0 inv1 inv2 buf0 buf1 buf2 nand0 nand1 nor0 nor1
+  aoi0 aoi1 oai0 oai1 xor0 xnor0 tielo tiehi}
+# The core is cut into 12 x 6 tiles of about 30 um, and each tile whose rows
+# cover at least spare_min_rows of it gets one group.
+set spare_tiles {12 6}
+set spare_min_rows 0.25
+
 # hold margins by stage
 # The tree stage's estimates put clock arrivals a few ps from where routing
 # puts them, so it mends only misses beyond 10 ps. Each stage mends only the
-# ends under its margin. The routed ECO keeps 3 ps for the difference
-# between its extraction and sign-off's, which read six scan-chain ends of
-# the 2.0 top up to 2.9 ps worse than the flow's 2 ps.
+# ends under its margin. The routed stages time on the same extraction as
+# sign-off, and the timer then reads ends that start at a port up to 2.6 ps
+# better than sign-off's, and SRAM inputs up to 1 ps better, because each
+# works out the ports' mean clock arrival and the SRAM gates' delay itself.
+# The routed ECO keeps 3 ps for that, in both modes.
 set cts_hold_margin -10
 set route_hold_margin 3
 set eco_hold_margin 3
-# Shift paths (a flop's output straight into the next scan input) have the
-# whole period for setup, so the routed ECO holds them to a wider margin:
-# sign-off read three scan-chain ends into g_dmrs_bank[8].u_sram.write_data_q
-# 0.48 ps short of hold at FF after the ECO had held them to 3 ps.
-set eco_shift_hold_margin 8
+set eco_shift_hold_margin 3
 
 # scan
 # Chains 0 to 14 take the clk flops and the lanes' chains, chain 15 the

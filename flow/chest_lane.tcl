@@ -53,6 +53,17 @@ proc macro_lefs {} {
 set place_density 0.76
 set setup_margin 0
 
+# spare cells
+# A group holds two scan flops and gates for a small compare and one bit of
+# a read multiplexer, about what the framing check of release 1.1 needed
+# (three flops, a compare and read-multiplexer cones) in one or two tiles.
+set spare_roles {dff0 dff1 inv0 inv1 inv2 buf0 buf1 buf2 nand0 nand1 nor0 nor1
+  aoi0 aoi1 oai0 oai1 xor0 xnor0 tielo tiehi}
+# A lane's logic can only be changed inside it, so each half of the lane
+# holds a group.
+set spare_tiles {1 2}
+set spare_min_rows 0.25
+
 # Hold inside a lane reads a few ps worse in flat timing than alone, so the
 # lane keeps that margin at every stage.
 set cts_hold_margin 10

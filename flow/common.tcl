@@ -43,25 +43,33 @@ proc read_views {corners} {
 proc read_constraints {{mode func}} {
   read_sdc [file join constraints $::level.$mode.sdc]
   source $::env(KIT_RC)
-  sram_hold_uncertainty
 }
 
-# The SRAM views are typical only, and sign-off read hold into the SRAMs up
-# to 6 ps worse than the flow. The flow gives their clock pins more hold
-# uncertainty, so that repair pads those inputs further.
-proc sram_hold_uncertainty {} {
-  if {![info exists ::sram_hold_uncertainty] || [ord::get_db_block] eq "NULL"} {
-    return
+# Parasitics of a saved stage as sign-off extracts them: OpenROAD's
+# extractor on the stage's DEF, with the via resistance of each cut (ohms)
+# that the kit's RC script gives. The place-and-route tool's own extraction
+# leaves the cuts out and reads short nets up to a quarter heavier and long
+# clock nets a little lighter, so it read hold into the SRAM inputs up to
+# 9 ps better than sign-off. The timer reads the file for every corner.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc read_signoff_parasitics {name} {
+  set script [stage_file $name.extract tcl]
+  set file [open $script w]
+  foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) [macro_lefs]] {
+    puts $file [list read_lef $lef]
   }
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
-      lappend pins [get_pins "[$inst getName]/clk"]
-    }
+  puts $file [list read_def [stage_file $name def]]
+  foreach {layer ohms} $::cut_resistance {
+    puts $file "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
   }
-  if {[llength $pins]} {
-    set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
-  }
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file [list extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)]
+  puts $file [list write_spef [stage_file $name spef]]
+  close $file
+  file delete [stage_file $name spef]
+  exec openroad -no_splash -threads 1 -exit $script >& [stage_file $name.extract log]
+  read_spef [stage_file $name spef]
 }
 
 # Port delays read before the tree count from the clock's edge, and those

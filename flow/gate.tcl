@@ -4,9 +4,7 @@ set routed $::env(GATE_STAGE)
 read_views {SS FF}
 read_db [stage_file $routed]
 read_constraints
-define_process_corner -ext_model_index 0 X
-# without -for_timing the extracted wires never reach the timer
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+read_spef [stage_file $routed spef]
 
 set report [open [stage_file gate rpt] w]
 

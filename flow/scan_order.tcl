@@ -63,6 +63,8 @@ proc scan_tail {port} {
   return $port
 }
 
+# Buffers and inverters whose outputs lost every load go. Spare cells stay,
+# with their open outputs.
 proc remove_unloaded_drivers {} {
   set removed 1
   while {$removed} {
@@ -70,6 +72,9 @@ proc remove_unloaded_drivers {} {
     foreach inst [[ord::get_db_block] getInsts] {
       set master [[$inst getMaster] getName]
       if {!([string match BUF* $master] || [string match INV* $master]) || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
         continue
       }
       set out [[$inst findITerm Y] getNet]

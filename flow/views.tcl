@@ -15,8 +15,7 @@ read_sdc [file join constraints $level.views.sdc]
 source $::env(KIT_RC)
 
 if {$step >= 8} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+  read_spef [stage_file $view_stage spef]
 } else {
   estimate_parasitics -placement
 }
