@@ -37,7 +37,7 @@ HANDOFF_STRAP_LAYERS_chest_lane := M6
 
 # files of each level
 define handoff_level
-HANDOFF_PHYSICAL_$(1) := $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pv.v \
+HANDOFF_PHYSICAL_$(1) := $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pv.v $(HANDOFF)/$(1)/$(1).spares.csv \
   $(foreach model,$(HANDOFF_RC_MODELS),$(HANDOFF)/$(1)/$(1)_rc_model$(model).spef)
 HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $$(HANDOFF_PHYSICAL_$(1)) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
@@ -56,6 +56,7 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb
 	cp $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).v $$@
 
 # abstract with its straps, netlist with taps, fill and supplies, parasitics
+# and the list of spare cells
 $$(HANDOFF_PHYSICAL_$(1)) &: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb $(HANDOFF_ROOT_$(1))/$(1)/$(1).lef \
   flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs

@@ -2,10 +2,10 @@ import argparse
 import os
 import sys
 
-from netlist import Netlist, OUTPUT_PINS, counted_cell, flop, clock_path_cell
+from netlist import Netlist, OUTPUT_PINS, counted_cell, flop, clock_path_cell, spare
 from verdict import line, missing
 
-NAMES = ["slvt_share", "gated_flop_share"]
+NAMES = ["slvt_share", "gated_flop_share", "spare_flops_ungated"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("top")
@@ -95,10 +95,27 @@ for kind in ("logic", "open", "loop"):
         for name in odd[:5]:
             print(f"cells: {level} flop {name} has its clock from {kind} {origins[name][1]}", file=sys.stderr)
 
+# Spare cells are counted as cells, and spare flops as flops, since they
+# are placed, powered and scanned as any other. A spare flop must hang on a
+# gated leaf, never on the root, or it adds a root branch and its edges.
+ungated = 0
+levels = (("chest", top_module, top_origins, 1), ("chest_lane", lane_module, lane_origins, len(lanes)))
+for level, module, origins, copies in levels:
+    spares = [name for name, (master, _) in module.instances.items() if spare(name) and counted_cell(master)]
+    spare_flops = [name for name in origins if spare(name)]
+    spare_gated = [name for name in spare_flops if origins[name][0] == "gate"]
+    print(f"cells: {level} spares: {len(spares)} cells and {len(spare_flops)} flops ({len(spare_gated)} gated)"
+          f"{f' in each of {copies} instances' if level == 'chest_lane' else ''}, counted in the cells, the flops "
+          f"and the gated flops, since the spare flops are real scan flops on gated leaves")
+    for name in sorted(set(spare_flops) - set(spare_gated)):
+        print(f"cells: {level} spare flop {name} has its clock from {origins[name][0]} {origins[name][1]}, not a gate")
+    ungated += copies * (len(spare_flops) - len(spare_gated))
+
 slvt_share = 100.0 * slvt / cells
 gated_share = 100.0 * gated / flops
 passed = all([
     line("slvt_share", f"{slvt_share:.1f}", f"{args.slvt_limit:.0f}", slvt_share <= args.slvt_limit),
     line("gated_flop_share", f"{gated_share:.1f}", f"{args.gated_limit:.0f}", gated_share >= args.gated_limit),
+    line("spare_flops_ungated", ungated, 0, ungated == 0),
 ])
 raise SystemExit(0 if passed else 1)

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from netlist import Netlist, OUTPUT_PINS, flop, clock_path_cell
+from netlist import Netlist, OUTPUT_PINS, flop, clock_path_cell, spare
 from verdict import line, missing
 
 NAME = "clock_gate_levels"
@@ -124,6 +124,13 @@ print(f"{'levels':>6} {'top':>8} {'SRAM':>8} {'lane':>8}")
 for level in levels:
     counts = collections.Counter(group for group, found, _ in paths if found == level)
     print(f"{level:>6} {counts['top']:>8} {counts['SRAM']:>8} {counts['lane']:>8}")
+
+# spare flops are clocked sinks like any other
+spare_levels = [level for _, level, text in paths if spare(text.rsplit(" -> ", 1)[1])]
+print(f"gate levels: {len(spare_levels)} spare flop clock pins included "
+      f"({sum(1 for name, _, _ in top_sinks if spare(name))} at the top, "
+      f"{sum(1 for name, _, _ in lane_sinks if spare(name))} in each lane), since they are scan flops on gated leaves"
+      + (f", at {min(spare_levels)} to {max(spare_levels)} levels" if spare_levels else ""))
 
 worst = max((level for _, level, _ in paths), default=None)
 if worst is not None:

@@ -69,6 +69,8 @@ def judge_runs():
             faults += idle_window(name, text)
     for fault in faults:
         print(f"gates: {fault}")
+    print("gates: 0 spare cells watched, since the runs simulate the RTL, which holds none "
+          "(the cell check counts the spare flops among the gated flops)")
     passed = line(NAME, opened, 0, opened == 0 and not faults)
     raise SystemExit(0 if passed else 1)
 

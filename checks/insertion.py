@@ -70,6 +70,13 @@ for label, sinks, count in (("top flops and SRAMs", top_sinks, len(top_sinks)),
     latest, earliest = spread(sinks)
     print(f"{label:<24} {count:>6} {latest[1]:>8.1f} {earliest[2]:>8.1f}  {latest[0]}")
 
+# Spare flops are sinks of gated leaves and count against every limit.
+for label, rows in (("top", top_rows), ("lane", lane_rows)):
+    spares = [(pin, float(late)) for pin, kind, late, _ in rows if kind == "spare" and late != "none"]
+    latest = max(spares, key=lambda sink: sink[1]) if spares else None
+    print(f"insertion: {len(spares)} spare flops of the {label} included, since they are clocked sinks"
+          + (f", latest {latest[1]:.1f} ps at {latest[0]}" if latest else ""))
+
 flat_latest, _ = spread(flat)
 passed = all([
     line("insertion_flat", f"{flat_latest[1]:.1f}", f"{args.limit_flat:.0f}",

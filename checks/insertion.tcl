@@ -33,7 +33,11 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set stage_spef [file rootname $database].spef
+if {$routed && [file exists $stage_spef]} {
+  read_spef $stage_spef
+  set parasitics extracted
+} elseif {$routed} {
   # without -for_timing the extracted wires never reach the timer here
   define_process_corner -ext_model_index 0 X
   extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
@@ -44,7 +48,8 @@ if {$routed} {
 }
 
 # sinks
-# Flops by their clock pins, SRAMs and lanes by the pin named clk.
+# Flops by their clock pins, SRAMs and lanes by the pin named clk. Spare
+# flops are sinks of their own kind, so that the table counts them.
 set port [get_ports clk]
 set origin_late [get_property $port arrival_max_rise]
 set origin_early [get_property $port arrival_min_rise]
@@ -57,7 +62,11 @@ if {$origin_early eq "" || $origin_early < -1e20} {
 
 set sinks {}
 foreach pin [all_registers -clock_pins -clock clk] {
-  lappend sinks [list $pin flop]
+  if {[regexp {^spare_[0-9]+_[0-9]+_} [get_full_name $pin]]} {
+    lappend sinks [list $pin spare]
+  } else {
+    lappend sinks [list $pin flop]
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

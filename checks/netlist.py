@@ -2,6 +2,7 @@ import re
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+SPARE = re.compile(r"(^|/)spare_\d+_\d+_[a-z]+\d*$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\S")
 
 
@@ -108,3 +109,7 @@ def flop(master):
 
 def clock_path_cell(master):
     return re.match(r"(BUF|INV|HB\d|CKINV)", master) is not None
+
+
+def spare(instance):
+    return SPARE.search(instance) is not None

@@ -21,8 +21,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 # parasitics, from a routed database only
+# A layout stage writes the extraction of its own DEF beside it, in the
+# manner of sign-off, and that one is taken where it exists.
 file delete -force [file join $folder final.spef]
-if {$routed} {
+set stage_spef [file rootname $database].spef
+if {$routed && [file exists $stage_spef]} {
+  file copy $stage_spef [file join $folder final.spef]
+} elseif {$routed} {
   source $::env(KIT_RC)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)

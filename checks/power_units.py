@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-from netlist import OUTPUT_PINS, clean, clock_path_cell, flop, split_statements
+from netlist import OUTPUT_PINS, clean, clock_path_cell, flop, spare, split_statements
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
@@ -370,7 +370,10 @@ if unclocked:
 
 
 # units by name
+# Spares stand apart from the unit whose tile or lane holds them.
 def unit_by_name(name):
+    if spare(name):
+        return "spares"
     lane = LANE.match(name)
     if lane:
         return f"lane{lane.group(1)}"
@@ -402,7 +405,7 @@ for name, (root, unit_gate, leaf_gate) in sinks.items():
 for gate in sorted(gates):
     if gate in unit or gate not in clock_cells:
         continue
-    count = collections.Counter(unit.get(member) for member in members[gate])
+    count = collections.Counter(unit.get(member) for member in members[gate] if not spare(member))
     if count:
         unit[gate] = count.most_common(1)[0][0]
         how[gate] = "registers"
@@ -423,7 +426,8 @@ for name, (root, unit_gate, leaf_gate) in clock_cells.items():
 
 
 # the rest by the pins they drive, else by what drives them
-# Wires into a lane are the driver's, so that a lane holds its own netlist alone.
+# Wires into a lane are the driver's, so that a lane holds its own netlist
+# alone. A cell that feeds a spare, or is fed by one, is not a spare.
 sys.setrecursionlimit(100000)
 MIXED = "mixed"
 by_loads = {}
@@ -442,7 +446,7 @@ def resolve_loads(name):
     found = set()
     for net in output_nets(name):
         for load, pin in loads.get(net, []):
-            if LANE.match(load) and not LANE.match(name):
+            if (LANE.match(load) and not LANE.match(name)) or spare(load):
                 continue
             value = load_unit(load, pin)
             if value:
@@ -474,7 +478,7 @@ def resolve_drivers(name):
         if net is None or is_output(master, pin) or net not in driver:
             continue
         source = driver[net][0]
-        if source == "port":
+        if source == "port" or spare(source):
             continue
         value = resolve_drivers(source)
         if value:
@@ -536,7 +540,7 @@ emit(f"{run:<8} group    {'standard cells':<14} sum {cell_sum:9.4f} mW  timer "
 emit()
 
 lane_units = [f"lane{index}" for index in range(len(lanes))]
-order = ORDER + lane_units + SRAM_GROUPS + ["root_clk", "root_reg_clk", "unattributed"]
+order = ORDER + lane_units + ["spares"] + SRAM_GROUPS + ["root_clk", "root_reg_clk", "unattributed"]
 for name in set(unit.values()) - set(order):
     fail(f"unit {name} has no place in the table")
 names_of = collections.defaultdict(list)
@@ -561,6 +565,31 @@ for name in order:
 emit(f"{run:<8} unit     {'sum':<13} {'':<6} {len(cells):>6} {'':>8} {'':>8} {'':>8} {'':>8} {unit_total:9.4f}")
 if abs(unit_total - instance_sum) > 1e-6:
     fail("the unit table does not add up to the cells")
+emit()
+
+# spare cells
+# Their gates and ties draw leakage alone, and the flops the internal power
+# of their clock pins. The leaf that clocks them stays with its unit.
+emit(f"{'run':<8} {'table':<8} {'level':<13} {'cells':>6} {'flops':>6} {'leakage mW':>10} {'flop int mW':>11} "
+     f"{'other mW':>8} {'total mW':>9}")
+spare_rows = (("top", [name for name in cells if spare(name) and "/" not in name]),
+              (f"lanes ({len(lanes)})", [name for name in cells if spare(name) and "/" in name]))
+spare_total = 0.0
+for label, members_here in spare_rows:
+    spare_flops = [name for name in members_here if name in registers]
+    leakage = sum(1e3 * power[name][4] for name in members_here if name in power)
+    flop_internal = sum(1e3 * power[name][2] for name in spare_flops if name in power)
+    total = sum(total_of(name) for name in members_here)
+    spare_total += total
+    emit(f"{run:<8} spares   {label:<13} {len(members_here):>6} {len(spare_flops):>6} {leakage:10.4f} "
+         f"{flop_internal:11.4f} {total - leakage - flop_internal:8.4f} {total:9.4f}")
+    if total - leakage - flop_internal > args.tolerance:
+        busy = max(members_here, key=lambda name: total_of(name) - 1e3 * power.get(name, (0, 0, 0, 0, 0))[4])
+        fail(f"the {label} spares draw {total - leakage - flop_internal:.4f} mW beyond leakage and flop internal "
+             f"power, most at {busy}, so a spare switches")
+unit_spares = sum(total_of(name) for portion in ("logic", "clock") for name in names_of.get(("spares", portion), []))
+if abs(spare_total - unit_spares) > 1e-6:
+    fail("the spare table does not add up to the spares' unit line")
 emit()
 
 # clock network by kind of cell

@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-from netlist import Netlist
+from netlist import Netlist, flop, spare
 from verdict import line, missing
 
 NAME = "scan_chains"
@@ -53,6 +53,7 @@ def write_bench():
 
     held = {"scan_en": "1'b1", "scan_mode": "1'b1", "rst_n": "1'b1", "reg_rst_n": "1'b1"}
     clocks = [name for name in ("clk", "reg_clk") if name in buses]
+    spare_flops = sum(1 for name, (master, _) in module.instances.items() if spare(name) and flop(master))
     longest = max(length for _, _, length in chains)
     cycles = longest + args.extra
     count = max(index for index, _, _ in chains) + 1
@@ -134,6 +135,7 @@ def write_bench():
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("SCAN chain %0d length %0d compared %0d errors %0d", chain, length[chain], compared[chain], errors[chain]);
     end
+    $display("SCAN spare flops {spare_flops}");
     $finish;
   end
 
@@ -152,6 +154,10 @@ def judge_run():
     status = open(args.status).read().strip() if os.path.exists(args.status) else "missing"
     results = {int(chain): (int(length), int(compared), int(errors)) for chain, length, compared, errors in
                re.findall(r"SCAN chain (\d+) length (\d+) compared (\d+) errors (\d+)", log)}
+    spares = re.search(r"SCAN spare flops (\d+)", log)
+    print(f"scan: the chain lengths include {spares.group(1) if spares else 'an unknown number of'} spare flops of "
+          f"this level's own netlist, since spare flops are stitched into the chains like any scan flop"
+          + (" (the lanes' spare flops are inside the lanes' chains)" if args.name.endswith("_chest") else ""))
     passing = 0
     print(f"{'chain':>5} {'domain':>8} {'length':>7} {'parity':>9} {'compared':>9} {'errors':>7}")
     for index, domain, length in chains:

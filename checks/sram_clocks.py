@@ -95,6 +95,8 @@ def judge_runs():
             print(f"{macro:<42} {total['edges']:>10} {total['accesses']:>10} {total['writes']:>10} {total['reset']:>8}")
     for fault in faults:
         print(f"sram clocks: {fault}")
+    print("sram clocks: 0 spare cells counted, since the runs simulate the RTL, which holds none, "
+          "and no spare cell clocks an SRAM")
     passed = [line(name, count, 0, count == 0 and not faults) for name, count in zip(NAMES, failed)]
     raise SystemExit(0 if all(passed) else 1)
 

@@ -62,6 +62,10 @@ SPEF in ns and pF.
    * - ``chest.func.sdc``, ``chest.shift.sdc``
      - all
      - constraints of each mode with every value resolved (see below)
+   * - ``chest.spares.csv``
+     - none
+     - every spare cell of the top, from the final database (see Spare
+       cells)
 
 .. list-table:: Views of the lane, ``build/handoff-2.0/chest_lane/``
    :header-rows: 1
@@ -90,6 +94,9 @@ SPEF in ns and pF.
    * - ``chest_lane.func.sdc``, ``chest_lane.shift.sdc``
      - all
      - constraints of each mode with every value resolved
+   * - ``chest_lane.spares.csv``
+     - none
+     - every spare cell of the lane, in the lane's coordinates
 
 .. list-table:: Power, ``build/handoff-2.0/power/``
    :header-rows: 1
@@ -244,6 +251,32 @@ kit's views, which charge a full access for every clock edge; release 2.0
 clocks each SRAM only in its read and write cycles, so the figure is an
 estimate, as is its saving.
 
+Spare cells
+-----------
+
+From release 2.1 both levels hold groups of spare cells for a later
+metal-only change. A group is named after its tile,
+``spare_<column>_<row>_<role>``, with columns counted from the west and rows
+from the south edge of the core. It holds two scan flops, inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, XOR2 and XNOR2 gates, and a tie-low and
+a tie-high cell that hold every spare input of the group. The top's core is
+cut into 12 x 6 tiles, and every tile whose rows cover at least a quarter of
+it holds a group. Each lane holds two groups, one in each half, so every
+lane instance carries its own. The hand-off lists every spare in
+``chest.spares.csv`` and ``chest_lane.spares.csv`` with its master, the
+lower-left corner of its cell in um, its orientation, its tile and the tie
+cells on its inputs. The lane's list is in the lane's coordinates and holds
+for each of its three instances.
+
+A change takes a spare gate in three steps. The gate loses dont_touch
+first, because the database refuses to connect a pin of a dont_touch cell.
+Its inputs are then taken off the tie cell and wired to their new signals,
+and its open output is routed to its loads. Spare flops carry no dont_touch
+and are already on the scan chains, with D tied low, SE on ``scan_en`` and
+the clock of a gated leaf beside the group. A change that takes one wires
+its D input and its output's new loads, and needs no change to the chains.
+Every spare is fixed in place.
+
 Limits of the memories' views
 -----------------------------
 
@@ -271,5 +304,6 @@ into its own. In release 1.0 chains 0 to 4 hold 1,438 flops, chains 5 to
 layout flow's chain report (``5_scan_stitch.scan_chains.txt``) gives them.
 Release 1.1 adds its three flops to chains 0 and 2 (1,439 each) and 5
 (1,438), as the ECO's chain report gives them, so a test program must take
-each release's lengths. Shift runs at
+each release's lengths. From release 2.1 the spare flops are chain members
+too, and the chain report counts them. Shift runs at
 200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -666,6 +666,84 @@ a bump row as the supply's sources, 88 for VDD and 84 for VSS, and
 straps stood 21.6 um apart, out of step with the bumps, reached only 24 and
 20 points and dropped 4.45% of the supply, against the limit of 2.0%.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a later logic
+change can be made in the metal layers alone. Spares stand in groups of 20
+cells of a fixed mix. The mix covers a change of a few flops and a few
+dozen gates, such as the framing check of release 1.1 (three flops, a
+compare and read-multiplexer cones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - in a group
+   * - ``dff0``, ``dff1``
+     - SDFHx1 (the scan flop that the design mostly uses, RVT)
+     - 2
+   * - ``inv0`` to ``inv2``
+     - INVx2, RVT
+     - 3
+   * - ``buf0`` to ``buf2``
+     - BUFx2, RVT
+     - 3
+   * - ``nand0``, ``nand1``
+     - NAND2x1, RVT
+     - 2
+   * - ``nor0``, ``nor1``
+     - NOR2x1, RVT
+     - 2
+   * - ``aoi0``, ``aoi1``
+     - AOI22x1, RVT
+     - 2
+   * - ``oai0``, ``oai1``
+     - OAI22x1, RVT
+     - 2
+   * - ``xor0``, ``xnor0``
+     - XOR2x1 and XNOR2x1, RVT
+     - 2
+   * - ``tielo``, ``tiehi``
+     - TIELOx1 and TIEHIx1, RVT
+     - 2
+
+Each cell is named ``spare_<column>_<row>_<role>`` after its tile. The core
+of the top is cut into 12 x 6 tiles of about 30 x 30 um and a lane's core
+into two halves, north and south. Every tile whose standard-cell rows,
+less the placement blockages, cover at least a quarter of it holds one
+group. The channels beside the SRAM columns are 15 um wide and fall across
+tile edges, so both tiles beside such a channel cover 0.28 to 0.38 of their
+area with rows and hold a group. The top then has 59 groups (1,180 cells,
+about 1.5% of its cells) where an estimate from the row area alone gave
+about 36, and each lane has two.
+
+The groups are created after global placement, at the centre of their
+tile's free row area, each cell on the free sites nearest that centre.
+They are fixed there. Every spare cell but the flops is dont_touch, and
+so are the two tie nets. The flops stay free of dont_touch, because the
+clock tree builder must connect their clock pins. The flow's clean-up steps,
+which remove buffers, inverters and ties without loads after scan
+stitching and when the chains are ordered, skip dont_touch cells and
+``spare_`` names.
+
+Every spare input is held by its group's tie cells, NAND and AOI inputs
+high and all others low, and no input goes straight to a rail. Outputs
+are left open. A spare flop takes its D input low, its scan enable from
+``scan_en`` and its clock from the gated leaf of ``clk`` whose flops lie
+nearest the group (at most two gate levels, never the root). It is
+stitched into the chains like any other scan flop, so a flop taken by a
+later change is already scanned and the chains need no change. The spare
+flops lengthen the ``clk`` chains by about 8 flops at the top and each lane
+chain by two.
+
+The spares draw leakage, and the flops draw clock power while their leaf
+is open and in shift. The power report by unit gives them a line of their
+own. The floorplan check counts each group's cells by type on the placed
+and on the final database, and the hand-off lists every spare cell with
+its master, location, tile and tie cell.
+
 Release 1.1 ECO
 ---------------
 

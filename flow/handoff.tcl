@@ -20,6 +20,56 @@ set unit [$block getDbUnitsPerMicron]
 # netlist with taps, fill and supplies, for physical verification
 write_verilog -include_pwr_gnd [file join $folder $level.pv.v]
 
+# spare cells
+# One line a spare: its master, its lower-left corner, the tile that its
+# name gives and the tie cells on its inputs. A spare outside its tile
+# stops the hand-off, since a later change would look for it there.
+lassign $spare_tiles tile_columns tile_rows
+set core [$block getCoreArea]
+set tile_width [expr {([$core xMax] - [$core xMin]) / double($tile_columns)}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / double($tile_rows)}]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> column tile_row]} {
+    lappend spares [list [$inst getName] $inst $column $tile_row]
+  }
+}
+if {[llength $spares] == 0} {
+  error "handoff: no spare cells in [stage_file $final]"
+}
+set file [open [file join $folder $level.spares.csv] w]
+puts $file "instance,master,x_um,y_um,orientation,tile,tie"
+foreach spare [lsort -dictionary -index 0 $spares] {
+  lassign $spare name inst column tile_row
+  set box [$inst getBBox]
+  set x0 [expr {[$core xMin] + $column * $tile_width}]
+  set y0 [expr {[$core yMin] + $tile_row * $tile_height}]
+  if {[$box xMin] < $x0 - 1 || [$box xMax] > $x0 + $tile_width + 1
+      || [$box yMin] < $y0 - 1 || [$box yMax] > $y0 + $tile_height + 1} {
+    error "handoff: $name lies outside tile ${column}_$tile_row"
+  }
+  set ties {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {[$driver isOutputSignal] && [string match TIE* [[$source getMaster] getName]]} {
+        lappend ties [$source getName]
+      }
+    }
+  }
+  set ties [lsort -unique $ties]
+  lassign [$inst getLocation] x y
+  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] \
+    [expr {$x / double($unit)}] [expr {$y / double($unit)}] [$inst getOrient] ${column}_$tile_row \
+    [expr {[llength $ties] ? [join $ties " "] : "-"}]]
+}
+close $file
+puts "handoff: [llength $spares] spare cells listed in $level.spares.csv"
+
 # parasitics
 # The rules file counts its RC models on its DensityRate line, and each
 # model gets a file of its own.

@@ -8,6 +8,7 @@ import sys
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+(\\?\S+)")
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\b")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE = re.compile(r"^(.*/)?spare_\d+_\d+_[a-z]+\d*$")
 
 
 def cells(path):
@@ -41,11 +42,16 @@ def main():
     by_vt = collections.Counter()
     flops = 0
     gates = 0
+    spares = 0
+    spare_flops = 0
     for name, master, vt in cells(arguments.netlist):
         by_unit[unit(name)] += 1
         by_vt[vt] += 1
         if master.startswith(("DFF", "SDF")):
             flops += 1
+        if SPARE.match(name):
+            spares += 1
+            spare_flops += master.startswith(("DFF", "SDF"))
         if master.startswith("ICG"):
             gates += 1
     total = sum(by_vt.values())
@@ -55,6 +61,7 @@ def main():
     print(f"cells {total}")
     print(f"flops {flops}")
     print(f"clock_gates {gates}")
+    print(f"spares {spares} cells and {spare_flops} flops, counted in the cells and flops above")
     for vt in ("L", "R", "SL"):
         print(f"vt_{vt} {by_vt[vt]} {100.0 * by_vt[vt] / total:.1f}%")
     if arguments.units:
