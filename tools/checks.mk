@@ -77,7 +77,7 @@ check-flat-timing:
 
 # cell counts
 check-cells:
-	@$(check_make) $(CHECK_NETLISTS) || $(call check_missing,slvt_share:28 gated_flop_share:85)
+	@$(check_make) $(CHECK_NETLISTS) || $(call check_missing,slvt_share:28 gated_flop_share:85 spare_flops_ungated:0)
 	@python3 checks/cells.py $(CHECK_DIR)/chest/final.v $(CHECK_DIR)/chest_lane/final.v
 
 # scan flush, each level alone
