@@ -106,6 +106,19 @@ proc retap {input net} {
 }
 
 set db [ord::get_db]
+
+# Synthesis gives each SRAM gate the smallest ICG. Into the SRAM's 25 fF
+# clock pin that took 98 ps with 153 ps of slew, so the SRAM was clocked
+# after the flops that drive it and its inputs took hold buffers. The gates
+# are sized up before they are scheduled.
+set sram_gate_cell ICGx4_ASAP7_75t_L
+foreach entry $sram_clocks {
+  set gate [lindex $entry 1]
+  if {$gate ne ""} {
+    $gate swapMaster [$db findMaster $sram_gate_cell]
+  }
+}
+
 set schedule [open [stage_file $stage.sram_clocks txt] w]
 puts $schedule [format "%-44s %6s %9s %9s %9s %9s" sram depth hold_FF setup_SS lead_FF flops]
 foreach entry $sram_clocks {
