@@ -1,5 +1,5 @@
-# Repair may have put buffers or pairs of inverters between a register and
-# the next in its chain.
+# Repair may have put buffers, delay cells or pairs of inverters between a
+# register and the next in its chain.
 proc scan_successor {net} {
   set queue [list [list $net 0]]
   set seen [dict create]
@@ -28,7 +28,7 @@ proc scan_successor {net} {
       if {!$inverted && [string match scan_in* $pin] && $master in $::blocks} {
         return [list element $term]
       }
-      if {[string match BUF* $master] || [string match INV* $master]} {
+      if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend queue [list $out [expr {$inverted ^ [string match INV* $master]}]]
@@ -63,15 +63,16 @@ proc scan_tail {port} {
   return $port
 }
 
-# Buffers and inverters whose outputs lost every load go. Spare cells stay,
-# with their open outputs.
+# Buffers, delay cells and inverters whose outputs lost every load go.
+# Spare cells stay, with their open outputs.
 proc remove_unloaded_drivers {} {
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
       set master [[$inst getMaster] getName]
-      if {!([string match BUF* $master] || [string match INV* $master]) || [string match clkbuf* [$inst getName]]} {
+      if {!([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])
+          || [string match clkbuf* [$inst getName]]} {
         continue
       }
       if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
