@@ -151,6 +151,7 @@ FORCE:
 # equivalence checking and continuous integration
 include tools/equiv.mk
 include release.mk
+include trial.mk
 include ci.mk
 include signoff.mk
 include tools/checks.mk
