@@ -331,3 +331,56 @@ function) was reviewed in the same way.
      - minor
      - The 13 framing mutants stay a project check on the 2.0 sources.
      - ``make framing-mutants`` in ``make signoff``
+   * - DR23
+     - The flow's clean-up removes every buffer, inverter and tie whose output
+       drives nothing, after scan stitching and in the chain ordering of the
+       tree and route stages. A dont_touch spare stops the run there, and a
+       spare without dont_touch disappears, while a count on the placed
+       database alone still passes.
+     - serious
+     - The clean-up steps skip dont_touch cells and ``spare_`` names. The
+       floorplan check counts each group's cells by type on the placed and on
+       the final database.
+     - ``make chest_lane-check chest-check`` on both databases of both
+       levels, the hand-off's spare list from the final database, and the
+       counts by stage in the 2.1 record
+   * - DR24
+     - Spare flops on ungated leaves would be new sinks of the root: about
+       0.13 mW more at full load, new root branches, and insertion to the
+       lane pins, which had 7.2 ps of budget left.
+     - serious
+     - Spare flops take the gated leaf whose flops lie nearest their group,
+       never the root. The power report by unit gives the spares a line of
+       their own.
+     - ``spare_flops_ungated`` in ``make check-cells``, ``make
+       check-insertion``, ``make check-power`` and the power report by unit
+       on 2.1 against 2.0, and the metal-only trial's move of a spare flop to
+       the next leaf with shift-mode hold at FF
+   * - DR25
+     - The top is synthesized against the lane's timing view, which changes
+       with the lane's spares and tree, so its netlist need not equal 2.0's.
+     - minor
+     - The synthesis inputs stay byte for byte as 2.0's, and the lane's
+       netlist equals 2.0's. Where the top's netlist differs, both netlists
+       are proved equal to the same RTL by the equivalence checker.
+     - SHA-256 of the synthesis inputs and netlists, and the two proofs, in
+       the 2.1 record
+   * - DR26
+     - The hold-buffer target assumed that the extra 8 ps at the SRAM clock
+       pins caused the whole rise from 1.1 to 2.0, but the buffers were never
+       counted by class, and the ECO margins had changed too.
+     - minor
+     - 2.0's buffers are counted by class of endpoint first
+       (``checks/hold_buffers.py``), the extraction difference behind the
+       8 ps is found and removed, and the ECO margins are measured in the
+       same way.
+     - the counts by class of 2.0 and 2.1 side by side, and sign-off hold at
+       SS and FF in both modes, in the 2.1 hold record
+   * - DR27
+     - A rebuild of 2.0 judged by the exit status of its own ``make signoff``
+       fails by construction, since that run ends with the standard-cell bar
+       failed.
+     - minor
+     - ``make release-build-2.0`` judges the rebuild by its routed DEF
+       checksums and by its list of failed steps against the 2.0 record.
+     - one rebuild of 2.0 from its commit, recorded in ``runs/``
