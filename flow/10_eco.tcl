@@ -18,7 +18,11 @@ foreach net [$block getNets] {
 }
 
 # repair on the final stage's extracted wires
+# The ECO mends hold with buffers alone. With the delay cells, its hold
+# repair turned the buffer on the shared part of est_ready's fanout into an
+# HB1xp67, whose 181 ps slew cost setup 69 ps.
 read_spef [stage_file 9_final spef]
+set hold_cells {}
 global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design

@@ -129,6 +129,10 @@ if {[info exists ::env(PNR_HOOKS)]} {
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc repair_hold {margin} {
+  if {[llength $::hold_cells] == 0} {
+    repair_hold_to $margin
+    return
+  }
   set cells [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
   unset_dont_use $cells
   repair_hold_to $margin
