@@ -186,6 +186,12 @@ clock gate. A lane flop that reaches the lane's ``clk`` port takes the state
 of that lane instance's ``clk`` pin at the top, where each lane has a unit
 gate. The reset synchronizer flops count, ungated, among the flops.
 
+Spare cells count as cells and spare flops as flops, because they are
+placed, powered and scanned as any other. A spare flop on a gated leaf
+counts as gated. ``spare_flops_ungated`` counts spare flops whose clock does
+not come from a clock gate, each lane counted once per instance, and fails
+above 0.
+
 Power
 -----
 
@@ -235,6 +241,10 @@ chain of odd length returns the pattern inverted and one of even length
 returns it true. Every bit after the first full pass is compared. The top's
 chains hold the lanes' chains, so the top's flush also passes through every
 lane instance.
+
+The chains hold the spare flops, whose D is tied low but whose scan input
+shifts as any other, so the flush passes through them and the chain report
+counts them.
 
 The flush compares each chain at the length that the chain report gives, so
 a report that disagrees with the netlist fails it. The balance figure reads
@@ -415,6 +425,21 @@ Each check was seen to fail on a bad input, with the files under
    * - gate levels
      - a lane leaf gate given an unknown cell name
      - 21 clock pins not traced to a port, fails
+   * - floorplan, spare cells
+     - a lane DEF with one spare removed, one moved out of its tile, one
+       flop's D on a signal, one spare only PLACED, and one gate input off
+       its tie net; the 2.0 DEFs, which have no spares
+     - each fails with the group, cell or pin named; 59 missing groups at
+       the top and 2 in the lane on 2.0
+   * - cells, spare flops
+     - a lane spare flop's clock moved to ``clk``
+     - ``spare_flops_ungated 3 0 FAIL``
+   * - scan, spare flops
+     - a lane spare flop's scan enable tied low
+     - chain 0 fails its flush
+   * - power by unit, spares
+     - a switching buffer renamed ``spare_0_0_buf0``
+     - the spares draw power beyond leakage and flop internal power, fails
    * - every check
      - the default stage before it exists
      - ``none``, fails

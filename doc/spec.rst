@@ -626,6 +626,9 @@ and uncertainty, over 100 ps.
 From release 2.0 each SRAM clock pin is driven by the SRAM's own clock
 gate, which stands at the depth of its bank group's unit gate, and the gate
 takes the place of the buffer that release 1.x gave each SRAM clock pin.
+Synthesis gives each SRAM gate the smallest ICG, which took about 98 ps
+with 153 ps of slew into the SRAM's 25 fF clock pin, so from release 2.1
+the tree stage sizes every SRAM gate to ICGx4 before it is scheduled.
 The gate's clock pin comes off the root before the tree is built. The flow
 then times the block with that pin on the root net, takes the flop with the
 worst hold path into the SRAM, and moves the gate's clock pin down that
@@ -637,9 +640,15 @@ advance of every SRAM with the clock tree stage.
 Hold is repaired in three places, each only at the ends under its margin.
 The tree stage mends misses beyond 10 ps, because its estimates place clock
 arrivals a few ps from where routing puts them (4 ps standard deviation at
-FF). The global-route stage mends every end under 3 ps, and the routed ECO
-every end under 2 ps on extracted parasitics, against the difference between
-its extraction and sign-off's. A lane keeps 10 ps at every stage, since its
+FF). The global-route stage and the routed ECO mend every end under 3 ps,
+in both modes. From release 2.1 the routed, final and ECO stages time on
+the extraction that sign-off runs (OpenROAD's extractor with the kit's cut
+resistances). The timer then reads hold within 0.5 ps of sign-off between
+registers, within 1 ps at the SRAM inputs and within 2.6 ps at ends that
+start at a port, which the 3 ps margin covers. The tree and route stages
+may use the kit's HB delay cells for hold, which every other step keeps
+out. The ECO uses buffers only, since a delay cell that its repair put on a
+shared path cost setup. A lane keeps 10 ps at every stage, since its
 hold reads a few ps worse in flat timing than alone. The routed tree
 of release 1.0 gives, at SS, 290 to 345 ps to the top's flops, 208 to 283 ps
 to the SRAM clock pins, 196 to 211 ps to the lanes' clock pins and up to
