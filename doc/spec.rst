@@ -741,11 +741,16 @@ Every spare input is held by its group's tie cells, NAND and AOI inputs
 high and all others low, and no input goes straight to a rail. Outputs
 are left open. A spare flop takes its D input low, its scan enable from
 ``scan_en`` and its clock from the gated leaf of ``clk`` whose flops lie
-nearest the group (at most two gate levels, never the root). It is
-stitched into the chains like any other scan flop, so a flop taken by a
-later change is already scanned and the chains need no change. The spare
-flops lengthen the ``clk`` chains by about 8 flops at the top and each lane
-chain by two.
+nearest the group (at most two gate levels, never the root). The spare
+flops end the chains: each ``clk`` chain takes the spares of its own
+columns after its last working element, north first, and the chain
+ordering keeps them there. A flop taken by a later change is therefore
+already scanned and the chains need no change. Sign-off's equivalence
+check compares the layout in mission mode, and it leaves a spare flop's
+next state undecided when the spare's output feeds a working flop's scan
+input, so no spare output reaches anything but another spare or a scan
+output. The spare flops lengthen the ``clk`` chains by about 8 flops at the
+top and each lane chain by two.
 
 The spares draw leakage, and the flops draw clock power while their leaf
 is open and in shift. The power report by unit gives them a line of their

@@ -66,13 +66,17 @@ proc remove_dangling {} {
 # chain elements
 # Each element is {domain x y weight scan_in scan_out}: a scan flop, or one
 # chain of a hardened block, which counts with its own length.
+# Spare flops are kept for the chains' tails.
 set elements {}
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   lassign [$inst getLocation] x y
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
-  if {[string match SDFH* [$master getName]]} {
+  if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+    dict lappend spare_flops [clock_source [$inst findITerm CLK]] [list $x $y $inst]
+  } elseif {[string match SDFH* [$master getName]]} {
     set domain [clock_source [$inst findITerm CLK]]
     lappend elements [list $domain $x $y 1 [$inst findITerm SI] [$inst findITerm QN]]
   } elseif {[$master getName] in $blocks} {
@@ -113,6 +117,8 @@ foreach {domain chains} [scan_domains] {
     lappend queue [lindex $entry 2]
   }
 
+  set spares_by_x [lsort -real -index 0 [expr {[dict exists $spare_flops $domain] ? [dict get $spare_flops $domain] : {}}]]
+  set spare_count [llength $spares_by_x]
   set waiting {}
   set position 0
   set chain_index 0
@@ -162,13 +168,29 @@ foreach {domain chains} [scan_domains] {
       }
       set waiting {}
     }
+
+    # spare tail
+    # The spare flops of the chain's share of the columns end the chain,
+    # north first, so that their outputs reach only other spares and the
+    # scan output. Sign-off's equivalence check, which compares in mission
+    # mode, leaves a spare flop's next state undecided when its output
+    # feeds a working flop's scan input.
+    set tail_spares [lrange $spares_by_x [expr {$chain_index * $spare_count / [llength $chains]}] \
+      [expr {($chain_index + 1) * $spare_count / [llength $chains] - 1}]]
+    foreach spare [lsort -real -decreasing -index 1 $tail_spares] {
+      set inst [lindex $spare 2]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net [$inst findITerm QN]]
+      incr length
+    }
+
     set out [$block findBTerm "scan_out\[$chain\]"]
     if {[$out getNet] ne "NULL"} {
       $out disconnect
     }
     $out connect $previous
     puts $report "chain $chain $domain $length"
-    set remaining [expr {$remaining - $length}]
+    set remaining [expr {$remaining - $length + [llength $tail_spares]}]
     incr chain_index
   }
 }

@@ -97,7 +97,8 @@ proc remove_unloaded_drivers {} {
 # FF, in steps of scan_arrival_step, and by location inside a step. Every
 # shift path then ends at a register clocked no later than one step after
 # its own, which its clock-to-output covers without hold buffers. A lane's
-# chain keeps its place in the chain.
+# chain keeps its place in the chain, and so do the spare flops at the
+# chain's tail.
 proc order_chains_by_arrival {file} {
   set report [open $file w]
   foreach {domain chains} [scan_domains] {
@@ -121,14 +122,14 @@ proc order_chains_by_arrival {file} {
       set tail [scan_tail [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]]
       set first_net [[lindex $elements 0] getNet]
 
-      # flops by arrival step and location; lanes' chains stay where they were
+      # flops by arrival step and location; lanes' chains and spares stay
       set flops {}
       set fixed {}
       set latest -1e9
       set index 0
       foreach term $elements {
         set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "SI"} {
+        if {[[$term getMTerm] getName] eq "SI" && ![string match spare_* [$inst getName]]} {
           set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
           set latest [expr {max($latest, $arrival)}]
           lassign [$inst getLocation] x y
