@@ -81,6 +81,13 @@ set route_hold_margin 3
 set eco_hold_margin 3
 set eco_shift_hold_margin 3
 
+# ECO on the routed database
+# Setup is repaired to 10 ps in three rounds. On the 2.1 top, two rounds to
+# 0 ps left an ingest adder path 3.4 ps short, its launch clocked 57 ps after
+# its capture, and three rounds to 5 ps left it 0.16 ps short.
+set eco_rounds 3
+set eco_setup_margin 10
+
 # scan
 # Chains 0 to 14 take the clk flops and the lanes' chains, chain 15 the
 # reg_clk flops. Synchronizer stages are not scanned.

@@ -71,6 +71,10 @@ set route_hold_margin 10
 set eco_hold_margin 0
 set eco_shift_hold_margin 0
 
+# ECO on the routed database
+set eco_rounds 2
+set eco_setup_margin 0
+
 proc scan_domains {} {
   return {clk {0 1}}
 }

@@ -296,9 +296,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # other at FF need no hold buffers.
 set scan_arrival_step 5
 
-# ECO on the routed database
-set eco_rounds 2
-
 # fill: filler cells of every Vt, and no decaps, which can break spacing to
 # the wires when they go in after routing
 set filler_cells {}
