@@ -26,6 +26,10 @@ $(addprefix release-build-,$(RELEASES)): release-build-%:
 	  env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
 	  make -j$(RELEASE_JOBS) signoff THREADS=$(THREADS) > ../signoff.log 2>&1; \
 	  echo $$? > ../signoff.status; echo "release $*: make signoff took $$(( $$(date +%s) - start )) s" >> ../signoff.log
+	$(MAKE) --no-print-directory release-check-$*
+
+# judges a rebuild that has run
+$(addprefix release-check-,$(RELEASES)): release-check-%:
 	@tail -3 $(BUILD)/release-$*/signoff.log
 	@status=0; for entry in $(RELEASE_DEFS_$*); do \
 	  file=$(BUILD)/release-$*/tree/build/$${entry%%:*}; \
@@ -42,4 +46,4 @@ $(addprefix release-build-,$(RELEASES)): release-build-%:
 	  echo "release $*: failed steps $$failed, as recorded"; \
 	else echo "release $*: failed steps $${failed:-none or no step list in the log}, recorded $$expected"; status=1; fi; \
 	exit $$status
-.PHONY: $(addprefix release-build-,$(RELEASES))
+.PHONY: $(addprefix release-build-,$(RELEASES)) $(addprefix release-check-,$(RELEASES))
