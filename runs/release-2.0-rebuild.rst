@@ -29,21 +29,9 @@ Sign-off and the project's checks gave::
 
    SIGNOFF PASS chest_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS chest: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-   CHECK_LEVEL=chest CHECK_DB=/var/cache/chest-build/release-2.0/tree/build/chest/10_eco.odb CHECK_TABLE=build/checks/insertion/chest.txt \
-   CHECK_LEVEL=chest_lane CHECK_DB=/var/cache/chest-build/release-2.0/tree/build/chest_lane/10_eco.odb CHECK_TABLE=build/checks/insertion/chest_lane.txt \
    CHECK insertion_flat 354.4 380 PASS
    CHECK insertion_lane_pins 232.8 240 PASS
    CHECK insertion_in_lane 103.9 120 PASS
-   CHECK_LEVEL=chest CHECK_DB=/var/cache/chest-build/release-2.0/tree/build/chest/10_eco.odb CHECK_OUT=build/checks/chest laypnr -threads 4 -no_splash -exit -log build/checks/chest/netlist.log checks/netlist.tcl > /dev/null 2>&1 || (tail -20 build/checks/chest/netlist.log; false)
-   CHECK_LEVEL=chest_lane CHECK_DB=/var/cache/chest-build/release-2.0/tree/build/chest_lane/10_eco.odb CHECK_OUT=build/checks/chest_lane laypnr -threads 4 -no_splash -exit -log build/checks/chest_lane/netlist.log checks/netlist.tcl > /dev/null 2>&1 || (tail -20 build/checks/chest_lane/netlist.log; false)
-   CHECK_MODE=func CHECK_CORNER=SS CHECK_FOLDER=build/checks \
-     CHECK_RESULT=build/checks/flat/func_SS.txt CHECK_NO_PARASITICS=0 \
-   CHECK_MODE=func CHECK_CORNER=FF CHECK_FOLDER=build/checks \
-     CHECK_RESULT=build/checks/flat/func_FF.txt CHECK_NO_PARASITICS=0 \
-   CHECK_MODE=shift CHECK_CORNER=SS CHECK_FOLDER=build/checks \
-     CHECK_RESULT=build/checks/flat/shift_SS.txt CHECK_NO_PARASITICS=0 \
-   CHECK_MODE=shift CHECK_CORNER=FF CHECK_FOLDER=build/checks \
-     CHECK_RESULT=build/checks/flat/shift_FF.txt CHECK_NO_PARASITICS=0 \
    CHECK flat_setup_wns 0.0 0 PASS
    CHECK flat_hold_worst 7.1 0 PASS
    CHECK slvt_share 15.3 28 PASS
@@ -57,12 +45,6 @@ Sign-off and the project's checks gave::
    CHECK sram_clock_without_access 0 0 PASS
    CHECK sram_access_without_clock 0 0 PASS
    CHECK clock_gate_levels 2 2 PASS
-   CHECK_FOLDER=build/checks CHECK_ACTIVITY=build/checks/power/partial.saif CHECK_RESULT=build/checks/power/partial.txt \
-     CHECK_NO_PARASITICS=0 \
-   CHECK_FOLDER=build/checks CHECK_ACTIVITY=build/checks/power/idle.saif CHECK_RESULT=build/checks/power/idle.txt \
-     CHECK_NO_PARASITICS=0 \
-   CHECK_FOLDER=build/checks CHECK_ACTIVITY=build/checks/power/workload.saif CHECK_RESULT=build/checks/power/workload.txt \
-     CHECK_NO_PARASITICS=0 \
    CHECK power_full_cells_mw 32.65 29.2 FAIL
    CHECK power_idle_ratio 0.058 0.15 PASS
    CHECK power_partial_ratio 0.191 0.4 PASS
