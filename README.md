@@ -120,9 +120,9 @@ Other targets:
 | --- | --- |
 | `make chest_lane-final`, `make chest-final` | a level from synthesis to GDS |
 | `make chest_lane-views`, `make chest-views` | each level's LEF and Liberty, one corner a session |
-| `make handoff` | the release 2.0 views for chip integration in `build/handoff-2.0/`, with their checksums and the power reports (integration notes, Views) |
+| `make handoff` | the release 2.1 views for chip integration in `build/handoff-2.1/`, with their checksums, the spare-cell lists and the power reports (integration notes, Views) |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
-| `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, its routed DEFs held to the release record's checksums and its failed steps to the record's list (2.0: check-power) |
+| `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (2.0: check-power) |
 | `make framing-mutants` | the 13 mutants of the framing check against the bench |
 | `make power-units` | one bench run's power by unit, clock subtree, SRAM and register group (`POWER_UNITS_DIR`, `RUN`) |
 | `make check-sram-clocks`, `make check-gate-levels` | SRAM clock edges against accesses in every bench run; clock gate levels on every clock path of both netlists |
