@@ -146,6 +146,13 @@ $(BUILD)/%_$(IMAGE_STAGE).png: $(BUILD)/%/$(IMAGE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_STAGE=$(IMAGE_STAGE) openroad -no_splash -no_init -threads $(THREADS) \
 	  -exit flow/image.tcl > $(BUILD)/$*/logs/image_$(IMAGE_STAGE).log 2>&1
 
+# spare cells marked on the final floorplan, drawn by KLayout
+$(BUILD)/%_spares.png: $(BUILD)/%/$(FINAL_STAGE).odb flow/spare_picture.py
+	$(GDS_PYTHON) flow/spare_picture.py --def $(BUILD)/$*/$(FINAL_STAGE).def \
+	  --lef $(SRAM_LEFS) $(BUILD)/chest_lane/chest_lane.lef --out $@
+$(foreach level,$(LEVELS),$(eval $(level)-spare-picture: $(BUILD)/$(level)_spares.png))
+.PHONY: $(addsuffix -spare-picture,$(LEVELS))
+
 FORCE:
 
 # equivalence checking and continuous integration
