@@ -2,19 +2,19 @@ name,figure,value
 chest,bench_power_from_ns,52693.1
 chest,bench_power_to_ns,77281.9
 chest,bench_slot_cycles,29353
-chest,cell_area_um2,13674.9
+chest,cell_area_um2,13586.4
 chest,core_area_um2,65840.9
 chest,die_area_um2,68211.1
 chest,excepted_endpoints,2076
 chest,exceptions,17
-chest,hold_slack_ns,0.00429
+chest,hold_slack_ns,0.003201
 chest,max_delays_ns,11.2779
 chest,period_ns,0.6779
-chest,power_mw,53.6672
-chest,setup_slack_ns,0.016093
-chest,synth_cells,68795
-chest,timed_endpoints,89535
-chest,wire_length_um,773292
+chest,power_mw,44.8551
+chest,setup_slack_ns,0.008811
+chest,synth_cells,69008
+chest,timed_endpoints,89771
+chest,wire_length_um,774402
 chest_eco,bench_power_from_ns,52693.1
 chest_eco,bench_power_to_ns,77281.9
 chest_eco,bench_slot_cycles,29353
@@ -34,15 +34,15 @@ chest_eco,wire_length_um,782518
 chest_lane,bench_power_from_ns,52693.1
 chest_lane,bench_power_to_ns,77281.9
 chest_lane,bench_slot_cycles,29353
-chest_lane,cell_area_um2,815.722
+chest_lane,cell_area_um2,805.195
 chest_lane,core_area_um2,1078.92
 chest_lane,die_area_um2,1152.4
 chest_lane,excepted_endpoints,0
 chest_lane,exceptions,3
-chest_lane,hold_slack_ns,0.006677
+chest_lane,hold_slack_ns,0.006986
 chest_lane,period_ns,0.6779
-chest_lane,power_mw,2.84295
-chest_lane,setup_slack_ns,0.024248
+chest_lane,power_mw,2.81464
+chest_lane,setup_slack_ns,0.020472
 chest_lane,synth_cells,4764
-chest_lane,timed_endpoints,3518
-chest_lane,wire_length_um,19025.3
+chest_lane,timed_endpoints,3526
+chest_lane,wire_length_um,18905.6
