@@ -272,8 +272,9 @@ A change takes a spare gate in three steps. The gate loses dont_touch
 first, because the database refuses to connect a pin of a dont_touch cell.
 Its inputs are then taken off the tie cell and wired to their new signals,
 and its open output is routed to its loads. Spare flops carry no dont_touch
-and are already on the scan chains, with D tied low, SE on ``scan_en`` and
-the clock of a gated leaf beside the group. A change that takes one wires
+and are already on the scan chains, at each chain's tail after its last
+working flop, with D tied low, SE on ``scan_en`` and the clock of a gated
+leaf beside the group. A change that takes one wires
 its D input and its output's new loads, and needs no change to the chains.
 Every spare is fixed in place.
 
@@ -304,6 +305,8 @@ into its own. In release 1.0 chains 0 to 4 hold 1,438 flops, chains 5 to
 layout flow's chain report (``5_scan_stitch.scan_chains.txt``) gives them.
 Release 1.1 adds its three flops to chains 0 and 2 (1,439 each) and 5
 (1,438), as the ECO's chain report gives them, so a test program must take
-each release's lengths. From release 2.1 the spare flops are chain members
-too, and the chain report counts them. Shift runs at
+each release's lengths. From release 2.1 the spare flops end the chains,
+and the chain report counts them: each lane chain holds 407 or 406 flops,
+chains 0 and 7 hold 1,447 and chains 1 to 6 and 8 to 14 hold 1,448 (lane
+chains and 118 spare flops counted in), and chain 15 holds 354. Shift runs at
 200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -500,7 +500,8 @@ Synchronizer flops are not scanned. The scan ports stand in the RTL with the
 outputs tied low, and the layout flow inserts the chains.
 
 The longest chain sets the tester's shift time, so the 15 ``clk`` chains,
-each lane chain counted with its own length (404 flops), must stay within 5%
+each lane chain counted with its own length (404 flops, 406 and 407 with
+the lane's spare flops from release 2.1), must stay within 5%
 of their mean length. The flow cuts the chains by location and moves a lane
 chain that would carry a chain past its share to the start of the next one,
 which keeps them within one flop of each other. After the clock tree is
