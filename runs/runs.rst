@@ -301,6 +301,56 @@ not have.
      - \-
      - 0
      - 79,014 placed, lane 5,378
+   * - release 2.1, spares, routed stages on sign-off's extraction, 8 ps at the SRAM pins gone
+     - 2ba5bff
+     - both
+     - routed ECO
+     - +8.7 (top)
+     - \-
+     - +3.1 (top); 3,574 hold buffers
+     - \-
+     - 0
+     - \-
+   * - release 2.1, and SRAM gates at ICGx4, delay cells in every hold repair
+     - fdf29c8
+     - ``chest``
+     - routed ECO
+     - -60.2
+     - \-
+     - +3.1; 888 hold buffers
+     - \-
+     - 0
+     - \-
+   * - release 2.1, and buffers alone in the ECO
+     - af0c306
+     - both
+     - sign-off, stopped in DRC
+     - sign-off +7.8 (top)
+     - \-
+     - sign-off +3.0 (top); 889 hold buffers; sign-off equiv failed on spare flops
+     - \-
+     - 0
+     - \-
+   * - release 2.1, and spare flops at the chains' tails
+     - 67273f6
+     - ``chest``
+     - routed ECO
+     - -3.4
+     - \-
+     - +2.9; 930 hold buffers
+     - \-
+     - 0
+     - \-
+   * - release 2.1, and the ECO's setup repair to 10 ps in three rounds
+     - 9b0291a
+     - both
+     - sign-off (recorded checks)
+     - sign-off +8.8 (top), +20.5 (lane)
+     - 0
+     - sign-off +3.2 (top), +7.0 (lane); 932 hold buffers
+     - \-
+     - 0
+     - \-
 
 Records
 -------
@@ -337,6 +387,12 @@ Records
   group.
 * ``release-2.0.rst``: the release run of ``make signoff`` and ``make
   handoff`` at 6e9f341, and the table before and after against release 1.1.
+* ``release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit, with its
+  routed DEFs and failed steps against the record.
+* ``hold-2.1.rst``: 2.0's hold buffers by class, the extraction behind the
+  8 ps at the SRAM pins, and the 2.1 changes with their counts.
+* ``spare-trial-2.1.rst``: the metal-only trial on the 2.1 top and its
+  sign-off with the base layers frozen.
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
@@ -344,3 +400,6 @@ routed). Sign-off excerpts: ``chest_lane-signoff.txt``,
 ``chest-signoff.txt``, ``chest_eco-signoff.txt``, ``chest-2.0-signoff.txt``.
 Release 1.1 top: ``chest_eco_layout.png``. Release 2.0 top, routed ECO of
 the release run (identical to 609dd81's): ``chest_2.0_layout.png``.
+Release 2.1 top, routed ECO: ``chest_2.1_layout.png``, and its floorplan
+with every spare cell marked, ``chest_2.1_spares.png`` (the lane's,
+``chest_lane_2.1_spares.png``).
