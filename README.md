@@ -8,29 +8,45 @@ port, and emits the channel of every antenna and port at all 14 symbols of the
 slot. It is a hard macro on ASAP7 at 1.475 GHz (677.9 ps at SS), with 20
 SRAMs and three hardened fit lanes (`chest_lane`).
 
-![release 2.0 top, routed](runs/chest_2.0_layout.png)
+![release 2.1 top, routed](runs/chest_2.1_layout.png)
+
+**Release 2.1: commit `a263b81`, the lane signed off, the top not yet.** Release 2.1
+is a new physical implementation of the 2.0 RTL. The RTL, the synthesis
+script and settings, the SDC and the function are release 2.0's byte for
+byte; the lane's synthesized netlist equals 2.0's, and the top's, which is
+synthesized against the lane's new view, was proved equal to 2.0's and to
+the RTL by the equivalence checker (`runs/release-2.1.rst`). It adds spare
+cells for a later metal-only change: 59 groups of 20 at the top (1,180
+cells, a group in every 30 x 30 um tile whose rows cover a quarter of it)
+and two in each lane, fixed and dont_touch but for their scan flops, which
+end the scan chains on gated leaves (`runs/chest_2.1_spares.png`). A
+metal-only trial on a copy of the routed top took a spare buffer, an
+inverter pair and a spare flop by wires and vias only, and sign-off kept
+its base layers (`runs/spare-trial-2.1.rst`). Hold at the SRAM inputs is
+closed at its cause: the layout tool's extraction leaves out the cut
+resistances that sign-off's includes, so the routed stages now time on
+sign-off's extraction and the 8 ps of extra SRAM hold uncertainty is gone;
+each SRAM clock gate is sized from ICGx1 to ICGx4, which clocks the SRAMs
+ahead of their drivers; and hold repair at the tree and route stages may
+use the kit's delay cells. The top's hold buffers fell from 4,136 to 932
+(1.1: 900), none of them at an SRAM input (`runs/hold-2.1.rst`).
+A fresh clone of `a263b81` ran `make signoff SIGNOFF_FLAGS=--release`:
+the lane gave SIGNOFF PASS, and the top passed every sign-off check but
+one item of `record`, its block power, which had been recorded without the
+lanes' power (`runs/release-2.1.rst`). Release 2.1 is therefore not
+declared; the table gives that run's figures, and those not yet measured
+say so.
 
 **Release 2.0: commit `6e9f341`, signed off at both levels; the
-standard-cell power target is open.** Release 2.0 keeps the function of
-release 1.1 exactly (`ID[15:8]` stays 0x01) and recovers power on a new
-implementation of every layer: each SRAM has a clock gate of its own,
-opened by its wrapper's request flop only in that macro's read and write
-cycles; the basis-row copies load only when the row changes; the clock tree
-schedules the SRAM gates off the highest root nets. The testbench, the SRAM
-model and the test cases are locked, and the release 1.1 changes stand in
-the sources. A fresh clone of `6e9f341` ran `make signoff
-SIGNOFF_FLAGS=--release`: the lane and the top gave SIGNOFF PASS, and every
-project check passed but the standard-cell bar of the power check
-(`runs/release-2.0.rst`). Sign-off's block power fell from 86.2 to 53.7 mW
-against the 60 mW goal, and the power check's from 84.2 to 39.8 mW; both
-rest on the kit's SRAM views, which charge a full access for every clock
-edge, so the figures and the saving are estimates. Standard-cell power at
-full load is 32.65 mW against the target of 29.2 mW (1.1: 32.51 mW): the
-SRAM gates and their buffers on the root tree add 0.45 mW, and the clock
-tree (11.0 mW) did not shrink; the attempts are in
-`runs/power-2.0-attempts.rst` and the analysis in
-`runs/power-analysis-2.0.rst`. The table gives the figures of that release
-run at `6e9f341` (records in `runs/`, commits 947948f and a5fcaeb).
+standard-cell power target is open** (`runs/release-2.0.rst`). It keeps
+the function of release 1.1 and recovers power: each SRAM has a clock gate
+of its own, opened only in that macro's read and write cycles, and the
+basis-row copies load only when the row changes. Sign-off's block power
+fell from 86.2 to 53.7 mW and standard-cell power at full load is 32.65 mW
+against the target of 29.2 mW. `make release-build-2.0` rebuilds it from
+its commit: both routed DEFs equal the record's and its `make signoff`
+fails on the power check alone, as recorded
+(`runs/release-2.0-rebuild.rst`).
 
 **Release 1.1: commit `c2757d1`, signed off** (`runs/release-1.1.rst`).
 It reports a misplaced `dmrs_last` in `SLOT_ERROR.LAST` and gives the
@@ -54,34 +70,39 @@ DRC and LVS of the top, which read them as empty cells, are estimates; the
 layout tool and sign-off's timer read an output delay on a reference
 register from opposite ends of its clock arrival, and which one an SoC's
 timer follows was not checked; no bench run abandons a clearing write of
-`SLOT_ERROR` with `reg_rst_n` (design review R26).
+`SLOT_ERROR` with `reg_rst_n` (design review R26); the metal-only trial
+was judged by sign-off in parts, not as a whole run, and a spare flop
+moved by a later change keeps its place at its chain's tail, so a test
+program must take the chain report of the change.
 
-| target | limit | release 2.0 | run |
+| target | limit | release 2.1 | run |
 | --- | --- | --- | --- |
-| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +16.1 ps, lane +24.2 ps (sign-off, both modes, SS, TT and FF) | `runs/chest-2.0-signoff.txt` |
-| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +4.3 ps, lane +6.7 ps (sign-off); flat across both levels +7.1 ps | same, `make check-flat-timing` |
+| Main clock, 1.475 GHz at SS (setup) | slack >= 0 | top +8.8 ps, lane +20.5 ps (sign-off, both modes, SS, TT and FF; 2.0: +16.1, +24.2) | `runs/chest-2.1-signoff.txt` |
+| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | top +3.2 ps, lane +7.0 ps (sign-off, both modes); flat across both levels +3.2 ps | same, `make check-flat-timing` |
 | Register clock 100 MHz, scan shift 200 MHz | slack >= 0 | met in both modes at SS, TT and FF at both levels | same |
-| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc, clocks and slack checks pass; skew at the port registers 29.0 ps (33.9) | same |
-| Clock insertion delay | <= 380 ps | 354.4 ps to every flop and macro pin, flat; 232.8 ps to the lane pins (240); 103.9 ps inside a lane (120) | `make check-insertion` |
+| Port budgets (DMRS 305 ps, estimates 340 ps, descriptor 270 ps, registers 5 ns) | in the SDC, met | sign-off sdc, clocks and slack checks pass | same |
+| Clock insertion delay | <= 380 ps | 353.8 ps to every flop and macro pin, flat; 225.0 ps to the lane pins (240); 101.8 ps inside a lane (120); spare flops 297.0 to 345.5 ps | `make check-insertion` |
 | Clock gate levels | at most 2 on any clock path | 2 | `make check-gate-levels` |
 | SRAM clock edges | only in read and write cycles | every bench run: no edge without an access, no access without an edge | `make check-sram-clocks` |
-| Floorplan and die area goal | 2:1 at 62%, <= 68,300 um2 | 362.88 x 181.44 um core; die 68,211 um2; ports, pin order and outline as 1.0 | sign-off goals |
+| Floorplan and die area goal | 2:1 at 62%, <= 68,300 um2 | 362.88 x 181.44 um core; die 68,211 um2; ports, pin order and outline as 2.0 | sign-off goals |
 | Layers | signals to M7, M8 and M9 for power | pass | sign-off routing |
-| SLVT share | <= 28% of cells | 15.3% | `make check-cells` |
-| Flops behind clock gates | >= 85% | 98.1%; every unit gate closed while its unit is idle in all 12 bench runs | `make check-cells`, `make check-gates` |
-| Static IR drop | top 2.0%, lane 1.0% | top 1.01% (VDD) and 0.86% (VSS); lane 0.28% | `runs/chest-2.0-signoff.txt` |
-| Block power at full load (sign-off `power_mw`) | <= 60 mW | 53.7 mW (1.1: 86.2 mW), SRAMs estimated | sign-off goals |
-| Standard-cell power at full load, TT | <= 29.2 mW | **32.65 mW, missed** (1.1: 32.51 mW); open in `tb/pending` | `make check-power` |
-| Power: idle and quarter load against full load | <= 15% and <= 40% | idle 5.8%, quarter load 19.1% (1.90, 6.22 and 32.65 mW of standard cells) | `make check-power` |
+| SLVT share | <= 28% of cells | 14.6% | `make check-cells` |
+| Flops behind clock gates | >= 85% | 98.1%; every spare flop on a gated leaf | `make check-cells`, `make check-gates` |
+| Static IR drop | top 2.0%, lane 1.0% | top 1.25% (VDD) and 1.30% (VSS); lane 0.24% (2.0: 1.01%, 0.86%, 0.28%) | `runs/chest-2.1-signoff.txt` |
+| Block power at full load (sign-off `power_mw`) | <= 60 mW | 53.3 mW (2.0: 53.7 mW), SRAMs estimated | sign-off goals |
+| Standard-cell power at full load, TT | <= 29.2 mW | not measured for 2.1 (2.0: **32.65 mW, missed**); open in `tb/pending` | `make check-power` |
+| Power: idle and quarter load against full load | <= 15% and <= 40% | not measured for 2.1 (2.0: 5.8% and 19.1%) | `make check-power` |
 | Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | sign-off goals, bench run `workload` |
-| Size | about 85,000 cells and 20 SRAMs, placed | 79,014 top cells, 3 x 5,378 lane, 20 SRAMs; 4,136 hold buffers in the top (1.1: 900) | sign-off placement |
-| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,439 to 1,440 flops, 0.1%), 2 per lane | `make check-scan` |
-| Output bit for bit against the model | all runs | 12 of 12 runs pass on the RTL and in sign-off's gate-level simulation of both levels | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 18 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 | sign-off mutants, `make framing-mutants` |
+| Size | about 85,000 cells and 20 SRAMs, placed | 77,666 top cells, 3 x 5,236 lane, 20 SRAMs (2.0: 79,014 and 3 x 5,378) | sign-off placement |
+| Hold buffers at the top | <= 1,500 | 932: 0 at SRAM inputs, 427 at scan inputs, 498 at data inputs, 7 other (2.0: 4,136) | `checks/hold_buffers.py`, `runs/hold-2.1.rst` |
+| Spare cells | a group in every tile of standard-cell area, two a lane | 59 groups of 20 at the top, 2 in each lane, counted on the placed and final databases | `make chest-check chest_lane-check` |
+| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,447 to 1,448 flops with 118 spare flops, 0.0%), 2 per lane (406 and 407) | `make check-scan` |
+| Output bit for bit against the model | all runs | every run passes on the RTL and in sign-off's gate-level simulation of both levels | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 18 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 at 2.0 (not rerun on 2.1) | sign-off mutants, `make framing-mutants` |
 | Coverage | >= 90% lines and branches | top 99.85% and 99.36%, lane 100% | sign-off coverage |
-| Equivalence, last netlist against RTL | proved | both levels' routed netlists proved equal to the RTL | `make equiv-lane equiv-top`, sign-off equiv |
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.0-signoff.txt` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.0-signoff.txt` |
+| Equivalence, last netlist against RTL | proved | both levels' routed netlists proved equal to the RTL; the top's synthesized netlist proved equal to 2.0's | `make equiv-lane equiv-top`, sign-off equiv |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.1-signoff.txt` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL on `record` alone** (block power recorded without the lanes); every other check passes | `runs/chest-2.1-signoff.txt` |
 
 ## Documents
 
@@ -93,7 +114,7 @@ timer follows was not checked; no bench run abandons a clearing write of
 | `doc/verification.rst` | testbench runs, what each checks, mutants that no test reaches |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `doc/integration.rst` | views, clocks, budgets, power and test for chip integration |
-| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`, release 2.0 in `runs/release-2.0.rst`), layout pictures, sign-off excerpts and power reports |
+| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`, release 2.0 in `runs/release-2.0.rst`, release 2.1 in `runs/release-2.1.rst` with its hold record `runs/hold-2.1.rst` and metal-only trial `runs/spare-trial-2.1.rst`), layout pictures, sign-off excerpts and power reports |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 ## Building and testing
@@ -123,6 +144,9 @@ Other targets:
 | `make handoff` | the release 2.1 views for chip integration in `build/handoff-2.1/`, with their checksums, the spare-cell lists and the power reports (integration notes, Views) |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
 | `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (2.0: check-power) |
+| `make spare-trial` | the metal-only trial on a copy of the final top in `build/trial/`, judged by `signoff run signoff/chest_trial.toml` (`runs/spare-trial-2.1.rst`) |
+| `make chest-spare-picture`, `make chest_lane-spare-picture` | the final floorplan with every spare cell marked |
+| `make power-estimate` | the top's power from a placed or tree-stage database, before routing (`ESTIMATE_DB`) |
 | `make framing-mutants` | the 13 mutants of the framing check against the bench |
 | `make power-units` | one bench run's power by unit, clock subtree, SRAM and register group (`POWER_UNITS_DIR`, `RUN`) |
 | `make check-sram-clocks`, `make check-gate-levels` | SRAM clock edges against accesses in every bench run; clock gate levels on every clock path of both netlists |
