@@ -116,7 +116,7 @@ the lane's spares and tree, so its netlist differs: 69,008 cells against
    aedf64bb2b4992e84de932f8c35f030f6dda654ebbae44239e82cf57a228e901  chest synth.v, 2.0
    fc7971ae98f54e5d0c8d826f768e3ce09e8b7f47850b86d65b63281ce845e414  chest synth.v, 2.1
 
-eqcheck proved the 2.1 top netlist equal to the RTL (``make equiv-top``
+The equivalence checker proved the 2.1 top netlist equal to the RTL (``make equiv-top``
 with the netlist and its synthesis stages) and, with 2.0's netlist read as
 the reference in place of the RTL, equal to 2.0's netlist (``EQUIVALENT
 (exit 0)`` both).
