@@ -351,6 +351,16 @@ not have.
      - \-
      - 0
      - \-
+   * - release 2.1, release run of ``make signoff --release`` from a fresh clone
+     - a263b81
+     - both
+     - sign-off
+     - sign-off +8.8 (top), +20.5 (lane)
+     - 0
+     - sign-off +3.2 (top), +7.0 (lane); top SIGNOFF FAIL on ``record`` (block power recorded without the lanes), lane SIGNOFF PASS
+     - \-
+     - 0
+     - 77,666 placed, lane 5,236
 
 Records
 -------
@@ -387,6 +397,10 @@ Records
   group.
 * ``release-2.0.rst``: the release run of ``make signoff`` and ``make
   handoff`` at 6e9f341, and the table before and after against release 1.1.
+* ``release-2.1.rst``: the release run at a263b81, the record item that
+  failed at the top, the synthesis checksums and proofs, the spare cells,
+  and the table before and after against release 2.0. Sign-off excerpt:
+  ``chest-2.1-signoff.txt``.
 * ``release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit, with its
   routed DEFs and failed steps against the record.
 * ``hold-2.1.rst``: 2.0's hold buffers by class, the extraction behind the

@@ -34,8 +34,11 @@ A fresh clone of `a263b81` ran `make signoff SIGNOFF_FLAGS=--release`:
 the lane gave SIGNOFF PASS, and the top passed every sign-off check but
 one item of `record`, its block power, which had been recorded without the
 lanes' power (`runs/release-2.1.rst`). Release 2.1 is therefore not
-declared; the table gives that run's figures, and those not yet measured
-say so.
+declared; the table gives the figures of that run at `a263b81` (routed
+DEFs equal to the development build of `9b0291a`), and those not yet
+measured say so. Closed in 2.1: spare cells at both levels, the metal-only
+trial, hold at the SRAM inputs (932 hold buffers against the target of
+1,500), the 2.0 rebuild and the synthesis proofs.
 
 **Release 2.0: commit `6e9f341`, signed off at both levels; the
 standard-cell power target is open** (`runs/release-2.0.rst`). It keeps
@@ -58,8 +61,11 @@ release 1.0 (`runs/release-1.1-rebuild.rst`).
 **Release 1.0: commit `05b3bda`, signed off at both levels**
 (`runs/release-1.0.rst`).
 
-Open: the standard-cell power target (`power_full_cells_mw` in
-`tb/pending`); four mutants survive sign-off's draw at the top: one holds
+Open: release 2.1's top sign-off, which failed only its `record` item on
+the block power (`chest:record` in `tb/pending`); the power check, the
+hand-off and the framing mutants on 2.1, which were not finished; the
+standard-cell power target (`power_full_cells_mw` in `tb/pending`, 2.0's
+32.65 mW, 2.1 not measured); four mutants survive sign-off's draw at the top: one holds
 a clock gate open, which its bench cannot see at the ports and the
 project's gate check catches, and three change no port value
 (`doc/verification.rst`, Mutants that no test reaches); sign-off's mutant draw has no mutant in the
