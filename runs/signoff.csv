@@ -10,7 +10,7 @@ chest,exceptions,17
 chest,hold_slack_ns,0.003201
 chest,max_delays_ns,11.2779
 chest,period_ns,0.6779
-chest,power_mw,44.8551
+chest,power_mw,53.2991
 chest,setup_slack_ns,0.008811
 chest,synth_cells,69008
 chest,timed_endpoints,89771
