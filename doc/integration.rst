@@ -10,19 +10,20 @@ Views
 -----
 
 ``make handoff`` builds the views of the main line's release into
-``build/handoff-2.0/`` from each level's last stage (``FINAL_STAGE``, by
+``build/handoff-2.1/`` from each level's last stage (``FINAL_STAGE``, by
 default the routed ECO round ``10_eco``) and lists every file with its
 SHA-256 checksum in ``MANIFEST``. An earlier release's views come from its
 own commit: ``make release-build-1.1`` checks it out under
 ``build/release-1.1/tree`` and rebuilds it, and ``make handoff`` there gives
-release 1.1's views (and ``HANDOFF_RELEASE=1.0`` release 1.0's). Every
+release 1.1's views (and ``HANDOFF_RELEASE=1.0`` release 1.0's);
+``make release-build-2.0`` does the same for release 2.0. Every
 release has the same ports, pins, outline and bumps, so a later macro drops
 into an earlier floorplan. The top's files are the views of the macro. The
 lane's files are needed wherever the top's netlist is read, because it
 instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
 SPEF in ns and pF.
 
-.. list-table:: Views of the top, ``build/handoff-2.0/chest/``
+.. list-table:: Views of the top, ``build/handoff-2.1/chest/``
    :header-rows: 1
 
    * - file
@@ -67,7 +68,7 @@ SPEF in ns and pF.
      - every spare cell of the top, from the final database (see Spare
        cells)
 
-.. list-table:: Views of the lane, ``build/handoff-2.0/chest_lane/``
+.. list-table:: Views of the lane, ``build/handoff-2.1/chest_lane/``
    :header-rows: 1
 
    * - file
@@ -98,7 +99,7 @@ SPEF in ns and pF.
      - none
      - every spare cell of the lane, in the lane's coordinates
 
-.. list-table:: Power, ``build/handoff-2.0/power/``
+.. list-table:: Power, ``build/handoff-2.1/power/``
    :header-rows: 1
 
    * - file
@@ -136,13 +137,20 @@ the views also give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 With ideal clocks a timer takes that tree off the arcs, as if the registers
 inside were clocked at the pin, so the macro's true timing shows with
 propagated clocks. The area in the views is that of the cells inside, SRAMs
-and lanes included (41,684.9 um2 for the top, against an outline of
-68,211 um2), so the abstract's outline is the one to place by.
+and lanes included (41,800.9 um2 for the release 2.1 top, against an
+outline of 68,211 um2), so the abstract's outline is the one to place by.
 
 ``make handoff-read`` reads the top's abstract and SS view into a fresh
 session under a wrapper generated from the abstract's pins, checks that both
 files name the same pins, and times the wrapper with the clocks of
-``chest.func.sdc`` and no delay outside. On the release 1.1 layout both
+``chest.func.sdc`` and no delay outside. On the release 2.1 layout (the
+release run of 2.1, release record) both files were read without a warning,
+with 449 signal pins and two supply pins, 902 timing arcs and 443 ports
+timed against one clock. With propagated clocks the latest output of
+``clk`` was ``slot_ready`` at 592.8 ps (85.1 ps of slack), and the latest of
+``reg_clk`` was ``csr_ack`` at 401.8 ps. With no delay outside, hold at the
+inputs misses by up to 258.8 ps (``slot_desc[7]``), which the port budgets
+cover as below. On the release 1.1 layout both
 files were read without a warning, with 449 signal pins, 902 timing arcs and
 443 ports timed against one clock, because ``dmrs_last`` now has its setup
 and hold arcs. On the release 1.0 layout both files were read without a
@@ -167,8 +175,10 @@ mission mode.
 
 The release layouts give these figures at SS (``make check-insertion``,
 run on each release's build, and sign-off's clock check). The mean arrival
-and the skew are release 1.0's; release 1.1 adds three sinks to existing
-leaves.
+and the skew of 1.0 and 1.1 are release 1.0's; release 1.1 adds three sinks
+to existing leaves. The 2.1 figures come from the release run of 2.1
+(release record), whose skew is sign-off's ``clock_skew_ns``; its mean
+arrival at the port registers was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -176,26 +186,32 @@ leaves.
    * - figure
      - release 1.0
      - release 1.1
+     - release 2.1
      - limit
    * - latest arrival at any flop or macro clock pin, flat
      - 345.0 ps
      - 345.5 ps
+     - 353.8 ps
      - 380 ps
    * - latest arrival at a lane's ``clk`` pin
      - 211.3 ps
      - 211.9 ps
+     - 225.0 ps
      - 240 ps
    * - latest arrival inside a lane, from its pin
      - 103.7 ps
      - 103.7 ps
+     - 101.8 ps
      - 120 ps
    * - mean arrival at the port registers, ``clk`` and ``reg_clk``
      - 299.6 ps and 119.9 ps
+     - not measured
      - not measured
      - \-
    * - skew at the registers of ``clk``
      - 50.1 ps
      - 50.2 ps
+     - 65.3 ps
      - \-
 
 The SRAM clock pins arrive ahead of the flops that drive them, by design
@@ -243,12 +259,15 @@ for that map, three of each rail under every pad. A different bump map needs
 the sign-off's supply sources written again by ``scripts/bump_sources.py``.
 The static drop inside the block is at most 2.0% of the supply at the top
 level and 1.0% inside a lane, which leaves the rest of the SoC's budget to
-the package and the SoC grid. Sign-off measured 1.01% (VDD) and 0.86% (VSS)
-at the release 2.0 top (release 1.1: 1.13% and 1.27%), with the bumps above
-as its sources, and 0.28% in a lane, on the full-load workload (53.7 mW at
-TT for release 2.0, 86.2 mW for release 1.1). The SRAMs' share rests on the
-kit's views, which charge a full access for every clock edge; release 2.0
-clocks each SRAM only in its read and write cycles, so the figure is an
+the package and the SoC grid. Sign-off measured 1.25% (VDD) and 1.30% (VSS)
+at the release 2.1 top (release 2.0: 1.01% and 0.86%; release 1.1: 1.13%
+and 1.27%), with the bumps above as its sources, and 0.24% in a lane
+(release 2.0: 0.28%), on the full-load workload (53.3 mW at TT for release
+2.1, 53.7 mW for release 2.0, 86.2 mW for release 1.1). The 2.1 top's drop
+is highest beside the buffers of the SRAM clock gates, which are larger in
+2.1 (release record). The SRAMs' share rests on the
+kit's views, which charge a full access for every clock edge; from release
+2.0 each SRAM is clocked only in its read and write cycles, so the figure is an
 estimate, as is its saving.
 
 Spare cells

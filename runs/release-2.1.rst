@@ -3,29 +3,30 @@ Release 2.1
 
 Release 2.1 is a new physical implementation of the release 2.0 RTL with
 spare cells at both levels and hold at the SRAM inputs closed at its cause
-(``hold-2.1.rst``). It was built and signed off from a fresh clone of
-a263b81. The lane gave SIGNOFF PASS with the release bars. The top passed
-every check but one item of ``record``: its ``power_mw`` figure had been
-recorded without the lanes' power, so the top is not signed off in that
-run. The cause and what stands open are below.
+(``hold-2.1.rst``). It is signed off at both levels from a fresh clone of
+22ca47e: the lane and the top gave SIGNOFF PASS with the release bars, and
+every project check passed but the standard-cell power bar, which stays in
+the pending list (``power_full_cells_mw``). A first release run, at
+a263b81, had failed the top's ``record`` item alone; its cause and the
+correction are below.
 
 The release run
 ---------------
 
-A fresh clone of a263b81 with an empty build folder ran ``make -j3 signoff
-SIGNOFF_FLAGS=--release THREADS=4``. It built both levels from their
-sources to GDS. The clone's routed DEFs equal the development build's at
-9b0291a byte for byte: ``10_eco.def`` of the top fc58d4047f50 and of the
-lane 506645f150cf (first 12 digits of SHA-256). a263b81 adds only records
-and ``signoff.csv`` to 9b0291a.
+A fresh clone of 22ca47e with an empty build folder ran ``make -j3 signoff
+SIGNOFF_FLAGS=--release THREADS=4``, then ``make handoff`` and ``make
+handoff-read``. It built both levels from their sources to GDS. Its routed
+DEFs equal the development build's at 9b0291a and the first release run's
+at a263b81 byte for byte: ``10_eco.def`` of the top fc58d4047f50 and of the
+lane 506645f150cf (first 12 digits of SHA-256). 22ca47e changes only
+records, ``signoff.csv`` and the pending list against 9b0291a.
 
 Sign-off and the project's checks in that run (excerpts in
 ``chest-2.1-signoff.txt``)::
 
    SIGNOFF PASS chest_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
-   SIGNOFF FAIL chest (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
-   FAIL  record       17 of 18 items passed, 0 s
-           fail power_mw: 53.299, recorded as 44.855 (within 0.897)
+   SIGNOFF PASS chest: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
    CHECK insertion_flat 353.8 380 PASS
    CHECK insertion_lane_pins 225.0 240 PASS
    CHECK insertion_in_lane 101.8 120 PASS
@@ -43,32 +44,88 @@ Sign-off and the project's checks in that run (excerpts in
    CHECK sram_clock_without_access 0 0 PASS
    CHECK sram_access_without_clock 0 0 PASS
    CHECK clock_gate_levels 2 2 PASS
+   CHECK power_full_cells_mw 31.80 29.2 FAIL
+   CHECK power_idle_ratio 0.058 0.15 PASS
+   CHECK power_partial_ratio 0.190 0.4 PASS
+   CHECK framing_mutants 13 13 PASS
 
 The floorplan check passed at both levels, with every group whole on the
 placed and the final database (1,180 spare cells in 59 of the top's 72
 tiles, 40 in the lane's two). Sign-off's lock item was not applicable in
-the clone, whose folder has no locked copies beside it.
+the clone, whose folder has no locked copies beside it; ``signoff lock`` in
+the working tree passed (36 files, no pending row off the locked list).
 
 The record item
 ---------------
 
-The figures in ``signoff.csv`` were recorded by ``signoff run --record
---only bench,size,placement,routing,exceptions,constrained,slack,power`` on
-each level of the development build, with an output folder of its own for
-each run. The top's power check counts each lane with the power of the
-lane's own run, which it takes from the lane's sign-off folder beside its
-own. That folder was not there, so the top's ``power_mw`` was recorded as
-44.855 mW, without the three lanes' 3 x 2.815 mW. The release run, with the
-lane's folder beside the top's, measured 53.299 mW, and the record item
-failed on that figure alone. Every other recorded figure matched.
+The figures in ``signoff.csv`` had first been recorded by ``signoff run
+--record --only bench,size,placement,routing,exceptions,constrained,slack,power``
+on each level of the development build, each into an output folder of its
+own. The top's power check counts each lane with the power of the lane's
+own sign-off run, which sign-off's help says it takes from a run under
+``build/signoff`` (or the macro's report) that says PASS on the same GDS
+and RTL. The partial record runs left no such run there, and the top's
+``power_mw`` was recorded as 44.855 mW, without the three lanes' 3 x 2.815
+mW; a second partial record with the lane's power run in another folder
+wrote the same figure. The release run at a263b81, with
+the lane's passing run in ``build/signoff/chest_lane``, measured 53.299 mW
+and failed ``record`` on that item alone (28 checks passed).
 
-The figure was recorded again by sign-off, with the lane's power run beside
-the top's (``signoff run --record --only power`` into ``build/signoff-rp``),
-and it wrote 44.855 mW again, so the lanes' power did not reach the top's
-check from that folder either. Where the top's power check finds the lane's
-run was not found in the time of this release. A sign-off run of the top with the release bars on the corrected
-record was not made in the time of this release, so the top of 2.1 is not
-signed off, and release 2.1 is not declared.
+The figure was then recorded again on that release clone, whose
+``build/signoff/chest_lane`` held the lane's passing run, with the same
+``--only`` list into a folder of its own. Sign-off's power check said
+"each chest_lane counts with the 2.815 mW of its own run" and wrote
+``power_mw`` 53.2991; no other figure changed. The release run at 22ca47e
+passed ``record`` with 18 of 18 items.
+
+Power
+-----
+
+The project's power check (``make check-power``, TT, routed netlists with
+extracted parasitics, the activity of each bench run's window)::
+
+   run          from ns      to ns  cells mW  SRAM mW  of full parasitics
+   workload     52693.1    77281.9    31.799    7.117    1.000 extracted
+   partial      32112.5    56701.2     6.044    3.191    0.190 extracted
+   idle         28393.6    52986.0     1.840    2.578    0.058 extracted
+   CHECK power_full_cells_mw 31.80 29.2 FAIL
+   CHECK power_idle_ratio 0.058 0.15 PASS
+   CHECK power_partial_ratio 0.190 0.4 PASS
+
+Full-load standard-cell power fell from 2.0's 32.65 mW to 31.80 mW, below
+2.0's figure plus the spares' own power, as the release asks, and still
+above the specification's 29.2 mW, which stays open in the pending list.
+``make power-units RUN=workload THREADS=4`` on the release run's check
+folder gives the spares their own lines (all 1,300 spare cells of the top
+and the three lanes, counted by name)::
+
+   workload unit     spares        logic    1300   0.0290   0.0001   0.0000   0.0000    0.0292   0.0%
+   run      table    level          cells  flops leakage mW flop int mW other mW  total mW
+   workload spares   top             1180    118     0.0001      0.0134   0.0000    0.0135
+   workload spares   lanes (3)        120     12     0.0000      0.0156   0.0000    0.0156
+
+Against 2.0's report by unit (``power-analysis-2.0.rst``), the lines that
+moved by more than 0.02 mW, in mW at full load::
+
+   unit          part     cells 2.0  cells 2.1    mW 2.0    mW 2.1    change
+   dispatch      logic        11872      11790    4.9935    4.7413   -0.2522
+   ingest        logic        14958      14121    2.2292    2.0691   -0.1601
+   dmrs_banks    clock          372        441    0.5972    0.6914   +0.0942
+   lane0..2      logic        15777      15225    9.7435    9.4756   -0.2679
+   dispatch      clock         1157       1181    4.5367    4.4446   -0.0921
+   root_clk      clock           89         71    1.0961    1.0309   -0.0652
+   coef_banks    logic         5540       4331    5.5896    5.5437   -0.0459
+   solve         clock          713        650    0.8021    0.7722   -0.0299
+   spares        logic            0       1300    0.0000    0.0292   +0.0292
+   output        logic         4674       4702    1.2612    1.2343   -0.0269
+   classifier    logic         3880       3883    0.2646    0.2436   -0.0210
+
+The fall lies mostly in the logic of dispatch, ingest and the lanes. The
+hold record counts 3,204 fewer hold buffers at the top and 178 fewer in a
+lane; which unit each removed buffer sat in was not counted. The spare
+flops hang on gated leaves, so their clock pins are counted in those
+leaves' units; the root tree fell by 0.065 mW with 18 fewer cells, the
+SRAM gates at ICGx4 included.
 
 Synthesis
 ---------
@@ -209,7 +266,10 @@ Before and after
      - 53.30 mW
    * - standard-cell power at full load (power check)
      - 32.65 mW
-     - not measured: the power check had not finished
+     - 31.80 mW (spares 0.03 mW)
+   * - idle and quarter load against full load
+     - 5.8% and 19.1%
+     - 5.8% and 19.0%
    * - IR drop, top VDD and VSS, lane
      - 1.01%, 0.86%, 0.28%
      - 1.25%, 1.30%, 0.24%
@@ -218,15 +278,62 @@ The top's drop rose because the SRAM gates at ICGx4 draw more current at
 the buffers beside them (the worst points are two ``clkbuf_sram`` buffers
 at 206.9 and 208.8 um); it stays under the limit of 2.0%.
 
+Hand-off
+--------
+
+``make handoff`` in the release clone wrote 31 files and ``MANIFEST`` into
+``build/handoff-2.1/``: both levels' GDS, abstract, Liberty at SS, TT and
+FF, netlists, SPEF, both modes' SDC and spare lists (1,180 cells at the top,
+40 in the lane), and the three power reports with their activity. Each SDC
+was read back and its port delays and slacks equalled those of the
+project's constraints (1,349 at the top, 707 in the lane); the top's
+abstract gained its 25 M8 straps of each rail from the routed database.
+SHA-256 of each file (first 12 digits), from ``MANIFEST``::
+
+   53f1e440462b  chest/chest.func.sdc
+   9d6f7492cc04  chest/chest.gds
+   4a5762e9f7bd  chest/chest.lef
+   47c3f90973f1  chest/chest.pv.v
+   77ad2cf3edc7  chest/chest.shift.sdc
+   03e388fe0311  chest/chest.spares.csv
+   91a129fa4bd0  chest/chest.v
+   9ef95a4e2f5e  chest/chest_FF.lib
+   036da639994c  chest/chest_SS.lib
+   e9bf34887462  chest/chest_TT.lib
+   81006d3a1ceb  chest/chest_rc_model0.spef
+   9692c7459487  chest_lane/chest_lane.func.sdc
+   257da36e7ceb  chest_lane/chest_lane.gds
+   37c9dc93d0d2  chest_lane/chest_lane.lef
+   98443112581c  chest_lane/chest_lane.pv.v
+   9789a0ad426b  chest_lane/chest_lane.shift.sdc
+   181c3a7fc756  chest_lane/chest_lane.spares.csv
+   e9782077fb30  chest_lane/chest_lane.v
+   71e7853c9c7e  chest_lane/chest_lane_FF.lib
+   d8c4a2fd335a  chest_lane/chest_lane_SS.lib
+   625309e09e6c  chest_lane/chest_lane_TT.lib
+   e5462d0467ea  chest_lane/chest_lane_rc_model0.spef
+   10da95dbdc2c  power/idle.rpt
+   7384f9ef32ae  power/idle.saif
+   96c512746977  power/idle.txt
+   6c2e4097e8c3  power/partial.rpt
+   e41246ec572e  power/partial.saif
+   a62c1f4671c3  power/partial.txt
+   10f517e03f3e  power/workload.rpt
+   2ba32aa1d50b  power/workload.saif
+   47d43559c40b  power/workload.txt
+
+``make handoff-read`` read the top's abstract and SS view without a
+warning: outline 367.2 x 185.76 um, 449 signal pins and two supply pins,
+902 timing arcs, 443 ports timed against one clock. With propagated clocks
+and no delay outside, the latest ``clk`` output was ``slot_ready`` at
+592.78 ps (85.12 ps of slack) and hold at the inputs missed by up to
+258.83 ps (``slot_desc[7]``), which the port budgets cover (integration
+notes, Views).
+
 Not run
 -------
 
-* A sign-off run of the top with the release bars on the corrected record.
-* The project's power check, the equivalence steps, the framing mutants,
-  ``make handoff`` and ``make handoff-read`` of the release run: they were
-  still running when this record was written, so the standard-cell power,
-  the idle and quarter-load ratios and the power report by unit with the
-  spares' line are not given for 2.1. ``make equiv-lane equiv-top`` on the
-  development build of 9b0291a (the same DEFs) gave exit 0 at both levels.
 * The metal-only trial was judged by sign-off in parts, not as a whole run
   (``spare-trial-2.1.rst``).
+* The mean clock arrival at the port registers of 2.1 was not measured
+  (integration notes, Clocks and resets).

@@ -361,6 +361,16 @@ not have.
      - \-
      - 0
      - 77,666 placed, lane 5,236
+   * - release 2.1, second release run of ``make signoff --release`` from a fresh clone, after the top's block power was recorded again
+     - 22ca47e
+     - both
+     - sign-off
+     - sign-off +8.8 (top), +20.5 (lane)
+     - 0
+     - sign-off +3.2 (top), +7.0 (lane); SIGNOFF PASS at both levels; every project check but the standard-cell bar (31.80 mW) passed
+     - \-
+     - 0
+     - 77,666 placed, lane 5,236
 
 Records
 -------
@@ -397,10 +407,11 @@ Records
   group.
 * ``release-2.0.rst``: the release run of ``make signoff`` and ``make
   handoff`` at 6e9f341, and the table before and after against release 1.1.
-* ``release-2.1.rst``: the release run at a263b81, the record item that
-  failed at the top, the synthesis checksums and proofs, the spare cells,
+* ``release-2.1.rst``: the release run at 22ca47e and the first one at
+  a263b81, whose top failed the record item alone, the synthesis checksums
+  and proofs, the spare cells, power with the spares' lines, the hand-off,
   and the table before and after against release 2.0. Sign-off excerpt:
-  ``chest-2.1-signoff.txt``.
+  ``chest-2.1-signoff.txt``. Power reports: ``power-reports-2.1.txt``.
 * ``release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit, with its
   routed DEFs and failed steps against the record.
 * ``hold-2.1.rst``: 2.0's hold buffers by class, the extraction behind the

@@ -10,12 +10,13 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 
 ![release 2.1 top, routed](runs/chest_2.1_layout.png)
 
-**Release 2.1: commit `a263b81`, the lane signed off, the top not yet.** Release 2.1
+**Release 2.1: commit `22ca47e`, signed off at both levels; the
+standard-cell power target stays open** (`runs/release-2.1.rst`). Release 2.1
 is a new physical implementation of the 2.0 RTL. The RTL, the synthesis
 script and settings, the SDC and the function are release 2.0's byte for
 byte; the lane's synthesized netlist equals 2.0's, and the top's, which is
 synthesized against the lane's new view, was proved equal to 2.0's and to
-the RTL by the equivalence checker (`runs/release-2.1.rst`). It adds spare
+the RTL by the equivalence checker. It adds spare
 cells for a later metal-only change: 59 groups of 20 at the top (1,180
 cells, a group in every 30 x 30 um tile whose rows cover a quarter of it)
 and two in each lane, fixed and dont_touch but for their scan flops, which
@@ -30,15 +31,13 @@ each SRAM clock gate is sized from ICGx1 to ICGx4, which clocks the SRAMs
 ahead of their drivers; and hold repair at the tree and route stages may
 use the kit's delay cells. The top's hold buffers fell from 4,136 to 932
 (1.1: 900), none of them at an SRAM input (`runs/hold-2.1.rst`).
-A fresh clone of `a263b81` ran `make signoff SIGNOFF_FLAGS=--release`:
-the lane gave SIGNOFF PASS, and the top passed every sign-off check but
-one item of `record`, its block power, which had been recorded without the
-lanes' power (`runs/release-2.1.rst`). Release 2.1 is therefore not
-declared; the table gives the figures of that run at `a263b81` (routed
-DEFs equal to the development build of `9b0291a`), and those not yet
-measured say so. Closed in 2.1: spare cells at both levels, the metal-only
-trial, hold at the SRAM inputs (932 hold buffers against the target of
-1,500), the 2.0 rebuild and the synthesis proofs.
+A fresh clone of `22ca47e` ran `make signoff SIGNOFF_FLAGS=--release`,
+`make handoff` and `make handoff-read`: SIGNOFF PASS at both levels, and
+every project check passed but the standard-cell bar (31.80 mW against
+29.2; 2.0: 32.65). A first release run at `a263b81` had failed the top's
+`record` item alone, on a block power recorded without the lanes; the
+figure was recorded again and the second run passed. The table gives the
+figures of the release run at `22ca47e`.
 
 **Release 2.0: commit `6e9f341`, signed off at both levels; the
 standard-cell power target is open** (`runs/release-2.0.rst`). It keeps
@@ -61,11 +60,8 @@ release 1.0 (`runs/release-1.1-rebuild.rst`).
 **Release 1.0: commit `05b3bda`, signed off at both levels**
 (`runs/release-1.0.rst`).
 
-Open: release 2.1's top sign-off, which failed only its `record` item on
-the block power (`chest:record` in `tb/pending`); the power check, the
-hand-off and the framing mutants on 2.1, which were not finished; the
-standard-cell power target (`power_full_cells_mw` in `tb/pending`, 2.0's
-32.65 mW, 2.1 not measured); four mutants survive sign-off's draw at the top: one holds
+Open: the standard-cell power target (`power_full_cells_mw` in `tb/pending`,
+31.80 mW in 2.1, 2.0's 32.65 mW); four mutants survive sign-off's draw at the top: one holds
 a clock gate open, which its bench cannot see at the ports and the
 project's gate check catches, and three change no port value
 (`doc/verification.rst`, Mutants that no test reaches); sign-off's mutant draw has no mutant in the
@@ -96,19 +92,19 @@ program must take the chain report of the change.
 | Flops behind clock gates | >= 85% | 98.1%; every spare flop on a gated leaf | `make check-cells`, `make check-gates` |
 | Static IR drop | top 2.0%, lane 1.0% | top 1.25% (VDD) and 1.30% (VSS); lane 0.24% (2.0: 1.01%, 0.86%, 0.28%) | `runs/chest-2.1-signoff.txt` |
 | Block power at full load (sign-off `power_mw`) | <= 60 mW | 53.3 mW (2.0: 53.7 mW), SRAMs estimated | sign-off goals |
-| Standard-cell power at full load, TT | <= 29.2 mW | not measured for 2.1 (2.0: **32.65 mW, missed**); open in `tb/pending` | `make check-power` |
-| Power: idle and quarter load against full load | <= 15% and <= 40% | not measured for 2.1 (2.0: 5.8% and 19.1%) | `make check-power` |
+| Standard-cell power at full load, TT | <= 29.2 mW | **31.80 mW, missed** (2.0: 32.65 mW; spares 0.03 mW); open in `tb/pending` | `make check-power` |
+| Power: idle and quarter load against full load | <= 15% and <= 40% | 5.8% and 19.0% (2.0: 5.8% and 19.1%) | `make check-power` |
 | Slot time, full slot on air | <= 32,450 cycles | 29,353 cycles at three lanes | sign-off goals, bench run `workload` |
 | Size | about 85,000 cells and 20 SRAMs, placed | 77,666 top cells, 3 x 5,236 lane, 20 SRAMs (2.0: 79,014 and 3 x 5,378) | sign-off placement |
 | Hold buffers at the top | <= 1,500 | 932: 0 at SRAM inputs, 427 at scan inputs, 498 at data inputs, 7 other (2.0: 4,136) | `checks/hold_buffers.py`, `runs/hold-2.1.rst` |
 | Spare cells | a group in every tile of standard-cell area, two a lane | 59 groups of 20 at the top, 2 in each lane, counted on the placed and final databases | `make chest-check chest_lane-check` |
 | Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,447 to 1,448 flops with 118 spare flops, 0.0%), 2 per lane (406 and 407) | `make check-scan` |
 | Output bit for bit against the model | all runs | every run passes on the RTL and in sign-off's gate-level simulation of both levels | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 18 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 at 2.0 (not rerun on 2.1) | sign-off mutants, `make framing-mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 18 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 | sign-off mutants, `make framing-mutants` |
 | Coverage | >= 90% lines and branches | top 99.85% and 99.36%, lane 100% | sign-off coverage |
 | Equivalence, last netlist against RTL | proved | both levels' routed netlists proved equal to the RTL; the top's synthesized netlist proved equal to 2.0's | `make equiv-lane equiv-top`, sign-off equiv |
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.1-signoff.txt` |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL on `record` alone** (block power recorded without the lanes); every other check passes | `runs/chest-2.1-signoff.txt` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (the first release run at `a263b81` failed `record` alone; see the release record) | `runs/chest-2.1-signoff.txt` |
 
 ## Documents
 
