@@ -55,6 +55,14 @@ tiles, 40 in the lane's two). Sign-off's lock item was not applicable in
 the clone, whose folder has no locked copies beside it; ``signoff lock`` in
 the working tree passed (36 files, no pending row off the locked list).
 
+Pictures: ``chest_2.1_layout.png`` is the routed top, and
+``chest_2.1_spares.png`` and ``chest_lane_2.1_spares.png`` mark every spare
+cell on the final floorplans of the top and the lane. They were drawn from
+the development build's DEFs, which the release run rebuilt byte for byte.
+The hold comparison of 2.0 and 2.1 (buffers by class of endpoint, one SRAM
+input path in both timers term by term, and the ECO margins) is in
+``hold-2.1.rst``; the counts by class are repeated in the table below.
+
 The record item
 ---------------
 
@@ -252,6 +260,10 @@ Before and after
    * - spread of late arrival at the ``clk`` flops
      - 292.7 to 354.4 ps (61.8 ps)
      - 283.1 to 353.8 ps (70.7 ps)
+   * - skew at the top's registers (sign-off ``clock_skew_ns``; 2.0 from
+       the rebuild of ``release-2.0-rebuild.rst``, whose DEFs equal 2.0's)
+     - 57.3 ps
+     - 65.3 ps
    * - chains, top and lane
      - 1,439 to 1,440, 404 and 405
      - 1,447 to 1,448, 406 and 407
