@@ -101,7 +101,7 @@ extracted parasitics, the activity of each bench run's window)::
    CHECK power_partial_ratio 0.190 0.4 PASS
 
 Full-load standard-cell power fell from 2.0's 32.65 mW to 31.80 mW, below
-2.0's figure plus the spares' own power, as the release asks, and still
+2.0's figure plus the spares' own power, which is release 2.1's own target, and still
 above the specification's 29.2 mW, which stays open in the pending list.
 ``make power-units RUN=workload THREADS=4`` on the release run's check
 folder gives the spares their own lines (all 1,300 spare cells of the top
