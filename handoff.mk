@@ -123,3 +123,16 @@ handoff-read: $(HANDOFF)/chest/chest.lef $(HANDOFF)/chest/chest_SS.lib $(HANDOFF
 	@cat $(HANDOFF_READ)/chest.txt
 
 .PHONY: handoff handoff-read chest-views
+
+# mean clock arrival inside the top, from which the port budgets count, at
+# each corner in a session of its own (integration notes, Clocks and resets)
+MEAN_ARRIVAL := $(BUILD)/mean_arrival
+mean-arrival: export MEAN_ARRIVAL_STAGE = $(FINAL_STAGE)
+mean-arrival: export MEAN_ARRIVAL_DIR = $(abspath $(MEAN_ARRIVAL))
+mean-arrival: $(BUILD)/chest/$(FINAL_STAGE).odb $(LANE_VIEWS) flow/mean_arrival.tcl flow/common.tcl constraints/chest.func.sdc
+	@mkdir -p $(MEAN_ARRIVAL)
+	$(call pnr_recipe,chest,flow/mean_arrival.tcl,SS)
+	$(call pnr_recipe,chest,flow/mean_arrival.tcl,TT)
+	$(call pnr_recipe,chest,flow/mean_arrival.tcl,FF)
+	@cat $(foreach corner,$(VIEW_CORNERS),$(MEAN_ARRIVAL)/chest_$(corner).txt)
+.PHONY: mean-arrival

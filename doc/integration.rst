@@ -177,8 +177,12 @@ The release layouts give these figures at SS (``make check-insertion``,
 run on each release's build, and sign-off's clock check). The mean arrival
 and the skew of 1.0 and 1.1 are release 1.0's; release 1.1 adds three sinks
 to existing leaves. The 2.1 figures come from the release run of 2.1
-(release record), whose skew is sign-off's ``clock_skew_ns``; its mean
-arrival at the port registers was not measured.
+(release record), whose skew is sign-off's ``clock_skew_ns``. Its mean
+arrival is that of ``make mean-arrival``: the mean clock arrival over the
+top's registers, as the mission-mode SDC's helper counts it for the port
+budgets, one corner a session, on the routed database of a build whose
+routed DEFs equal the release run's (305.0 ps and 113.2 ps at SS, 226.1 and
+83.6 ps at TT, 182.9 and 66.9 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +207,10 @@ arrival at the port registers was not measured.
      - 103.7 ps
      - 101.8 ps
      - 120 ps
-   * - mean arrival at the port registers, ``clk`` and ``reg_clk``
+   * - mean arrival inside the block, ``clk`` and ``reg_clk``
      - 299.6 ps and 119.9 ps
      - not measured
-     - not measured
+     - 305.0 ps and 113.2 ps
      - \-
    * - skew at the registers of ``clk``
      - 50.1 ps

@@ -347,5 +347,8 @@ Not run
 
 * The metal-only trial was judged by sign-off in parts, not as a whole run
   (``spare-trial-2.1.rst``).
-* The mean clock arrival at the port registers of 2.1 was not measured
-  (integration notes, Clocks and resets).
+* The mean clock arrival inside the top was not measured in the release
+  run. ``make mean-arrival`` measured it later on a build of 575cb6e whose
+  routed DEFs equal the release run's (fc58d4047f50 and 506645f150cf):
+  ``clk`` 305.0 ps and ``reg_clk`` 113.2 ps at SS (integration notes,
+  Clocks and resets; 1.0: 299.6 and 119.9 ps).

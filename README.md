@@ -144,6 +144,7 @@ Other targets:
 | `make chest_lane-final`, `make chest-final` | a level from synthesis to GDS |
 | `make chest_lane-views`, `make chest-views` | each level's LEF and Liberty, one corner a session |
 | `make handoff` | the release 2.1 views for chip integration in `build/handoff-2.1/`, with their checksums, the spare-cell lists and the power reports (integration notes, Views) |
+| `make mean-arrival` | the mean clock arrival inside the top at SS, TT and FF, one corner a session, from which the port budgets count |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
 | `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (2.0: check-power) |
 | `make spare-trial` | the metal-only trial on a copy of the final top in `build/trial/`, judged by `signoff run signoff/chest_trial.toml` (`runs/spare-trial-2.1.rst`) |
