@@ -46,3 +46,19 @@ chest_lane,setup_slack_ns,0.020472
 chest_lane,synth_cells,4764
 chest_lane,timed_endpoints,3526
 chest_lane,wire_length_um,18905.6
+chest_trial,bench_power_from_ns,52693.1
+chest_trial,bench_power_to_ns,77281.9
+chest_trial,bench_slot_cycles,29353
+chest_trial,cell_area_um2,13586.4
+chest_trial,core_area_um2,65840.9
+chest_trial,die_area_um2,68211.1
+chest_trial,excepted_endpoints,2076
+chest_trial,exceptions,17
+chest_trial,hold_slack_ns,0.003201
+chest_trial,max_delays_ns,11.2779
+chest_trial,period_ns,0.6779
+chest_trial,power_mw,53.299
+chest_trial,setup_slack_ns,0.008811
+chest_trial,synth_cells,69008
+chest_trial,timed_endpoints,89771
+chest_trial,wire_length_um,774422
