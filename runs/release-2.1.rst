@@ -345,8 +345,10 @@ notes, Views).
 Not run
 -------
 
-* The metal-only trial was judged by sign-off in parts, not as a whole run
-  (``spare-trial-2.1.rst``).
+* The metal-only trial was judged by sign-off in parts before the release.
+  A whole run on it later gave SIGNOFF PASS (31 passed) on a build whose
+  routed DEFs equal the release run's; the project's own checks were not
+  run on it (``spare-trial-2.1.rst``).
 * The mean clock arrival inside the top was not measured in the release
   run. ``make mean-arrival`` measured it later on a build of 575cb6e whose
   routed DEFs equal the release run's (fc58d4047f50 and 506645f150cf):

@@ -371,6 +371,16 @@ not have.
      - \-
      - 0
      - 77,666 placed, lane 5,236
+   * - metal-only trial on the 2.1 top, whole sign-off run (``signoff run signoff/chest_trial.toml``) after its figures were recorded, on a rebuild whose routed DEFs equal the release run's
+     - 8ad678e
+     - ``chest``
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF PASS (31 passed), frozen 0 cells changed, 7 nets routed again
+     - \-
+     - 0
+     - 77,666 placed
 
 Records
 -------
@@ -417,7 +427,8 @@ Records
 * ``hold-2.1.rst``: 2.0's hold buffers by class, the extraction behind the
   8 ps at the SRAM pins, and the 2.1 changes with their counts.
 * ``spare-trial-2.1.rst``: the metal-only trial on the 2.1 top and its
-  sign-off with the base layers frozen.
+  sign-off with the base layers frozen, in parts and as a whole run
+  (excerpt ``chest-trial-2.1-signoff.txt``).
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

@@ -85,7 +85,46 @@ and this run left out. A second run with the bench gave every goal::
    PASS  frozen       5 of 5 items passed, 347 s
    PASS  goals        7 of 7 items passed, 0 s
 
-Not run on the trial: power, IR drop, gate-level simulation, mutants and
-the project's checks. The trial is not signed off as a whole, since sign-off
-ran on it in parts (SIGNOFF FAIL and SIGNOFF PARTIAL), and it is not a
-release.
+These two runs judged the trial in parts (SIGNOFF FAIL and SIGNOFF
+PARTIAL).
+
+Whole run
+---------
+
+The trial was made again on a new machine, from a build at 575cb6e whose
+routed DEFs equal the release run's (``10_eco.def`` of the top fc58d4047f50,
+of the lane 506645f150cf). ``make spare-trial THREADS=4`` chose the same net,
+spares and leaves and gave the same timing lines as above, with no router or
+antenna violation and all 631,630 instances unchanged.
+
+A whole run, ``signoff run signoff/chest_trial.toml --out
+build/signoff/chest_trial`` with the lane's passing run in
+``build/signoff/chest_lane``, passed every item but ``record``, for which
+``runs/signoff.csv`` had no row of this configuration (30 passed). Its
+figures were recorded by ``signoff run signoff/chest_trial.toml --record
+--only bench,size,placement,routing,exceptions,constrained,slack,power``
+into a folder of its own, as the top's are, and committed at 8ad678e: they
+are the top's but for 20 um more wire (774,422 against 774,402 um). A second
+whole run then gave (excerpt in ``chest-trial-2.1-signoff.txt``)::
+
+   PASS  frozen       5 of 5 items passed, 374 s
+   PASS  slack        39 of 39 items passed, 508 s
+   PASS  lvs          7 of 7 items passed, 601 s
+   PASS  power        4 of 4 items passed, 1212 s
+   PASS  gatesim      24 of 24 items passed, 1477 s
+   PASS  ir           2 of 2 items passed, 1618 s
+   PASS  drc          3 of 3 items passed, 1688 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chest_trial: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen figures were as before (0 cells added, removed, resized or moved,
+7 nets routed again), with no change in the base layers, ports, pins, their
+order or the outline. Hold was 3.2 ps at FF and 9.2 ps at SS in both modes,
+and setup 8.8 ps at SS, as on the 2.1 top; block power 53.299 mW. The four
+survivors of sign-off's draw were the four that the verification notes
+list at the top (test enable, ``fit_tail``, ``state_q``, ``pair_span``).
+
+Not run on the trial: the project's own checks (floorplan counts, insertion,
+scan flush, power by unit and the rest). It is a record of a metal-only
+change, signed off by sign-off as a whole run, and not a release.

@@ -23,7 +23,7 @@ and two in each lane, fixed and dont_touch but for their scan flops, which
 end the scan chains on gated leaves (`runs/chest_2.1_spares.png`). A
 metal-only trial on a copy of the routed top took a spare buffer, an
 inverter pair and a spare flop by wires and vias only, and sign-off kept
-its base layers (`runs/spare-trial-2.1.rst`). Hold at the SRAM inputs is
+its base layers and passed it as a whole run (`runs/spare-trial-2.1.rst`). Hold at the SRAM inputs is
 closed at its cause: the layout tool's extraction leaves out the cut
 resistances that sign-off's includes, so the routed stages now time on
 sign-off's extraction and the 8 ps of extra SRAM hold uncertainty is gone;
@@ -72,8 +72,7 @@ DRC and LVS of the top, which read them as empty cells, are estimates; the
 layout tool and sign-off's timer read an output delay on a reference
 register from opposite ends of its clock arrival, and which one an SoC's
 timer follows was not checked; no bench run abandons a clearing write of
-`SLOT_ERROR` with `reg_rst_n` (design review R26); the metal-only trial
-was judged by sign-off in parts, not as a whole run, and a spare flop
+`SLOT_ERROR` with `reg_rst_n` (design review R26); a spare flop
 moved by a later change keeps its place at its chain's tail, so a test
 program must take the chain report of the change.
 
