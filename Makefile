@@ -68,9 +68,11 @@ $(BUILD)/chest_lane/synth.sum: $(LANE_RTL) constraints/chest_lane.func.sdc tools
 $(BUILD)/chest_lane/synth.v: $(BUILD)/chest_lane/synth.sum
 	$(call synth_recipe,chest_lane,$(LANE_RTL),constraints/chest_lane.func.sdc,,)
 
-# The top takes the lane's SS view once the lane is placed, and reads it as a
-# black box without timing before that.
-TOP_BOX_LIB := $(wildcard $(BUILD)/chest_lane/chest_lane_SS.lib)
+# The top is synthesized against the lane's SS view, so the lane is built
+# through its views first. (The view was once taken only where it existed when
+# make started, and a single make from an empty build folder then laid out a
+# top synthesized without it; the next make synthesized it again.)
+TOP_BOX_LIB := $(BUILD)/chest_lane/chest_lane_SS.lib
 $(BUILD)/chest/synth.sum: $(TOP_RTL) constraints/chest.func.sdc tools/synth.tcl flow/kit.mk $(TOP_BOX_LIB) \
   $(SYNTH_ACTIVITY_chest) FORCE
 	$(stamp)

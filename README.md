@@ -140,7 +140,7 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make chest_lane-final`, `make chest-final` | a level from synthesis to GDS |
+| `make chest_lane-gds`, `make chest-gds` | a level from synthesis to GDS; the top builds the lane through its views first (`-final` and `-eco` stop at the final and the routed ECO stage) |
 | `make chest_lane-views`, `make chest-views` | each level's LEF and Liberty, one corner a session |
 | `make handoff` | the release 2.1 views for chip integration in `build/handoff-2.1/`, with their checksums, the spare-cell lists and the power reports (integration notes, Views) |
 | `make mean-arrival` | the mean clock arrival inside the top at SS, TT and FF, one corner a session, from which the port budgets count |
