@@ -371,6 +371,36 @@ not have.
      - \-
      - 0
      - 77,666 placed, lane 5,236
+   * - rebuild of the 2.1 layouts on a new machine from an empty build folder (``make chest-final``, then ``make chest-gds``), with ``make mean-arrival``: clk 305.0 ps, reg_clk 113.2 ps at SS; routed DEFs fc58d4047f50 and 506645f150cf, equal to the release run's; the first make laid out a top synthesized with the lane as a black box, which the second redid
+     - 575cb6e
+     - both
+     - routed ECO
+     - lane sign-off +20.5; the top was signed off only as the trial below
+     - 0
+     - lane sign-off +7.0; lane SIGNOFF PASS (27 passed, lock included)
+     - \-
+     - 0
+     - 77,666 placed, lane 5,236
+   * - one ``make chest-gds`` on a fresh clone after the top's synthesis was made to wait for the lane's view
+     - 57fe5b7
+     - both
+     - routed ECO, GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - routed DEFs fc58d4047f50 and 506645f150cf, equal to the release run's, with one synthesis of the top, in 563 s
+   * - metal-only trial on the 2.1 top, first whole sign-off run, before its figures were recorded
+     - 575cb6e
+     - ``chest``
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF FAIL on ``record`` alone (no row of ``chest_trial`` in ``signoff.csv``), 30 passed
+     - \-
+     - 0
+     - 77,666 placed
    * - metal-only trial on the 2.1 top, whole sign-off run (``signoff run signoff/chest_trial.toml``) after its figures were recorded, on a rebuild whose routed DEFs equal the release run's
      - 8ad678e
      - ``chest``

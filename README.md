@@ -23,7 +23,10 @@ and two in each lane, fixed and dont_touch but for their scan flops, which
 end the scan chains on gated leaves (`runs/chest_2.1_spares.png`). A
 metal-only trial on a copy of the routed top took a spare buffer, an
 inverter pair and a spare flop by wires and vias only, and sign-off kept
-its base layers and passed it as a whole run (`runs/spare-trial-2.1.rst`). Hold at the SRAM inputs is
+its base layers and passed it as a whole run (`runs/spare-trial-2.1.rst`;
+that run and the mean clock arrival of 2.1, 305.0 ps at SS from `make
+mean-arrival`, come from a rebuild made at 575cb6e whose routed DEFs equal
+the release run's, with the trial's figures recorded at 8ad678e). Hold at the SRAM inputs is
 closed at its cause: the layout tool's extraction leaves out the cut
 resistances that sign-off's includes, so the routed stages now time on
 sign-off's extraction and the 8 ps of extra SRAM hold uncertainty is gone;
