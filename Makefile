@@ -164,5 +164,6 @@ include trial.mk
 include ci.mk
 include signoff.mk
 include tools/checks.mk
+include eco.mk
 include handoff.mk
 include activity.mk
