@@ -165,5 +165,6 @@ include ci.mk
 include signoff.mk
 include tools/checks.mk
 include eco.mk
+include metal.mk
 include handoff.mk
 include activity.mk

@@ -1,0 +1,65 @@
+# release 2.2: metal-only change of the routed 2.1 top
+# The gate-level patch eco/n_scid.gates is applied to a copy of the final
+# top database, in a level folder of its own that links the lane.
+METAL := $(BUILD)/metal
+METAL_START ?= $(BUILD)/chest/$(FINAL_STAGE).odb
+METAL_PATCH := eco/n_scid.gates
+
+# The start is read and hashed, never made, so that the change cannot
+# rebuild the main line. Build the final top first.
+$(METAL)/chest/11_metal.sum: flow/11_metal.tcl $(METAL_PATCH) $(FLOW_COMMON) flow/chest.tcl \
+  constraints/chest.func.sdc constraints/chest.shift.sdc FORCE
+	@for file in $(METAL_START) $(METAL_START:.odb=.spef) $(LANE_VIEWS); do \
+	  test -f $$file || { echo "metal: $$file is not built"; exit 1; }; done
+	@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) $(METAL_START) $(METAL_START:.odb=.spef) $(LANE_VIEWS) > $@.new; \
+	  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(METAL)/chest_lane:
+	@mkdir -p $(METAL)
+	ln -sfn ../chest_lane $@
+
+# Both steps run in a make of their own with BUILD set to the change's
+# folder, so that the layout session and the GDS merge are the main line's.
+$(METAL)/chest/11_metal.odb: $(METAL)/chest/11_metal.sum | $(METAL)/chest_lane
+	$(MAKE) --no-print-directory metal-layout BUILD=$(METAL) METAL_START=$(abspath $(METAL_START))
+$(METAL)/chest/chest.gds: $(METAL)/chest/11_metal.odb flow/gds_merge.py
+	$(MAKE) --no-print-directory metal-gds-merge BUILD=$(METAL) FINAL_STAGE=11_metal
+
+metal-layout: export METAL_ECO_START = $(METAL_START)
+metal-layout: export METAL_ECO_PATCH = $(abspath $(METAL_PATCH))
+metal-layout:
+	$(call pnr_recipe,chest,flow/11_metal.tcl)
+metal-gds-merge:
+	$(call gds_merge,chest,$(SRAM_LEFS) $(BUILD)/chest_lane/chest_lane.lef,$(BUILD)/chest_lane/chest_lane.gds,'fakeram*')
+
+metal: $(METAL)/chest/11_metal.odb
+metal-gds: $(METAL)/chest/chest.gds
+.PHONY: metal metal-gds metal-layout metal-gds-merge
+
+# nets and spares that the change took, against the start
+METAL_KEEP_LAYERS := M6,M7,M8,M9
+$(METAL)/chest/11_metal.compare.txt: $(METAL)/chest/11_metal.odb scripts/metal_compare.py
+	python3 scripts/metal_compare.py $(METAL_START:.odb=.def) $(METAL)/chest/11_metal.def \
+	  --spares $(BUILD)/chest/5_scan_stitch.spares.txt --used $(METAL)/chest/11_metal.spares_used.txt \
+	  --keep $(METAL_KEEP_LAYERS) --out $@.new > /dev/null || (tail -20 $@.new; false)
+	mv $@.new $@
+metal-compare: $(METAL)/chest/11_metal.compare.txt
+	@cat $<
+.PHONY: metal-compare
+
+# the patched RTL, synthesized with the 2.1 settings against the lane's view
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+$(ECO_RTL): $(ECO_SRC)/design.json
+	@test -f $@
+$(ECO)/chest/synth.sum: $(ECO_RTL) constraints/chest.func.sdc tools/synth.tcl flow/kit.mk $(TOP_BOX_LIB) FORCE
+	$(stamp)
+$(ECO)/chest/synth.v: $(ECO)/chest/synth.sum
+	$(call synth_recipe,chest,$(ECO_RTL),constraints/chest.func.sdc,chest_lane,$(SRAM_LIBS) $(TOP_BOX_LIB),$(ECO)/chest)
+eco-synth: $(ECO)/chest/synth.v
+.PHONY: eco-synth
+
+# equivalence of the changed top with the patched RTL
+metal-equiv: $(METAL)/chest/11_metal.odb $(ECO)/chest/synth.v
+	$(MAKE) --no-print-directory equiv-top EQUIV_BUILD=$(METAL)/equiv TOP_RTL="$(ECO_RTL)" \
+	  EQUIV_TOP_NETLIST=$(METAL)/chest/11_metal.def EQUIV_TOP_STAGES=$(ECO)/chest/stages
+.PHONY: metal-equiv
