@@ -63,3 +63,12 @@ metal-equiv: $(METAL)/chest/11_metal.odb $(ECO)/chest/synth.v
 	$(MAKE) --no-print-directory equiv-top EQUIV_BUILD=$(METAL)/equiv TOP_RTL="$(ECO_RTL)" \
 	  EQUIV_TOP_NETLIST=$(METAL)/chest/11_metal.def EQUIV_TOP_STAGES=$(ECO)/chest/stages
 .PHONY: metal-equiv
+
+# masks to make again: each layer of the merged GDS against 2.1's
+$(METAL)/chest/masks.txt: $(METAL)/chest/chest.gds $(BUILD)/chest/chest.gds flow/mask_compare.py
+	$(GDS_PYTHON) flow/mask_compare.py --before $(BUILD)/chest/chest.gds --after $(METAL)/chest/chest.gds \
+	  --top chest --lyp $(KIT_DIR)/KLayout/asap7.lyp --out $@.new > /dev/null || (tail -5 $@.new; false)
+	mv $@.new $@
+metal-masks: $(METAL)/chest/masks.txt
+	@cat $<
+.PHONY: metal-masks

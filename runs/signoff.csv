@@ -46,6 +46,22 @@ chest_lane,setup_slack_ns,0.020472
 chest_lane,synth_cells,4764
 chest_lane,timed_endpoints,3526
 chest_lane,wire_length_um,18905.6
+chest_metal,bench_power_from_ns,52693.1
+chest_metal,bench_power_to_ns,77281.9
+chest_metal,bench_slot_cycles,29353
+chest_metal,cell_area_um2,13586.4
+chest_metal,core_area_um2,65840.9
+chest_metal,die_area_um2,68211.1
+chest_metal,excepted_endpoints,2076
+chest_metal,exceptions,17
+chest_metal,hold_slack_ns,0.003201
+chest_metal,max_delays_ns,11.2779
+chest_metal,period_ns,0.6779
+chest_metal,power_mw,44.8552
+chest_metal,setup_slack_ns,0.008811
+chest_metal,synth_cells,68866
+chest_metal,timed_endpoints,89771
+chest_metal,wire_length_um,774486
 chest_trial,bench_power_from_ns,52693.1
 chest_trial,bench_power_to_ns,77281.9
 chest_trial,bench_slot_cycles,29353
