@@ -276,11 +276,15 @@ error, a basis write to 0x1011, back-to-back slots, a dropped descriptor,
 elements offered before a descriptor, the ``ID`` value and the synthesis
 clock gating of the three new flops.
 
-Release 2.0
------------
+Releases 2.0 to 2.2
+-------------------
 
-The release 2.0 plan (power recovery on a new implementation of the 1.1
-function) was reviewed in the same way.
+The plans of release 2.0 (power recovery on a new implementation of the
+1.1 function), release 2.1 (spare cells and SRAM input hold) and release
+2.2 (``n_scid`` by a metal-only ECO on the 2.1 top) were reviewed in the
+same way, giving rows DR18 to DR22, DR23 to DR27 and DR28 to DR33. Row
+DR34 comes from the routed 2.1 top, read when the 2.2 change was made on
+it.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +388,84 @@ function) was reviewed in the same way.
      - ``make release-build-2.0`` judges the rebuild by its routed DEF
        checksums and by its list of failed steps against the 2.0 record.
      - one rebuild of 2.0 from its commit, recorded in ``runs/``
+   * - DR28
+     - The 2.1 cases hold a descriptor with bit 59 alone (slot 18 of
+       ``small``, "lowest reserved bit"). Release 2.2 takes it as a legal
+       slot with ``n_scid = 1``, waits for elements that never come and
+       keeps ``slot_ready`` low, so ``small``, ``reset_both`` and
+       ``framing`` stall to the watchdog. The bench's load-time check also
+       rejects a slot with lines whose bits 63:59 are not 0.
+     - serious
+     - The case patch moves slot 18's bit to 60 (0x102000EE14BC080A) and
+       keeps its index. The bench's load-time check reads bits 63:60, and
+       the reserved-bit row of the verification document changes. New
+       slots are appended to ``small`` and ``overlap``, since the bench
+       already has twelve runs, the most allowed.
+     - ``make eco-bench`` (twelve runs on the patched RTL), ``make
+       eco-bench-faults`` (the patched bench fails on the 2.1 RTL at an
+       ``n_scid = 1`` slot) and sign-off's gate-level runs of the ECO top
+   * - DR29
+     - Planned at 200 to 340 um across the DMRS columns, the new net could
+       pass below M6 only through the 13.44 um strip between stacked
+       SRAMs. Routed on M2 to M7 as in the 2.1 trial, the router would take
+       M6, and a freeze of M6 fails.
+     - serious
+     - Only the nets that gain or lose a pin are routed again, with every
+       other net held. Their routing guides lie on M2 to M5, and M6 and
+       above stay as made. The crossing turned out not to exist (DR34).
+     - ``make metal-compare`` (no changed net with a wire or via on M6 to
+       M9), sign-off's frozen check with M6 to M9 and their vias kept, and
+       slack of the changed endpoints at SS and FF in the 2.2 record
+   * - DR30
+     - The project's checks take every spare as unused: the floorplan check
+       fails a spare whose inputs are off its group's ties, the hand-off
+       list gives every spare a tie cell, and the power report by unit
+       books a used spare to the spares.
+     - minor
+     - The checks take the used spares from the ECO stage's list: exempt
+       from the tie rule, listed with their role, booked to the unit that
+       they serve.
+     - the floorplan check and hand-off list on the ECO top, with the
+       floorplan check seen to fail on an unused spare whose tie was cut
+   * - DR31
+     - The tie nets are dont_touch as well as the spares, so cutting a
+       spare's tie or tying a reserved-check or ``ID`` input to a group's
+       tie fails unless the net's flag is cleared too.
+     - minor
+     - The ECO stage clears the flag of each spare and tie net for its edit
+       and restores it, and stops if a used spare is left without it.
+     - the ECO stage's log and sign-off's frozen check
+   * - DR32
+     - ``chest_metal`` has no row in the figure record, so its first whole
+       run fails ``record``, as the trial's and 2.1's first runs did.
+     - minor
+     - Its figures are recorded with ``--record`` and ``--only`` before its
+       first whole run.
+     - the release run's ``record`` item
+   * - DR33
+     - The plan held ``n_scid`` stable because the descriptor register loads
+       only on acceptance, but it loads whenever ``slot_ready`` is high.
+     - minor (wording)
+     - The reason is corrected: ``slot_ready`` is low from the cycle after
+       acceptance until the slot's fit starts, after the pilot generator's
+       last load for the slot, and ``rst_n`` returns the generator to idle.
+     - bench run ``overlap`` (slots 3 and 4 back to back with ``n_scid`` 1
+       and 0, and a slot with the other ``n_scid`` required to overlap)
+   * - DR34
+     - The plan put the pilot generator in the ingest by the west edge (x 2
+       to 29 um) and sized the new net at 200 to 340 um across the DMRS
+       columns, through the strip between the stacked SRAMs. The routed
+       2.1 top places ``u_ingest.u_gold`` at x 154 to 177 um and y 154 to
+       180 um (10th to 90th percentile of its 192 cells, from
+       ``9_final.def``), beside the sequencer (x 150 to 170 um) and
+       ``desc_q[59]`` (176.1, 182.5 um). Only ``u_ingest.u_noise`` lies by
+       the west edge (x 6 to 22 um).
+     - minor (the plan's length was wrong, not the design)
+     - None needed. The new net is about 19 um (``~desc_q[59]`` routed
+       again) and crosses no column, so the crossing trial had nothing to
+       route and was not run, and no spare buffer carries slew. M6 stays as
+       made because every changed net routes on M2 to M5.
+     - the ECO stage's record (15 nets routed again, the longest new wire
+       22 um, 0 router and antenna violations, no cell changed), ``make
+       metal-compare`` (no changed net with a wire or via on M6 to M9) and
+       sign-off's frozen check of M6 to M9 with their vias

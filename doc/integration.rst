@@ -23,6 +23,21 @@ lane's files are needed wherever the top's netlist is read, because it
 instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
 SPEF in ns and pF.
 
+Release 2.2 is made on the routed 2.1 top by a metal-only ECO
+(specification, Release 2.2 ECO), whose database is under
+``build/metal/chest/``, and its lane is release 2.1's. Its base layers are
+those of 2.1, so a wafer started with the 2.1 base layers takes 2.2 from
+new masks of the changed layers alone. The hand-off of 2.2 holds the top's
+views, written from that database as listed below, the lane's 2.1 views,
+the list of the masks to make again, from a per-layer comparison of the
+2.1 and 2.2 merged GDS, and the spare list with the spares that 2.2 uses
+marked with their roles (see Spare cells).
+
+Software tells the releases apart by ``ID[15:8]``: 0x01 for 2.1 and 0x02
+for 2.2. Only release 2.2 takes ``n_scid`` in descriptor bit 59. Release
+2.1 drops a descriptor with that bit set and sets ``SLOT_ERROR.DESC``, so
+the scheduler must not send ``n_SCID = 1`` to a 2.1 macro.
+
 .. list-table:: Views of the top, ``build/handoff-2.1/chest/``
    :header-rows: 1
 
@@ -221,6 +236,9 @@ routed DEFs equal the release run's (305.0 ps and 113.2 ps at SS, 226.1 and
 The SRAM clock pins arrive ahead of the flops that drive them, by design
 (specification, clock tree), so their arrivals lie below the flops'.
 
+Release 2.2 adds, removes, resizes or moves no cell and changes no clock
+net, and its sign-off holds its clock tree to release 2.1's.
+
 Port budgets
 ------------
 
@@ -291,15 +309,25 @@ lower-left corner of its cell in um, its orientation, its tile and the tie
 cells on its inputs. The lane's list is in the lane's coordinates and holds
 for each of its three instances.
 
-A change takes a spare gate in three steps. The gate loses dont_touch
-first, because the database refuses to connect a pin of a dont_touch cell.
-Its inputs are then taken off the tie cell and wired to their new signals,
+A change takes a spare gate in three steps. The gate and its group's tie
+nets lose dont_touch first, because the database refuses to connect a pin
+of a dont_touch cell or net, and get it back after the edit. The gate's
+inputs are then taken off the tie cell and wired to their new signals,
 and its open output is routed to its loads. Spare flops carry no dont_touch
 and are already on the scan chains, at each chain's tail after its last
 working flop, with D tied low, SE on ``scan_en`` and the clock of a gated
 leaf beside the group. A change that takes one wires
 its D input and its output's new loads, and needs no change to the chains.
 Every spare is fixed in place.
+
+Release 2.2 uses four spare gates of the top, ``spare_5_5_inv1`` and
+``spare_5_5_oai1`` for the pilot generator and ``spare_6_5_nand0`` and
+``spare_6_5_nand1`` for the register block, and ties one working input
+each to ``spare_5_5_tiehi`` and ``spare_6_5_tielo`` (specification, Spare
+cells). Its ``chest.spares.csv`` has two more columns, the role and the
+unit that a used spare now serves, and a used spare's tie column reads
+``-``. Every other spare keeps its ties, and the lane's spares are all
+unused.
 
 Limits of the memories' views
 -----------------------------
@@ -331,5 +359,6 @@ Release 1.1 adds its three flops to chains 0 and 2 (1,439 each) and 5
 each release's lengths. From release 2.1 the spare flops end the chains,
 and the chain report counts them: each lane chain holds 407 or 406 flops,
 chains 0 and 7 hold 1,447 and chains 1 to 6 and 8 to 14 hold 1,448 (lane
-chains and 118 spare flops counted in), and chain 15 holds 354. Shift runs at
+chains and 118 spare flops counted in), and chain 15 holds 354. Release 2.2
+uses no spare flop and keeps the 2.1 chains. Shift runs at
 200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.

@@ -5,10 +5,14 @@ This document gives what is seen at the ports and registers of ``chest``,
 fully enough to verify the block from it. The arithmetic that links the
 DMRS stream to the estimates is in the specification.
 
-It covers releases 1.0 and 1.1, which differ only in two register fields.
-Release 1.1 reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST`` and
-gives 0x01 in ``ID[15:8]``, where release 1.0 gives 0x00. The estimates of
-both releases are the same bit for bit.
+It covers releases 1.0 to 2.2. Release 1.1 reports a misplaced
+``dmrs_last`` in ``SLOT_ERROR.LAST`` and gives 0x01 in ``ID[15:8]``, where
+release 1.0 gives 0x00, and the estimates of both are the same bit for bit.
+Releases 2.0 and 2.1 do exactly what release 1.1 does. Release 2.2 takes
+``n_scid`` from descriptor bit 59, which every earlier release reserves,
+uses it in the pilot, and gives 0x02 in ``ID[15:8]``. A slot with
+``n_scid = 0`` gives the same estimates in release 2.2 as in 2.1, and
+nothing else seen at the ports or registers differs.
 
 Ports
 -----
@@ -69,7 +73,7 @@ Ports
      - 1
      - ``clk``
      - west
-     - last element of a DMRS symbol, checked in release 1.1
+     - last element of a DMRS symbol, checked from release 1.1
    * - ``slot_valid``
      - in
      - 1
@@ -234,13 +238,21 @@ Slot descriptor
    * - 58:43
      - ``n_id``, scrambling identity
      - any
-   * - 63:59
+   * - 59
+     - ``n_scid``, release 2.2
+     - any
+   * - 63:60
      - reserved
      - 0
 
 Positions beyond ``dmrs_count`` are ignored. A descriptor with an illegal
 field, nonzero reserved bits included, is accepted and dropped: it starts no slot, takes no DMRS element and
-sets ``SLOT_ERROR.DESC``.
+sets ``SLOT_ERROR.DESC``. In releases 1.0 to 2.1 bit 59 is reserved like
+bits 63:60, so a descriptor with ``n_scid = 1`` is dropped there.
+
+``n_id`` and, in release 2.2, ``n_scid`` set the scrambling init of the
+pilots of every DMRS symbol of the slot (specification, Pilot sequence). In
+earlier releases the init takes ``n_scid = 0``.
 
 DMRS stream
 -----------
@@ -309,8 +321,8 @@ start once ``csr_ack`` is low.
      - ``ID``
      - RO
      - 0x4348_RRLL
-     - [31:16] 0x4348, [15:8] release ``RR`` (0x00 for 1.0, 0x01 for 1.1),
-       [7:0] ``LANES``
+     - [31:16] 0x4348, [15:8] release ``RR`` (0x00 for 1.0, 0x01 for 1.1,
+       2.0 and 2.1, 0x02 for 2.2), [7:0] ``LANES``
    * - 0x0001
      - ``ERROR``
      - W1C
@@ -464,6 +476,8 @@ Requests that meet
      - the second slot's ingest overlaps the first slot's evaluation; its fit
        waits until the first slot's last evaluation operation has issued;
        output order is slot order
+   * - two overlapped slots with different ``n_scid`` (release 2.2)
+     - each slot's pilots use its own descriptor's ``n_scid`` and ``n_id``
    * - ``est_ready`` low
      - the evaluation stops issuing so that the 16-beat FIFO never overflows;
        no beat is lost or repeated

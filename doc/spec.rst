@@ -36,7 +36,8 @@ Names and sizes
    * - sizing parameter
      - ``LANES`` in ``chest``, 3 to 8
    * - releases
-     - 1.0, and 1.1 with the framing check, read in ``ID[15:8]``
+     - 1.0; 1.1, 2.0 and 2.1 with the framing check; 2.2 with ``n_scid`` in
+       the pilot. ``ID[15:8]`` gives the function (0x00, 0x01, 0x02).
    * - supplies
      - ``VDD``, ``VSS``
 
@@ -62,10 +63,16 @@ sequence ``c(n) = x1(n + 1600) xor x2(n + 1600)`` with
 * ``x1(n + 31) = x1(n + 3) xor x1(n)``, ``x1(0) = 1``, ``x1(1..30) = 0``
 * ``x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)``, with
   ``x2(0..30)`` the bits of ``c_init``, least significant first
-* ``c_init = (2^17 (14 n_slot + l + 1)(2 n_id + 1) + 2 n_id) mod 2^31``
+* ``c_init = (2^17 (14 n_slot + l + 1)(2 n_id + 1) + 2 n_id + n_scid) mod 2^31``
+  (TS 38.211, section 6.4.1.1.1.1)
 
-Only the low 14 bits of the product matter, because of the factor 2^17 and
-the modulus. The resource element ``e`` (0 to 5) of carrier RB ``r`` uses
+``n_scid`` is descriptor bit 59 in release 2.2 and 0 in every earlier
+release. Only the low 14 bits of the product matter, because of the factor
+2^17 and the modulus. ``2 n_id + n_scid`` stays below 2^17, so ``n_scid``
+is bit 0 of ``c_init`` and changes no other bit, and a slot with
+``n_scid = 0`` gives exactly the estimates of release 2.1.
+
+The resource element ``e`` (0 to 5) of carrier RB ``r`` uses
 ``m = 6r + e`` and the sign pair ``s_re = 1 - 2 c(2m)``,
 ``s_im = 1 - 2 c(2m + 1)``. The sequence counts from RB 0 of the carrier, so
 an allocation that starts at RB ``r0`` first advances the generators by
@@ -388,7 +395,9 @@ All signals below are in the ``clk`` domain. A pulse is high for one cycle.
 Slot parameters (``slot_params``) are the decoded descriptor fields:
 ``rb_start[8:0]``, ``rb_count[8:0]``, ``port_mask[1:0]``, ``dmrs_count[2:0]``
 (1 to 4), ``dmrs_pos[15:0]`` (four 4-bit positions, ``l_j`` in bits
-``4j + 3 : 4j``), ``n_slot[4:0]`` and ``n_id[15:0]``.
+``4j + 3 : 4j``), ``n_slot[4:0]``, ``n_id[15:0]`` and, in release 2.2,
+``n_scid``. The ingest passes ``n_slot``, ``n_id`` and ``n_scid`` on to the
+pilot generator.
 
 Sequencer to ingest: ``ingest_start`` (pulse), the slot parameters, held
 until ``ingest_done``, and the working thresholds ``thresh[111:0]`` (``T_i``
@@ -477,6 +486,45 @@ Release 1.1 is made as a functional ECO on the routed release 1.0 top. The
 1.0 RTL, scripts and database stay as they are, and the change is kept as
 patches that the build applies to a copy of the sources. Its
 implementation on the routed database is described under "Release 1.1 ECO".
+
+Scrambling identity
+-------------------
+
+A scheduler that pairs two users on one RB set gives one of them
+``n_SCID = 1``, and that user's pilots then differ from those that a block
+with ``n_SCID = 0`` regenerates. Release 2.2 takes ``n_scid`` from
+descriptor bit 59, which releases 1.0 to 2.1 reserve, and uses it in bit 0
+of every DMRS symbol's ``c_init`` (see Pilot sequence). Bits 63:60 stay
+reserved.
+
+In the RTL the change is small. The sequencer's reserved check reads
+``desc_q[63:60]``, and the sequencer passes ``desc_q[59]`` out as
+``ingest_n_scid`` beside ``ingest_n_id``. ``chest`` wires it to the ingest,
+which passes it to ``chest_gold`` as ``n_scid``. In its load state the
+pilot generator loads ``engine_x2 <= {product, n_id, n_scid}``, where
+release 2.1 loads a constant 0 in bit 0. The ``ID`` value of ``chest_csr``
+becomes ``{16'h4348, 8'h02, 8'(LANES)}``.
+
+The descriptor register ``desc_q`` loads in every cycle in which
+``slot_ready`` is high, not only when a descriptor is accepted. It still
+holds ``n_scid`` and ``n_id`` wherever the pilot generator reads them,
+because ``slot_ready`` stays low from the cycle after a descriptor is
+accepted until its slot's fit starts, and the fit starts after the pilot
+generator's last load for that slot. ``rst_n`` returns the generator to
+idle. Overlapped slots with different ``n_scid`` therefore each use their
+own.
+
+The new path runs from ``desc_q[59]`` to ``engine_x2[0]``, both in the
+``clk`` domain. It is a one-cycle path at 677.9 ps whose source is held for
+the whole ingest, and it is timed as a normal path with no exception. The
+lanes, the SRAMs and the register crossing are untouched.
+
+Release 2.2 is made as a metal-only ECO on the routed release 2.1 top,
+described under "Release 2.2 ECO". The main line stays release 2.1, and
+``make`` still rebuilds it exactly. ``eco/`` holds the change as patches to
+the RTL, the testbench, the model and the cases, and
+``scripts/eco_tree.py`` applies them to a copy of the sources under
+``build/eco/src``.
 
 Clocks, resets and scan
 -----------------------
@@ -759,6 +807,43 @@ own. The floorplan check counts each group's cells by type on the placed
 and on the final database, and the hand-off lists every spare cell with
 its master, location, tile and tie cell.
 
+Release 2.2 uses four spare gates of the top, two in the group beside the
+pilot generator and two in the group beside the CSR block, and no spare
+flop, so the chains are those of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - role in release 2.2
+     - unit
+   * - ``spare_5_5_inv1``
+     - INVx2
+     - ``x2_old_n``, the inverted 2.1 next state of ``engine_x2[0]``
+     - ``u_ingest.u_gold``
+   * - ``spare_5_5_oai1``
+     - OAI22x1
+     - ``x2_load``, the new next state of ``engine_x2[0]``
+     - ``u_ingest.u_gold``
+   * - ``spare_6_5_nand0``
+     - NAND2x1
+     - ``id_select_n``, the ``ID`` select of a read
+     - ``u_csr``
+   * - ``spare_6_5_nand1``
+     - NAND2x1
+     - ``rdata9_next``, the next state of ``csr_rdata[9]``
+     - ``u_csr``
+
+Two working inputs move onto tie cells: the reserved check's input for
+bit 59 to ``spare_5_5_tiehi`` and the ``ID`` term of read-data bit 8 to
+``spare_6_5_tielo``. The remaining inputs of the used gates that the
+change leaves constant stay on their group's tie nets. The project's checks
+take the used spares from the ECO stage's list: the floorplan check exempts
+them from the tie rule, the hand-off lists each with its role, and the
+power report by unit books each to the unit that it serves. Every other
+spare keeps its ties.
+
 Release 1.1 ECO
 ---------------
 
@@ -816,6 +901,81 @@ layer from the cells up changes where new cells stand. The ECO record in
 rerouted figures that it derives from the patch, and the timing before and
 after.
 
+Release 2.2 ECO
+---------------
+
+Release 2.1 is the base for the masks, so release 2.2 changes only the
+metal and via layers of the routed 2.1 top, through its spare cells. In the
+2.1 netlist the RTL change of "Scrambling identity" comes to three edits,
+which ``eco/n_scid.gates`` gives as a gate-level patch:
+
+* The reserved check's AND5 input that reads ``~desc_q[59]`` is tied high,
+  so the check reads bits 63:60.
+* The next state of ``engine_x2[0]`` becomes its 2.1 next state ORed with
+  ``engine_state[1] & desc_q[59]``, from an inverter and an OAI22 that take
+  the 2.1 next-state net, the buffered ``~engine_state[1]`` and
+  ``~desc_q[59]``. In the load state, where the register loaded 0, it now
+  loads ``n_scid``.
+* The ``ID`` select moves from read-data bit 8 to bit 9. The ``ID`` term of
+  ``csr_rdata[8]`` is tied low, and two NAND2 gates give
+  ``csr_rdata[9]`` the term ``id & read`` beside its data term.
+
+In the routed 2.1 top the pilot generator (``u_ingest.u_gold``) stands
+beside the sequencer under the north pins, next to ``desc_q[59]``, so the
+edits of the slot path take tile 5_5's group and those of the ``ID`` tile
+6_5's, and no changed net crosses an SRAM column.
+
+The stage ``flow/11_metal.tcl`` (``make metal``) applies the patch to a copy
+of the routed top, ``build/chest/10_eco``, and writes
+``build/metal/chest/11_metal.*``.
+
+* Each point of the patch is found by walking from a register's pin, found
+  by its RTL name, through the cells that drive or load each net. Every
+  step checks the master of the cell that it reaches, so a netlist other
+  than the one the patch was written for stops the stage.
+* Each new gate takes the nearest unused spare of its function. A spare is
+  unused while every input is on its group's tie nets and its output is
+  open.
+* Spares and tie nets are dont_touch, and the database refuses to connect
+  a pin of either. Each loses the flag for its edit and gets it back, and
+  the stage stops if a used spare is left without it.
+* The nets that gained or lost a pin lose their wires, and only they are
+  routed again, while every other net keeps its wires. Their routing
+  guides lie on M2 to M5, so the wires and vias above stay as made. The
+  detailed router keeps the flow's layers (M2 to M7), because with a lower
+  top layer it routes again every net that has a wire above it (about
+  7,700 at the top).
+* No cell, filler or tap is added, removed, resized or moved, and the stage
+  stops if one is. It writes the used spares with their roles and units
+  (``11_metal.spares_used.txt``) for the checks and the hand-off, and times
+  the changed paths on new parasitics.
+
+The change routes 15 nets again: the four new nets, the seven nets at the
+patch's points (``~desc_q[59]``, the 2.1 next state of ``engine_x2[0]``,
+the buffered ``~engine_state[1]`` and the four nets of the ``ID`` decode)
+and the tie nets of groups 5_5 and 6_5. ``make metal-compare`` compares the
+routed DEFs of 2.1 and 2.2, lists the changed nets, their lengths and
+layers and the used spares, and fails if a cell differs or a changed net
+has a wire or via on M6 to M9. ``make metal-equiv`` proves the changed top
+equal to the patched RTL.
+
+The ECO has its own sign-off configuration, ``signoff/chest_metal.toml``,
+which includes the locked top limits and the bump file unchanged. Its
+design is the patched copy of the sources, and its ``files.synth`` is the
+patched RTL synthesized with the 2.1 settings (``make eco-synth``), so that
+equivalence compares the routed ECO netlist with an independent synthesis
+of the new function. Its ``[frozen]`` table starts from
+``build/chest/10_eco.def`` and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline``, ``clock_tree`` and the layers M6 to M9 with
+their vias. Its own targets are goals on the frozen figures: no cell added,
+removed, resized or moved, and at most 15 nets rerouted, every net that
+gains or loses a pin in the patch. Its figures are recorded with
+``--record`` and ``--only`` before its first whole run, because ``record``
+fails a configuration without a row. Every 2.1 target applies to the ECO
+top under the same limits, and the project's checks run on it as on 2.1.
+The lane keeps its 2.1 sign-off, and ``make signoff`` runs sign-off on the
+lane, the 2.1 top and the 2.2 ECO top.
+
 RTL freeze
 ----------
 
@@ -824,4 +984,5 @@ review or a failing test, and its commit message names that reason. One
 change has landed since: the output skid register (commit ``cc496fa``), for
 the path from ``est_ready`` in the routed top's timing report. The release
 1.1 framing check leaves the frozen sources unchanged, because it is made as
-a functional ECO.
+a functional ECO, and so does the release 2.2 ``n_scid``, which is made as a
+metal-only ECO with its RTL change as a patch in ``eco/``.

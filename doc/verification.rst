@@ -375,6 +375,114 @@ abandons (design review R26), whose outcome the interface leaves open, and
 the marker on every element of the 273 RB slot, which ``framing`` applies to
 slots of 1, 4 and 6 RBs only.
 
+Release 2.2
+-----------
+
+Release 2.2 takes ``n_scid`` from descriptor bit 59 into bit 0 of every
+DMRS symbol's ``c_init``, keeps bits 63:60 reserved and reads 0x02 in
+``ID[15:8]``. Its testbench is the release 2.1 testbench as
+``eco/tb.patch`` changes it, with the reference model and the cases changed
+by ``eco/model.patch`` and ``eco/cases.patch``. The build applies the
+patches to the copy of the sources under ``build/eco/src``, and the main
+line's testbench stays release 2.1's. Every 2.1 run and check stays in the
+patched bench, with these changes:
+
+* ``ID`` must read 0x4348_02LL. ``+release=RR`` sets the expected
+  ``ID[15:8]`` instead, so that the bench runs on to its first functional
+  difference. Only the fault runs below use it.
+* The check of each case at load time takes bits 63:60 as the reserved
+  field, so a slot with bit 59 set may carry elements and beats.
+* The bench reads the cases beside its own file, so that the patched copy,
+  run from the repository's root, reads the patched cases.
+* ``overlap`` also fails unless some slot starts its ingest during the
+  evaluation of a slot with the other ``n_scid``.
+* A failure names the slot with its ``n_scid``, and the no-progress failure
+  names the oldest waiting slot with its elements and beats taken. The end
+  of a run prints how many beats of ``n_scid = 1`` slots it compared.
+
+The bench already has twelve runs, the most that sign-off allows, so the
+new slots are appended to the cases ``small`` and ``overlap``, and slot 18
+of ``small``, which set bit 59 alone, sets bit 60 instead
+(0x102000EE14BC080A) and keeps its index. Every legal slot's beats are
+checked bit for bit against the patched model, and after every illegal
+descriptor ``SLOT_ERROR.DESC`` is checked as in ``small``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case and slot
+     - descriptor
+     - outcome
+   * - ``small`` 18
+     - bit 60 alone
+     - dropped
+   * - ``small`` 23
+     - ``n_scid`` 1, port 1 only, 3 RBs, DMRS at 0, 6 and 13, ``n_slot`` 19
+     - estimates
+   * - ``small`` 24, 26
+     - bit 61 alone; bit 62 alone
+     - dropped
+   * - ``small`` 25
+     - ``n_scid`` 1, both ports, RBs 268 to 272, DMRS at 0 and 13,
+       ``n_slot`` 0
+     - estimates
+   * - ``small`` 27
+     - ``n_scid`` 1, both ports, 2 RBs, one DMRS symbol at 13, ``n_slot`` 7,
+       ``n_id`` 0xFFFF
+     - estimates
+   * - ``small`` 28, 29, 31, 32
+     - ``n_scid`` 1 with bit 60, 61, 62 or 63
+     - dropped
+   * - ``small`` 30
+     - slot 25's descriptor with ``n_scid`` 0
+     - estimates
+   * - ``overlap`` 3
+     - ``n_scid`` 1, both ports, 12 RBs, DMRS at 0, 4, 9 and 13, back to back
+       after slot 2 (``n_scid`` 0)
+     - estimates
+   * - ``overlap`` 4
+     - slot 3's descriptor with ``n_scid`` 0, back to back
+     - estimates
+   * - ``overlap`` 5
+     - ``n_scid`` 1, port 0 only, 12 RBs, DMRS at 0 and 13, ``n_slot`` 19,
+       back to back
+     - estimates
+
+``make eco-bench`` runs the model's own tests and the regeneration check of
+the patched cases, then every run of the patched design file on the patched
+RTL, each within the bench's time. It fails unless some run compares a beat
+of an ``n_scid = 1`` slot. All twelve runs pass, with 1,484 beats of
+``n_scid = 1`` slots compared.
+
+``make eco-bench-faults`` runs ``small`` and ``overlap`` of the patched bench
+on the release 2.1 RTL (with ``+release=01``) and on the fault
+``eco/faults/scid_ignored.patch``, which accepts bit 59 but leaves bit 0 of
+``c_init`` at 0. Each run must fail first at an ``n_scid = 1`` slot, and on
+the fault at a wrong beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - first failure in ``small``
+     - first failure in ``overlap``
+   * - release 2.1 RTL
+     - no progress at slot 23 (``n_scid`` 1)
+     - slot 3 (``n_scid`` 1), beat 0 wrong
+   * - ``n_scid`` accepted, bit 0 of ``c_init`` left at 0
+     - slot 23, beat 0 wrong
+     - slot 3, beat 0 wrong
+
+Sign-off of the ECO (``signoff/chest_metal.toml``) runs the patched bench,
+its mutants and coverage on the patched RTL and its gate-level simulation on
+the routed ECO netlist.
+
+On the release 2.1 RTL, ``small`` fails only through the 60,000-cycle
+no-progress watchdog, because the bench never reads ``SLOT_ERROR.DESC``
+after a legal descriptor. A design that drops an ``n_scid = 1`` slot
+therefore shows as a stalled run, not as a ``DESC`` error. No full slot of
+273 RBs has ``n_scid = 1``.
+
 Power windows
 -------------
 
@@ -519,7 +627,8 @@ two of them.
    * - slot number
      - ``n_slot`` 20
    * - reserved bits
-     - bit 59 alone; bit 63 alone
+     - release 2.2: bits 60, 61, 62 and 63 each alone; each of them beside
+       ``n_scid`` = 1
 
 The ``settings`` case has a slot of two RBs and two DMRS symbols before which
 ``THRESH0`` to ``THRESH2`` are written 0xFFFF, ``THRESH5`` and ``THRESH6`` 0,
@@ -529,6 +638,10 @@ the class depends on the low half of the product. The next slot binds the two
 classes, and its beats differ by a whole class if the last unit of the
 comparison is lost. The generator computes ``C`` and ``E`` from the slot's own
 elements and fails if such a threshold does not exist.
+
+In the release 2.1 cases the reserved bits are 63:59, and the row's
+descriptors are bit 59 alone (slot 18) and bit 63 alone. The release 2.2
+patch moves slot 18's bit to 60 and appends the others (see Release 2.2).
 
 Decisions and limits
 --------------------
