@@ -72,3 +72,14 @@ $(METAL)/chest/masks.txt: $(METAL)/chest/chest.gds $(BUILD)/chest/chest.gds flow
 metal-masks: $(METAL)/chest/masks.txt
 	@cat $<
 .PHONY: metal-masks
+
+# picture of the changed region for runs/, drawn by KLayout from the DEF:
+# the cells, the changed nets' wires by layer and the used spares
+METAL_PICTURE_AREA ?= 160 162 206 186
+$(METAL)/chest_11_metal.png: $(METAL)/chest/11_metal.compare.txt flow/metal_picture.py
+	$(GDS_PYTHON) flow/metal_picture.py --def $(METAL)/chest/11_metal.def --lef $(KIT_CELL_LEFS) \
+	  --nets $$(awk '/^nets changed/ { on = 1; getline; next } /^spares left/ { on = 0 } on { print $$1 }' $<) \
+	  --cells $$(awk 'NR > 1 { print $$1 }' $(METAL)/chest/11_metal.spares_used.txt) \
+	  --area $(METAL_PICTURE_AREA) --out $@
+metal-picture: $(METAL)/chest_11_metal.png
+.PHONY: metal-picture
