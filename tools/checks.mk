@@ -7,7 +7,9 @@ CHECK_PARASITICS ?= 1
 # The layout's databases are named by absolute path, so that make takes them
 # as sources here and never starts a layout stage for a check.
 check_db = $(abspath $(BUILD))/$(1)/$(if $(filter chest_lane,$(1)),$(CHECK_LANE_STAGE),$(CHECK_TOP_STAGE)).odb
-check_chains = $(abspath $(BUILD))/$(1)/5_scan_stitch.scan_chains.txt
+# A change made after scan stitching reads the chains of the level it started from.
+CHECK_CHAINS_BUILD ?= $(abspath $(BUILD))
+check_chains = $(CHECK_CHAINS_BUILD)/$(1)/5_scan_stitch.scan_chains.txt
 $(abspath $(BUILD))/%.odb:
 	@echo "missing $@"; false
 $(abspath $(BUILD))/%.txt:
@@ -98,7 +100,7 @@ check-scan:
 	  $(call check_missing,scan_chains_chest_lane:2 scan_chains_chest:16 scan_balance_chest_lane:5.0 scan_balance_chest:5.0)
 	@status=0; for level in $(LEVELS); do \
 	  python3 checks/scan.py judge $(CHECK_DIR)/scan/$$level/sim.log $(CHECK_DIR)/scan/$$level/sim.status \
-	    $(abspath $(BUILD))/$$level/5_scan_stitch.scan_chains.txt --name scan_chains_$$level || status=1; \
+	    $(call check_chains,$$level) --name scan_chains_$$level || status=1; \
 	done; exit $$status
 
 # four-state run of the RTL through both resets
@@ -185,6 +187,8 @@ check-power:
 # parasitics and activity can be reported from links to them.
 POWER_UNITS_DIR ?= $(CHECK_DIR)
 RUN ?= workload
+# spares that a metal-only change took, booked to the units that it names
+CHECK_SPARES_USED ?=
 $(POWER_UNITS_DIR)/power_units/%.txt: $(POWER_UNITS_DIR)/power/%.saif $(POWER_UNITS_DIR)/chest/final.v \
     $(POWER_UNITS_DIR)/chest_lane/final.v checks/power_units.tcl constraints/chest.func.sdc
 	@mkdir -p $(@D)
@@ -195,7 +199,7 @@ $(POWER_UNITS_DIR)/power_units/%.txt: $(POWER_UNITS_DIR)/power/%.saif $(POWER_UN
 power-units:
 	@$(check_make) $(POWER_UNITS_DIR)/power/$(RUN).txt \
 	  $(POWER_UNITS_DIR)/power_units/$(RUN).txt
-	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN)
+	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 .PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
   check-gate-levels check-power power-units
