@@ -166,5 +166,6 @@ include signoff.mk
 include tools/checks.mk
 include eco.mk
 include metal.mk
+include metal_checks.mk
 include handoff.mk
 include activity.mk

@@ -62,6 +62,7 @@ $$(HANDOFF_PHYSICAL_$(1)) &: $(HANDOFF_ROOT_$(1))/$(1)/$(HANDOFF_STAGE_$(1)).odb
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
 	HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) HANDOFF_LEF=$(abspath $(HANDOFF_ROOT_$(1))/$(1)/$(1).lef) \
 	  HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" HANDOFF_STRAP_LAYERS="$(HANDOFF_STRAP_LAYERS_$(1))" \
+	  $(if $(HANDOFF_SPARES_USED_$(1)),HANDOFF_SPARES_USED=$(abspath $(HANDOFF_SPARES_USED_$(1)))) \
 	  BUILD_DIR=$(abspath $(HANDOFF_ROOT_$(1))) HANDOFF_STAGE=$(HANDOFF_STAGE_$(1)) \
 	  $$(call pnr_session,$(1),flow/handoff.tcl,$(HANDOFF_LOG))
 	@grep "^handoff:" $(BUILD)/$(1)/logs/$(HANDOFF_LOG).log
@@ -99,9 +100,18 @@ $(HANDOFF)/power/%: $(HANDOFF_CHECKS)/power/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the masks to make again and the spares used, for a metal-only release
+HANDOFF_CHANGE ?=
+$(HANDOFF)/chest/masks.txt: $(HANDOFF_ROOT_chest)/chest/masks.txt
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/chest/spares_used.txt: $(HANDOFF_ROOT_chest)/chest/$(HANDOFF_STAGE_chest).spares_used.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 # checksums
 # A file that no rule made stops the list, so that nothing stale is handed off.
-HANDOFF_ALL := $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))) $(HANDOFF_POWER)
+HANDOFF_ALL := $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))) $(HANDOFF_POWER) $(HANDOFF_CHANGE)
 HANDOFF_NAMES := $(sort $(HANDOFF_ALL:$(HANDOFF)/%=%))
 $(HANDOFF)/MANIFEST: $(HANDOFF_ALL)
 	@cd $(HANDOFF) && for file in $$(find . -type f ! -name MANIFEST | sed 's|^\./||'); do \

@@ -83,3 +83,25 @@ $(METAL)/chest_11_metal.png: $(METAL)/chest/11_metal.compare.txt flow/metal_pict
 	  --area $(METAL_PICTURE_AREA) --out $@
 metal-picture: $(METAL)/chest_11_metal.png
 .PHONY: metal-picture
+
+# views of the changed top, one session a corner
+METAL_VIEWS := $(METAL)/chest/chest.lef $(foreach corner,SS TT FF,$(METAL)/chest/chest_$(corner).lib)
+$(METAL_VIEWS) &: $(METAL)/chest/11_metal.odb flow/views.tcl flow/common.tcl constraints/chest.views.sdc \
+  constraints/chest.func.sdc $(LANE_VIEWS)
+	$(MAKE) --no-print-directory metal-views-session BUILD=$(METAL)
+metal-views-session: export LANE_VIEW_STAGE = 11_metal
+metal-views-session:
+	$(call pnr_recipe,chest,flow/views.tcl,SS)
+	$(call pnr_recipe,chest,flow/views.tcl,TT)
+	$(call pnr_recipe,chest,flow/views.tcl,FF)
+metal-views: $(METAL_VIEWS)
+.PHONY: metal-views metal-views-session
+
+# release 2.2 hand-off: the changed top's views with the 2.1 lane's, its
+# power reports from make metal-checks, the masks to make again and the
+# spares that the change took
+metal-handoff: $(METAL_VIEWS) $(METAL)/chest/masks.txt
+	$(MAKE) --no-print-directory handoff RELEASE=2.2 HANDOFF_ROOT_chest=$(METAL) HANDOFF_STAGE_chest=11_metal \
+	  HANDOFF_CHECKS=$(abspath $(METAL))/checks HANDOFF_SPARES_USED_chest=$(METAL)/chest/11_metal.spares_used.txt \
+	  HANDOFF_CHANGE="$(BUILD)/handoff-2.2/chest/masks.txt $(BUILD)/handoff-2.2/chest/spares_used.txt"
+.PHONY: metal-handoff

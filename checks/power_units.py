@@ -12,6 +12,7 @@ parser.add_argument("folder")
 parser.add_argument("run")
 parser.add_argument("--tolerance", type=float, default=0.001, help="mW")
 parser.add_argument("--groups", type=int, default=40)
+parser.add_argument("--used", help="spares that a metal-only change took, booked to the units that it names")
 args = parser.parse_args()
 
 EMPTY = re.compile(r"(FILLER|TAPCELL|DECAP)")
@@ -159,6 +160,27 @@ for instance, (master, pins) in top_instances.items():
 if not lanes:
     print("power_units: the top places no chest_lane")
     raise SystemExit(1)
+
+# spares that a metal-only change took: name, master, tile, role, unit
+used = {}
+if args.used:
+    with open(need(args.used)) as file:
+        for number, text in enumerate(file, 1):
+            words = text.split()
+            if not words or (number == 1 and words[0] == "name"):
+                continue
+            if len(words) != 5 or not spare(words[0]):
+                print(f"power_units: {args.used} line {number} unread: {text.strip()}")
+                raise SystemExit(1)
+            name, master, _, role, path = words
+            if name not in cells or cells[name][0] != master:
+                fail(f"used spare {name} ({master}) is not a cell of that master in the netlist")
+            used[name] = (role, path)
+
+
+def idle_spare(name):
+    return spare(name) and name not in used
+
 
 driver = {}
 loads = collections.defaultdict(list)
@@ -370,8 +392,11 @@ if unclocked:
 
 
 # units by name
-# Spares stand apart from the unit whose tile or lane holds them.
+# Spares stand apart from the unit whose tile or lane holds them, unless a
+# change took them, and then they go to the unit that the change names.
 def unit_by_name(name):
+    if name in used:
+        return unit_by_name(used[name][1] + ".")
     if spare(name):
         return "spares"
     lane = LANE.match(name)
@@ -396,6 +421,9 @@ for name in cells:
     if found:
         unit[name] = found
         how[name] = "name"
+for name, (role, path) in used.items():
+    if unit.get(name) in (None, "spares"):
+        fail(f"used spare {name} names {path}, which is no unit of the report")
 
 # inferred gates on the root take the unit of their registers
 members = collections.defaultdict(list)
@@ -405,7 +433,7 @@ for name, (root, unit_gate, leaf_gate) in sinks.items():
 for gate in sorted(gates):
     if gate in unit or gate not in clock_cells:
         continue
-    count = collections.Counter(unit.get(member) for member in members[gate] if not spare(member))
+    count = collections.Counter(unit.get(member) for member in members[gate] if not idle_spare(member))
     if count:
         unit[gate] = count.most_common(1)[0][0]
         how[gate] = "registers"
@@ -446,7 +474,7 @@ def resolve_loads(name):
     found = set()
     for net in output_nets(name):
         for load, pin in loads.get(net, []):
-            if (LANE.match(load) and not LANE.match(name)) or spare(load):
+            if (LANE.match(load) and not LANE.match(name)) or idle_spare(load):
                 continue
             value = load_unit(load, pin)
             if value:
@@ -478,7 +506,7 @@ def resolve_drivers(name):
         if net is None or is_output(master, pin) or net not in driver:
             continue
         source = driver[net][0]
-        if source == "port" or spare(source):
+        if source == "port" or idle_spare(source):
             continue
         value = resolve_drivers(source)
         if value:
@@ -572,8 +600,8 @@ emit()
 # of their clock pins. The leaf that clocks them stays with its unit.
 emit(f"{'run':<8} {'table':<8} {'level':<13} {'cells':>6} {'flops':>6} {'leakage mW':>10} {'flop int mW':>11} "
      f"{'other mW':>8} {'total mW':>9}")
-spare_rows = (("top", [name for name in cells if spare(name) and "/" not in name]),
-              (f"lanes ({len(lanes)})", [name for name in cells if spare(name) and "/" in name]))
+spare_rows = (("top", [name for name in cells if idle_spare(name) and "/" not in name]),
+              (f"lanes ({len(lanes)})", [name for name in cells if idle_spare(name) and "/" in name]))
 spare_total = 0.0
 for label, members_here in spare_rows:
     spare_flops = [name for name in members_here if name in registers]
@@ -591,6 +619,17 @@ unit_spares = sum(total_of(name) for portion in ("logic", "clock") for name in n
 if abs(spare_total - unit_spares) > 1e-6:
     fail("the spare table does not add up to the spares' unit line")
 emit()
+
+# spares that the change took, each in its unit's line above, in uW
+# since a few gates draw too little to show in mW
+if used:
+    emit(f"{'run':<8} {'table':<8} {'spare':<24} {'master':<22} {'role':<14} {'unit':<13} {'leakage uW':>10} "
+         f"{'total uW':>9}")
+    for name, (role, path) in sorted(used.items()):
+        leakage = 1e6 * power[name][4] if name in power else 0.0
+        emit(f"{run:<8} used     {name:<24} {cells[name][0] if name in cells else '-':<22} {role:<14} "
+             f"{unit.get(name, '-'):<13} {leakage:10.4f} {1e3 * total_of(name):9.4f}")
+    emit()
 
 # clock network by kind of cell
 emit(f"{'run':<8} {'table':<8} {'unit':<13} {'unit gate mW':>12} {'leaf gates':>10} {'mW':>8} {'buffers':>7} "

@@ -37,8 +37,42 @@ foreach inst [$block getInsts] {
 if {[llength $spares] == 0} {
   error "handoff: no spare cells in [stage_file $final]"
 }
+
+# Spares that a metal-only change took get their role and unit in two more
+# columns, and no tie cell, since their inputs now carry logic. Without the
+# list the file keeps the columns of release 2.1.
+set used_list ""
+if {[info exists ::env(HANDOFF_SPARES_USED)]} {
+  set used_list $::env(HANDOFF_SPARES_USED)
+}
+set used [dict create]
+if {$used_list ne ""} {
+  set file [open $used_list]
+  set lines [lrange [split [read $file] \n] 1 end]
+  close $file
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[llength $words] != 5} {
+      error "handoff: $used_list line unread: $line"
+    }
+    lassign $words name master tile role owner
+    set inst [$block findInst $name]
+    if {![string match spare_* $name] || $inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "handoff: used spare $name ($master) is not a spare of that master in [stage_file $final]"
+    }
+    dict set used $name [list $role $owner]
+  }
+}
+
 set file [open [file join $folder $level.spares.csv] w]
-puts $file "instance,master,x_um,y_um,orientation,tile,tie"
+if {$used_list ne ""} {
+  puts $file "instance,master,x_um,y_um,orientation,tile,tie,role,unit"
+} else {
+  puts $file "instance,master,x_um,y_um,orientation,tile,tie"
+}
 foreach spare [lsort -dictionary -index 0 $spares] {
   lassign $spare name inst column tile_row
   set box [$inst getBBox]
@@ -63,12 +97,23 @@ foreach spare [lsort -dictionary -index 0 $spares] {
   }
   set ties [lsort -unique $ties]
   lassign [$inst getLocation] x y
-  puts $file [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] \
-    [expr {$x / double($unit)}] [expr {$y / double($unit)}] [$inst getOrient] ${column}_$tile_row \
-    [expr {[llength $ties] ? [join $ties " "] : "-"}]]
+  set line [format "%s,%s,%.3f,%.3f,%s,%s" $name [[$inst getMaster] getName] \
+    [expr {$x / double($unit)}] [expr {$y / double($unit)}] [$inst getOrient] ${column}_$tile_row]
+  if {[dict exists $used $name]} {
+    append line ",-,[join [dict get $used $name] ,]"
+  } else {
+    append line ",[expr {[llength $ties] ? [join $ties " "] : "-"}]"
+    if {$used_list ne ""} {
+      append line ",-,-"
+    }
+  }
+  puts $file $line
 }
 close $file
 puts "handoff: [llength $spares] spare cells listed in $level.spares.csv"
+if {[dict size $used]} {
+  puts "handoff: [dict size $used] of them used by the metal-only change, with their role and unit"
+}
 
 # parasitics
 # The rules file counts its RC models on its DensityRate line, and each

@@ -172,13 +172,15 @@ def cell_views(paths):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                views[name] = {"size": None, "inputs": []}
+                views[name] = {"size": None, "inputs": [], "outputs": []}
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 views[name]["size"] = (float(words[1]), float(words[3]))
             elif name and len(words) >= 2 and words[0] == "PIN":
                 pin = words[1]
             elif name and words[:2] == ["DIRECTION", "INPUT"]:
                 views[name]["inputs"].append(pin)
+            elif name and words[:2] == ["DIRECTION", "OUTPUT"]:
+                views[name]["outputs"].append(pin)
             elif name and words[:2] == ["USE", "CLOCK"] and pin in views[name]["inputs"]:
                 views[name]["inputs"].remove(pin)
     return views
@@ -205,6 +207,22 @@ def kind(role):
     return re.sub(r"\d+$", "", role)
 
 
+# spares that a metal-only change took, one a line after a header:
+# name, master, tile, role, unit
+def used_spares(path):
+    if not path.exists():
+        raise SystemExit(f"no used list {path}")
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or (number == 1 and words[0] == "name"):
+            continue
+        if len(words) != 5 or not SPARE.match(words[0]) or words[0] in used:
+            raise SystemExit(f"{path} line {number} unread: {line.strip()}")
+        used[words[0]] = dict(zip(("master", "tile", "role", "unit"), words[1:]))
+    return used
+
+
 def row_share(design, tile):
     x0, y0, x1, y1 = tile
     height = design["row_height"]
@@ -224,7 +242,7 @@ def row_share(design, tile):
     return covered / ((x1 - x0) * (y1 - y0))
 
 
-def check_spares(check, stage, design, core, flow, views):
+def check_spares(check, stage, design, core, flow, views, used, changed):
     item = f"spare groups {stage}"
     roles = flow.get("spare_roles", "").split()
     tiles = flow.get("spare_tiles", "").split()
@@ -294,6 +312,9 @@ def check_spares(check, stage, design, core, flow, views):
                     faults.append(f"{name} at {x / unit:.3f} {y / unit:.3f} um lies outside tile {label}")
 
                 # inputs on the group's own tie cells
+                # A spare that the change took leaves its ties and drives logic.
+                if changed and name in used:
+                    continue
                 if family(master) == SCAN_FLOP:
                     net = design["spare_pins"].get((name, "D"))
                     if net is None or design["spare_pins"].get((prefix + "tielo", "L")) != net:
@@ -307,13 +328,44 @@ def check_spares(check, stage, design, core, flow, views):
                             faults.append(f"{name} has {pin} on {net or 'no net'}, not on a tie cell of its group")
     for (column, row), group in sorted(groups.items()):
         faults.append(f"group {column}_{row} ({len(group)} cells) names a tile outside the {columns} x {rows} tiles")
+
+    # spares that the change took
+    for name, entry in sorted(used.items()):
+        component = design["components"].get(name)
+        tile = "_".join(SPARE.match(name).group(1, 2))
+        if component is None:
+            faults.append(f"{name} of the used list is missing")
+            continue
+        if component["master"] != entry["master"]:
+            faults.append(f"{name} is {component['master']}, the used list gives {entry['master']}")
+        if entry["tile"] != tile:
+            faults.append(f"{name} stands in tile {tile}, the used list gives {entry['tile']}")
+        if not changed:
+            continue
+        prefix = f"spare_{tile}_"
+        ties = {design["spare_pins"].get((prefix + "tielo", "L")),
+                design["spare_pins"].get((prefix + "tiehi", "H"))} - {None}
+        view = views.get(component["master"], {})
+        inputs = {pin: design["spare_pins"].get((name, pin)) for pin in view.get("inputs", [])}
+        outputs = {pin: design["spare_pins"].get((name, pin)) for pin in view.get("outputs", [])}
+        print(f"spares {stage}: used {name} ({component['master']}) as {entry['role']} in {entry['unit']}: " +
+              " ".join(f"{pin} {net or '-'}" for pin, net in {**inputs, **outputs}.items()))
+        if inputs and all(net in ties for net in inputs.values()):
+            faults.append(f"{name} of the used list has every input on a tie cell of its group")
+        if not outputs or any(net is None for net in outputs.values()):
+            faults.append(f"{name} of the used list has an output on no net")
     for text in faults[:40]:
         print(f"spares {stage}: {text}")
     if len(faults) > 40:
         print(f"spares {stage}: {len(faults) - 40} more faults")
     spares = sum(1 for name in design["components"] if SPARE.match(name))
+    taken = ""
+    if used and changed:
+        taken = f", {len(used)} used by the change"
+    elif used:
+        taken = f", {len(used)} of the used list held to the tie rule here"
     check.judge(not faults, item,
-                f"{spares} spare cells, {needed} of {columns * rows} tiles have rows over {100 * minimum:.0f}% "
+                f"{spares} spare cells{taken}, {needed} of {columns * rows} tiles have rows over {100 * minimum:.0f}% "
                 f"and need a group of {len(roles)} ({order.strip()}), {len(faults)} faults")
 
 
@@ -356,6 +408,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF; default the level's 6_place.def")
     parser.add_argument("--final-def", help="final DEF; default the level's FINAL_STAGE DEF, else 10_eco.def")
     parser.add_argument("--chains", help="stitching report; default the level's")
+    parser.add_argument("--used", help="spares that a metal-only change took; on the final DEF they leave the tie rule")
     arguments = parser.parse_args()
 
     root = pathlib.Path(__file__).resolve().parent.parent
@@ -474,6 +527,7 @@ def main():
     core_box = tuple(round(value) for value in core)
     final = pathlib.Path(arguments.final_def or level_build / f"{os.environ.get('FINAL_STAGE') or '10_eco'}.def")
     placed = pathlib.Path(arguments.def_file or level_build / "6_place.def")
+    used = used_spares(pathlib.Path(arguments.used)) if arguments.used else {}
     for path, database in ((placed, design), (final, None)):
         stage = path.name.removesuffix(".def")
         if database is None:
@@ -483,7 +537,7 @@ def main():
             database = read_def(path)
         heights = sorted({y for _, y, _ in database["rows"]})
         database["row_height"] = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-        check_spares(check, stage, database, core_box, flow, views)
+        check_spares(check, stage, database, core_box, flow, views, used, path is final)
     spare_flops = sum(1 for name, component in design["components"].items()
                       if SPARE.match(name) and family(component["master"]) == SCAN_FLOP)
 
