@@ -57,7 +57,7 @@ chest_metal,exceptions,17
 chest_metal,hold_slack_ns,0.003201
 chest_metal,max_delays_ns,11.2779
 chest_metal,period_ns,0.6779
-chest_metal,power_mw,44.8552
+chest_metal,power_mw,53.2991
 chest_metal,setup_slack_ns,0.008811
 chest_metal,synth_cells,68866
 chest_metal,timed_endpoints,89771

@@ -108,6 +108,12 @@ scheme = "qualified"
 from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
 reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
 
+# block power at full load, TT, activity of the bench run workload, as the
+# 2.1 top; the SRAM part rests on the kit's views
+[[goal]]
+figure = "power_mw"
+max = 60
+
 [frozen]
 start = "build/chest/10_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
