@@ -31,7 +31,9 @@ new masks of the changed layers alone. The hand-off of 2.2 holds the top's
 views, written from that database as listed below, the lane's 2.1 views,
 the list of the masks to make again, from a per-layer comparison of the
 2.1 and 2.2 merged GDS, and the spare list with the spares that 2.2 uses
-marked with their roles (see Spare cells).
+marked with their roles (see Spare cells). ``make metal-handoff`` writes it
+to ``build/handoff-2.2/``, with ``masks.txt`` (the masks to make again are
+M1 to M5 and V1 to V4) and ``spares_used.txt`` beside the views.
 
 Software tells the releases apart by ``ID[15:8]``: 0x01 for 2.1 and 0x02
 for 2.2. Only release 2.2 takes ``n_scid`` in descriptor bit 59. Release
