@@ -411,6 +411,86 @@ not have.
      - \-
      - 0
      - 77,666 placed
+   * - rebuild of the 2.1 layouts on a new machine (``make chest-gds``), the start of release 2.2; routed DEFs fc58d4047f50 and 506645f150cf, equal to the release run's
+     - d7635fa
+     - ``chest``
+     - routed ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 77,666 placed
+   * - release 2.2 stage, first run, with the detailed router held to M2 to M5: it routed again every net with wire above M5 (7,700) and was stopped
+     - e160e87 with that setting
+     - ``chest``
+     - detailed routing, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 190,507 after the first pass
+     - 77,666 placed
+   * - release 2.2 stage (``make metal``): 4 spares, 15 nets routed again on M1 to M5, ``make metal-compare`` PASS
+     - e160e87
+     - ``chest``
+     - metal-only change
+     - changed paths +137.4 and more
+     - 0
+     - changed paths +24.8 at FF
+     - \-
+     - 0
+     - 77,666 placed, none changed
+   * - release 2.2, figures recorded (``--record --only bench,size,placement,routing,exceptions,constrained,slack,power``), without the lane's run in ``build/signoff/chest_lane``
+     - 97b6f7f
+     - ``chest``
+     - sign-off, partial
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; 8 passed; block power recorded as 44.855 mW, without the lanes
+     - \-
+     - 0
+     - 77,666 placed
+   * - release 2.2, first whole sign-off run (``signoff run signoff/chest_metal.toml``)
+     - 97b6f7f
+     - ``chest``
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF FAIL on ``levels`` alone (the lane had no passing run of its own in this build folder yet), 30 passed
+     - \-
+     - 0
+     - 77,666 placed
+   * - release 2.2, second whole sign-off run, after the lane's run (SIGNOFF PASS chest_lane, 27 passed)
+     - 3ff0e11
+     - ``chest``
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF FAIL on ``record`` alone (block power 53.299 against the recorded 44.855 mW), 30 passed; frozen 0 cells changed, 15 nets routed again, IR 1.30%
+     - \-
+     - 0
+     - 77,666 placed
+   * - release 2.2, third whole sign-off run on the development build, killed by the kernel for memory while the release run's power simulations ran beside it (not counted)
+     - b822db9
+     - ``chest``
+     - sign-off, killed at 497 s
+     - \-
+     - \-
+     - every check reached had passed, frozen included
+     - \-
+     - 0
+     - 77,666 placed
+   * - release 2.2, release run of ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 3ff0e11, moved to b822db9 (record and goal only) before its ``chest_metal`` step; routed DEFs fc58d4047f50, 506645f150cf and 30642893766b, equal to the development build's
+     - b822db9
+     - ``chest``
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF PASS chest_lane (26), chest (29) and chest_metal (30 passed), frozen 0 cells changed, 15 nets routed again; failed steps check-power and metal-checks (the standard-cell bar alone)
+     - \-
+     - 0
+     - 77,666 placed
 
 Records
 -------
@@ -447,6 +527,11 @@ Records
   group.
 * ``release-2.0.rst``: the release run of ``make signoff`` and ``make
   handoff`` at 6e9f341, and the table before and after against release 1.1.
+* ``release-2.2.rst``: the release 2.2 change on the routed 2.1 top, the
+  spares it took, its nets, timing and masks, the patched bench and its
+  faults, equivalence, sign-off and the project's checks on the 2.2 top,
+  and the hand-off. Picture of the change: ``chest_2.2_change.png``;
+  sign-off excerpt: ``chest-2.2-signoff.txt``.
 * ``release-2.1.rst``: the release run at 22ca47e and the first one at
   a263b81, whose top failed the record item alone, the synthesis checksums
   and proofs, the spare cells, power with the spares' lines, the hand-off,

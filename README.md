@@ -10,6 +10,28 @@ SRAMs and three hardened fit lanes (`chest_lane`).
 
 ![release 2.1 top, routed](runs/chest_2.1_layout.png)
 
+**Release 2.2: n_SCID in the DMRS scrambling init, made as a metal-only
+change of the routed 2.1 top, signed off at commit `b822db9`; the
+standard-cell power target stays open** (`runs/release-2.2.rst`). Descriptor bit 59
+is `n_scid`, bits 63:60 stay reserved, every DMRS symbol's `c_init` gains
+`n_scid` in bit 0 (TS 38.211, section 6.4.1.1.1.1), and `ID[15:8]` reads
+0x02. A slot with `n_scid = 0` gives exactly 2.1's estimates. The main line
+stays release 2.1 and `make` rebuilds it exactly; the 2.2 RTL, bench,
+model and cases are patches in `eco/`, applied to a copy. The netlist
+change is one gate-level patch (`eco/n_scid.gates`), which the stage
+`flow/11_metal.tcl` applies to a copy of the routed 2.1 top with four
+spare cells (an inverter and an OAI22 for the pilot generator, two NAND2
+for the ID read data) and two tie moves. No cell was added, removed,
+resized or moved; 15 nets were routed again, all on M1 to M5, so the masks
+to make again are M1 to M5 and V1 to V4 (`make metal-masks`). The routed
+2.2 netlist was proved equal to the patched RTL, every patched bench run
+passes, and the patched bench fails on the 2.1 RTL and on an RTL that
+leaves bit 0 at 0. A fresh clone's `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+for the lane, the 2.1 top and the 2.2 top (30 passed, frozen to 2.1's
+base layers, clock tree and M6 and up), and every project check on both
+tops passed but the standard-cell bar, missed by 2.2 as by 2.1.
+`runs/chest_2.2_change.png` draws the changed wires and the used spares.
+
 **Release 2.1: commit `22ca47e`, signed off at both levels; the
 standard-cell power target stays open** (`runs/release-2.1.rst`). Release 2.1
 is a new physical implementation of the 2.0 RTL. The RTL, the synthesis
@@ -77,7 +99,13 @@ register from opposite ends of its clock arrival, and which one an SoC's
 timer follows was not checked; no bench run abandons a clearing write of
 `SLOT_ERROR` with `reg_rst_n` (design review R26); a spare flop
 moved by a later change keeps its place at its chain's tail, so a test
-program must take the chain report of the change.
+program must take the chain report of the change. In release 2.2 the
+plan's trial of a net across the SRAM columns was not run, because the
+routed 2.1 top places the pilot generator beside the sequencer and the new
+net crosses no column (design review DR34); the patched bench's failure on
+the 2.1 RTL in case `small` comes from its no-progress watchdog, and no
+bench run reads `SLOT_ERROR.DESC` after a legal descriptor; no `n_scid = 1`
+slot spans all 273 RBs.
 
 | target | limit | release 2.1 | run |
 | --- | --- | --- | --- |
@@ -108,6 +136,25 @@ program must take the chain report of the change.
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.1-signoff.txt` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (the first release run at `a263b81` failed `record` alone; see the release record) | `runs/chest-2.1-signoff.txt` |
 
+Release 2.2 on the same limits (`signoff run signoff/chest_metal.toml`,
+`make metal-checks`, `make metal-compare`, `make metal-masks`; figures
+from the runs named in `runs/release-2.2.rst`):
+
+| target | limit | release 2.2 |
+| --- | --- | --- |
+| Setup at SS, both modes | slack >= 0 | +8.8 ps (sign-off), the changed paths 146.3 ps and more |
+| Hold at SS and FF, both modes | slack >= 0 | +3.2 ps (sign-off); the new path into `engine_x2[0]` +24.8 ps at FF |
+| Port budgets, insertion, gate levels, SRAM clocks | as 2.1 | sign-off sdc, clocks and slack pass; 353.8, 225.0 and 101.8 ps; 2 levels; no edge without an access |
+| SLVT share, gated flops | <= 28%, >= 85% | 14.6%, 98.1% |
+| Static IR drop, outline | 2.0%, 2:1 at <= 68,300 um2 | 1.30%; outline, ports, pins and pin order frozen to 2.1's |
+| Block power, idle and quarter load | <= 60 mW, <= 15% and <= 40% | 53.3 mW; 5.8% and 19.0% |
+| Standard-cell power at full load, TT | <= 29.2 mW | **31.80 mW, missed as in 2.1**, open in `tb/pending` |
+| Slot time | <= 32,450 cycles | 29,353 |
+| Metal-only change | no cell changed, M6 and up as made | 0 cells added, removed, resized or moved; 15 nets routed again; M6 to M9 and V5 to V9 unchanged |
+| Equivalence | proved | routed 2.2 netlist equal to the patched RTL (`make metal-equiv`); sign-off equiv against the patched RTL's synthesis |
+| Function | every run bit for bit | 12 patched runs on the RTL (1,484 beats of `n_scid = 1` slots) and in sign-off's gate-level simulation |
+| Sign-off, 2.2 top | SIGNOFF PASS | SIGNOFF PASS with the release bars (`runs/chest-2.2-signoff.txt`) |
+
 ## Documents
 
 | document | content |
@@ -118,7 +165,7 @@ program must take the chain report of the change.
 | `doc/verification.rst` | testbench runs, what each checks, mutants that no test reaches |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `doc/integration.rst` | views, clocks, budgets, power and test for chip integration |
-| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`, release 2.0 in `runs/release-2.0.rst`, release 2.1 in `runs/release-2.1.rst` with its hold record `runs/hold-2.1.rst` and metal-only trial `runs/spare-trial-2.1.rst`), layout pictures, sign-off excerpts and power reports |
+| `runs/` | run table, run records (release 1.0 in `runs/release-1.0.rst`, the ECO in `runs/eco-1.1.rst`, release 1.1 in `runs/release-1.1.rst`, release 2.0 in `runs/release-2.0.rst`, release 2.1 in `runs/release-2.1.rst` with its hold record `runs/hold-2.1.rst` and metal-only trial `runs/spare-trial-2.1.rst`, release 2.2 in `runs/release-2.2.rst`), layout pictures, sign-off excerpts and power reports |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 ## Building and testing
@@ -137,7 +184,9 @@ description and testbench with coverage and mutants at both levels, the
 unit clock gates while their units are idle (`make check-gates`), the
 layout flow at full size through detailed routing at both levels with a gate
 on its routed reports, the early sign-off checks of constraints and taps, the floorplan and
-scan checks, and equivalence of each level's last netlist with its RTL.
+scan checks, equivalence of each level's last netlist with its RTL, and
+for release 2.2 the patched bench with its faults, the metal-only stage,
+its net comparison and its equivalence with the patched RTL.
 
 Other targets:
 
@@ -149,6 +198,10 @@ Other targets:
 | `make mean-arrival` | the mean clock arrival inside the top at SS, TT and FF, one corner a session, from which the port budgets count |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
 | `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (2.0: check-power) |
+| `make eco-bench`, `make eco-bench-faults` | the patched 2.2 bench on the patched RTL, and on the 2.1 RTL and a deliberate fault, where it must fail |
+| `make metal`, `make metal-gds` | the release 2.2 change on a copy of the final top in `build/metal/`, and its GDS |
+| `make metal-compare`, `make metal-masks`, `make metal-equiv`, `make metal-checks` | the change's nets and spares against the start, the masks to make again, equivalence with the patched RTL, and every project check on the 2.2 top |
+| `make metal-handoff` | the release 2.2 views, mask list and used spares in `build/handoff-2.2/` |
 | `make spare-trial` | the metal-only trial on a copy of the final top in `build/trial/`, judged by `signoff run signoff/chest_trial.toml` (`runs/spare-trial-2.1.rst`) |
 | `make chest-spare-picture`, `make chest_lane-spare-picture` | the final floorplan with every spare cell marked |
 | `make power-estimate` | the top's power from a placed or tree-stage database, before routing (`ESTIMATE_DB`) |
@@ -156,6 +209,6 @@ Other targets:
 | `make power-units` | one bench run's power by unit, clock subtree, SRAM and register group (`POWER_UNITS_DIR`, `RUN`) |
 | `make check-sram-clocks`, `make check-gate-levels` | SRAM clock edges against accesses in every bench run; clock gate levels on every clock path of both netlists |
 | `make check-insertion check-flat-timing check-cells check-power check-scan check-xprop check-gates` | the project's own checks |
-| `make signoff` | both levels from the sources to GDS, the sign-off of the lane and the top, every project check and the framing mutants; fails at the end if any step failed |
+| `make signoff` | both levels from the sources to GDS and the 2.2 change, the sign-off of the lane, the 2.1 top and the 2.2 top, every project check on both tops, the framing mutants and the 2.2 bench and faults; fails at the end if any step failed |
 | `signoff run signoff/chest_lane.toml`, `signoff run signoff/chest.toml` | sign-off of the lane and the top alone |
 | `python3 model/gen_cases.py` | regenerate the test cases from the reference model |
