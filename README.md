@@ -136,13 +136,20 @@ slot spans all 273 RBs.
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS | `runs/chest-2.1-signoff.txt` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (the first release run at `a263b81` failed `record` alone; see the release record) | `runs/chest-2.1-signoff.txt` |
 
-Release 2.2 on the same limits (`signoff run signoff/chest_metal.toml`,
-`make metal-checks`, `make metal-compare`, `make metal-masks`; figures
-from the runs named in `runs/release-2.2.rst`):
+Release 2.2 on the same limits. Sign-off figures come from the release
+run of `make signoff SIGNOFF_FLAGS=--release` at `b822db9` (a fresh clone
+of `3ff0e11` moved to `b822db9`, which changes only the 2.2 record and a
+goal, before its 2.2 step); the changed paths' slack, the net comparison
+and the mask list come from `make metal` at `e160e87` on the development
+build, whose routed 2.2 DEF (30642893766b) equals the release run's; the
+project checks' figures are the same in both (`runs/release-2.2.rst`).
+Closed: every row but the standard-cell power. Open: the standard-cell
+power (`tb/pending`), and the plan's crossing trial, which was not run
+because no net crosses an SRAM column (design review DR34).
 
 | target | limit | release 2.2 |
 | --- | --- | --- |
-| Setup at SS, both modes | slack >= 0 | +8.8 ps (sign-off), the changed paths 146.3 ps and more |
+| Setup at SS, both modes | slack >= 0 | +8.8 ps (sign-off); the changed endpoints 137.4 ps and more (flow timer) |
 | Hold at SS and FF, both modes | slack >= 0 | +3.2 ps (sign-off); the new path into `engine_x2[0]` +24.8 ps at FF |
 | Port budgets, insertion, gate levels, SRAM clocks | as 2.1 | sign-off sdc, clocks and slack pass; 353.8, 225.0 and 101.8 ps; 2 levels; no edge without an access |
 | SLVT share, gated flops | <= 28%, >= 85% | 14.6%, 98.1% |
