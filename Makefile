@@ -160,11 +160,13 @@ FORCE:
 # equivalence checking and continuous integration
 include tools/equiv.mk
 include release.mk
+include endpoints.mk
 include trial.mk
 include ci.mk
 include signoff.mk
 include tools/checks.mk
 include eco.mk
+include faults.mk
 include metal.mk
 include metal_checks.mk
 include handoff.mk

@@ -4,9 +4,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-metal
+.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults
 
-ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-metal
+ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults
 
 ci-lock:
 	signoff lock
@@ -18,8 +18,6 @@ ci-model:
 ci-function:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest-function
 	signoff run signoff/chest_lane.toml --only lock,design,bench,coverage,mutants --out $(CI)/chest_lane-function
-	$(MAKE) $(ECO_SRC)/design.json
-	signoff run signoff/chest_metal.toml --only design,bench,coverage,mutants --out $(CI)/chest_metal-function
 
 # The sign-off's bench sees only the ports, so the unit and SRAM clock gates
 # are checked by the project's own runs of the bench.
@@ -55,11 +53,6 @@ ci-equiv:
 	$(MAKE) equiv-lane
 	$(MAKE) equiv-top
 
-# release 2.2: the patched bench and its faults, the metal-only stage on the
-# routed top, its comparison with the start and its equivalence with the
-# patched RTL
-ci-metal:
-	$(MAKE) eco-bench
-	$(MAKE) eco-bench-faults
-	$(MAKE) metal-compare
-	$(MAKE) metal-equiv
+# the bench against its deliberate faults
+ci-bench-faults:
+	$(MAKE) bench-faults

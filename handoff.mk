@@ -16,7 +16,7 @@ chest-views: $(TOP_VIEWS)
 # folder with a list of checksums, beside the power reports as make
 # check-power left them. Earlier releases hand off from their own commits
 # (release.mk).
-RELEASE := 2.1
+RELEASE := 3.0
 HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := func shift
 HANDOFF_ROOT_chest_lane := $(BUILD)

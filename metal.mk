@@ -1,14 +1,19 @@
-# release 2.2: metal-only change of the routed 2.1 top
-# The gate-level patch eco/n_scid.gates is applied to a copy of the final
-# top database, in a level folder of its own that links the lane.
+# metal-only change of the routed top
+# A gate-level patch (METAL_PATCH, in the format of flow/11_metal.tcl) is
+# applied to a copy of the final top database, in a level folder of its own
+# that links the lane. Release 2.2 was made so from 2.1, with its patch
+# eco/n_scid.gates and the RTL patches of eco/ at its commit; the main line
+# holds no patch, and the stage stops until one is named.
 METAL := $(BUILD)/metal
 METAL_START ?= $(BUILD)/chest/$(FINAL_STAGE).odb
-METAL_PATCH := eco/n_scid.gates
+METAL_PATCH ?=
+METAL_RELEASE ?=
 
 # The start is read and hashed, never made, so that the change cannot
 # rebuild the main line. Build the final top first.
 $(METAL)/chest/11_metal.sum: flow/11_metal.tcl $(METAL_PATCH) $(FLOW_COMMON) flow/chest.tcl \
   constraints/chest.func.sdc constraints/chest.shift.sdc FORCE
+	@test -n "$(METAL_PATCH)" || { echo "metal: no METAL_PATCH named"; exit 1; }
 	@for file in $(METAL_START) $(METAL_START:.odb=.spef) $(LANE_VIEWS); do \
 	  test -f $$file || { echo "metal: $$file is not built"; exit 1; }; done
 	@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) $(METAL_START) $(METAL_START:.odb=.spef) $(LANE_VIEWS) > $@.new; \
@@ -47,7 +52,7 @@ metal-compare: $(METAL)/chest/11_metal.compare.txt
 	@cat $<
 .PHONY: metal-compare
 
-# the patched RTL, synthesized with the 2.1 settings against the lane's view
+# the patched RTL, synthesized with the main line's settings against the lane's view
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 $(ECO_RTL): $(ECO_SRC)/design.json
 	@test -f $@
@@ -97,11 +102,12 @@ metal-views-session:
 metal-views: $(METAL_VIEWS)
 .PHONY: metal-views metal-views-session
 
-# release 2.2 hand-off: the changed top's views with the 2.1 lane's, its
-# power reports from make metal-checks, the masks to make again and the
+# hand-off of a metal-only release: the changed top's views with the lane's,
+# its power reports from make metal-checks, the masks to make again and the
 # spares that the change took
 metal-handoff: $(METAL_VIEWS) $(METAL)/chest/masks.txt
-	$(MAKE) --no-print-directory handoff RELEASE=2.2 HANDOFF_ROOT_chest=$(METAL) HANDOFF_STAGE_chest=11_metal \
+	@test -n "$(METAL_RELEASE)" || { echo "metal-handoff: no METAL_RELEASE named"; exit 1; }
+	$(MAKE) --no-print-directory handoff RELEASE=$(METAL_RELEASE) HANDOFF_ROOT_chest=$(METAL) HANDOFF_STAGE_chest=11_metal \
 	  HANDOFF_CHECKS=$(abspath $(METAL))/checks HANDOFF_SPARES_USED_chest=$(METAL)/chest/11_metal.spares_used.txt \
-	  HANDOFF_CHANGE="$(BUILD)/handoff-2.2/chest/masks.txt $(BUILD)/handoff-2.2/chest/spares_used.txt"
+	  HANDOFF_CHANGE="$(BUILD)/handoff-$(METAL_RELEASE)/chest/masks.txt $(BUILD)/handoff-$(METAL_RELEASE)/chest/spares_used.txt"
 .PHONY: metal-handoff

@@ -2,7 +2,7 @@ ifeq ($(and $(CHECK_DIR),$(ECO_SRC),$(METAL)),)
 $(error metal_checks.mk must be included after tools/checks.mk, eco.mk and metal.mk)
 endif
 
-# the project's checks on the release 2.2 top, with the 2.1 lane
+# the project's checks on a metal-only change of the top, with the main line's lane
 # Each check but the floorplan's runs in a make of its own on the change's
 # folder, so that its results go to $(METAL)/checks and the main line's stay
 # as they are. The change adds no flop and stitches nothing again, so the

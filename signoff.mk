@@ -1,15 +1,14 @@
 # sign-off
-# Both levels from their sources to GDS and the release 2.2 change on the
-# top, the sign-off command on each, and the project's own checks. Every
+# Both levels from their sources to GDS, the sign-off command on each, and
+# the project's own checks. Every
 # step runs even after a miss, and the target fails at the end if any step
 # failed.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
   check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks check-gate-levels \
-  check-power equiv-lane equiv-top framing-mutants \
-  eco-bench eco-bench-faults metal-compare metal-masks signoff-chest_metal metal-checks metal-equiv
-SIGNOFF_CONFIGS := $(LEVELS) chest_metal
+  check-power equiv-lane equiv-top framing-mutants bench-faults
+SIGNOFF_CONFIGS := $(LEVELS)
 
 .PHONY: signoff signoff-layout signoff-bumps check-floorplan $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
@@ -22,13 +21,11 @@ signoff: signoff-layout
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# the lane, the 2.1 top and the 2.2 change made on it
+# the lane and the top
 signoff-layout:
 	$(MAKE) chest_lane-gds
 	$(MAKE) chest_lane-views
 	$(MAKE) chest-gds
-	$(MAKE) metal-gds
-	$(MAKE) eco-synth
 
 # The top's supply sources are committed, since every sign-off run reads
 # them. They must match the straps of the layout being signed.

@@ -116,8 +116,8 @@ def jump_state(state, count, powers):
     return state
 
 
-def pilot_c_init(n_slot, symbol, n_id):
-    return ((1 << 17) * (SYMBOLS * n_slot + symbol + 1) * (2 * n_id + 1) + 2 * n_id) % (1 << 31)
+def pilot_c_init(n_slot, symbol, n_id, n_scid):
+    return ((1 << 17) * (SYMBOLS * n_slot + symbol + 1) * (2 * n_id + 1) + 2 * n_id + n_scid) % (1 << 31)
 
 
 class GoldSequence:
@@ -136,8 +136,8 @@ class GoldSequence:
         return bit
 
 
-def pilot_signs(n_slot, symbol, n_id, rb_start, rb_count):
-    sequence = GoldSequence(pilot_c_init(n_slot, symbol, n_id))
+def pilot_signs(n_slot, symbol, n_id, n_scid, rb_start, rb_count):
+    sequence = GoldSequence(pilot_c_init(n_slot, symbol, n_id, n_scid))
     sequence.jump(GOLD_OFFSET + 2 * ELEMENTS_PER_RB * rb_start)
     signs = []
     for _ in range(ELEMENTS_PER_RB * rb_count):
@@ -158,6 +158,7 @@ class Descriptor:
     dmrs_pos: tuple
     n_slot: int
     n_id: int
+    n_scid: int = 0
     reserved: int = 0
 
     FIELDS = (
@@ -171,7 +172,8 @@ class Descriptor:
         ("l3", 34, 4),
         ("n_slot", 38, 5),
         ("n_id", 43, 16),
-        ("reserved", 59, 5),
+        ("n_scid", 59, 1),
+        ("reserved", 60, 4),
     )
 
     def field_values(self):
@@ -187,6 +189,7 @@ class Descriptor:
             "l3": positions[3],
             "n_slot": self.n_slot,
             "n_id": self.n_id,
+            "n_scid": self.n_scid,
             "reserved": self.reserved,
         }
 
@@ -211,6 +214,7 @@ class Descriptor:
             dmrs_pos=(values["l0"], values["l1"], values["l2"], values["l3"]),
             n_slot=values["n_slot"],
             n_id=values["n_id"],
+            n_scid=values["n_scid"],
             reserved=values["reserved"],
         )
 
@@ -309,7 +313,9 @@ def ingest(descriptor, elements):
     estimates = []
     noise = [[0] * PORTS for _ in range(rb_count)]
     for j, symbol in enumerate(descriptor.positions):
-        signs = pilot_signs(descriptor.n_slot, symbol, descriptor.n_id, descriptor.rb_start, rb_count)
+        signs = pilot_signs(
+            descriptor.n_slot, symbol, descriptor.n_id, descriptor.n_scid, descriptor.rb_start, rb_count
+        )
         symbol_estimates = []
         for rb in range(rb_count):
             base = (j * rb_count + rb) * ELEMENTS_PER_RB
@@ -508,10 +514,12 @@ ERROR_CLK_RESET = 2
 SLOT_ERROR_DESC = 1
 SLOT_ERROR_LAST = 2
 
-# release: ID[15:8] and the SLOT_ERROR bits it implements
+# release: ID[15:8], the SLOT_ERROR bits it implements, and whether descriptor bit 59 is n_scid
 RELEASES = {
-    "1.0": (0x00, SLOT_ERROR_DESC),
-    "1.1": (0x01, SLOT_ERROR_DESC | SLOT_ERROR_LAST),
+    "1.0": (0x00, SLOT_ERROR_DESC, False),
+    "1.1": (0x01, SLOT_ERROR_DESC | SLOT_ERROR_LAST, False),
+    "2.1": (0x01, SLOT_ERROR_DESC | SLOT_ERROR_LAST, False),
+    "2.2": (0x02, SLOT_ERROR_DESC | SLOT_ERROR_LAST, True),
 }
 
 # address: (mask, reset value)
@@ -566,7 +574,7 @@ class Chest:
             raise ValueError(f"unknown release {release}")
         self.lanes = lanes
         self.release = release
-        self.release_code, self.slot_error_mask = RELEASES[release]
+        self.release_code, self.slot_error_mask, self.takes_scid = RELEASES[release]
         self.basis = [[0] * TERMS for _ in range(BASIS_ENTRIES)]
         self.classes = ClassRegisters()
         self.reset_register_domain()
@@ -631,7 +639,7 @@ class Chest:
 
     def run_slot(self, word, elements):
         descriptor = Descriptor.decode(word)
-        if not descriptor.legal():
+        if not descriptor.legal() or (descriptor.n_scid and not self.takes_scid):
             self.slot_error |= SLOT_ERROR_DESC
             return SlotResult(descriptor, accepted=False)
 

@@ -139,7 +139,8 @@ class FrontEnd:
         elements = []
         for symbol in descriptor.positions:
             signs = model.pilot_signs(
-                descriptor.n_slot, symbol, descriptor.n_id, descriptor.rb_start, descriptor.rb_count
+                descriptor.n_slot, symbol, descriptor.n_id, descriptor.n_scid, descriptor.rb_start,
+                descriptor.rb_count
             )
             for rb in range(descriptor.rb_count):
                 for element in range(model.ELEMENTS_PER_RB):
@@ -171,7 +172,8 @@ class FrontEnd:
         elements = []
         for j, symbol in enumerate(descriptor.positions):
             signs = model.pilot_signs(
-                descriptor.n_slot, symbol, descriptor.n_id, descriptor.rb_start, descriptor.rb_count
+                descriptor.n_slot, symbol, descriptor.n_id, descriptor.n_scid, descriptor.rb_start,
+                descriptor.rb_count
             )
             for rb in range(descriptor.rb_count):
                 for element in range(model.ELEMENTS_PER_RB):
@@ -209,10 +211,10 @@ class Case:
     slots: list
 
 
-def descriptor(rb_start, rb_count, ports, positions, n_slot, n_id, reserved=0, unused=None):
+def descriptor(rb_start, rb_count, ports, positions, n_slot, n_id, reserved=0, unused=None, n_scid=0):
     port_mask = sum(1 << port for port in ports)
     padded = tuple(positions) + tuple(unused or (0,) * (4 - len(positions)))
-    return Descriptor(rb_start, rb_count, port_mask, len(positions), padded[:4], n_slot, n_id, reserved)
+    return Descriptor(rb_start, rb_count, port_mask, len(positions), padded[:4], n_slot, n_id, n_scid, reserved)
 
 
 def settings_writes(**values):
@@ -276,6 +278,12 @@ def overlap_case(basis):
              back_to_back=True),
         Slot(descriptor(100, 24, (0, 1), (1, 4, 7, 10), 2, 0x1F3), doppler=0.005, noise=0.03,
              back_to_back=True),
+        Slot(descriptor(150, 12, (0, 1), (0, 4, 9, 13), 3, 0x1F3, n_scid=1), doppler=0.050, noise=0.03,
+             back_to_back=True),
+        Slot(descriptor(150, 12, (0, 1), (0, 4, 9, 13), 3, 0x1F3), doppler=0.050, noise=0.03,
+             back_to_back=True),
+        Slot(descriptor(6, 12, (0,), (0, 13), 19, 0x1F3, n_scid=1), doppler=0.020, noise=0.03,
+             back_to_back=True),
     ]
     setup = model.basis_load_writes(basis) + settings_writes(noise_scale=WORKLOAD_NOISE_SCALE)
     return Case("overlap", 303, setup, slots)
@@ -297,8 +305,29 @@ def illegal_descriptors():
         "positions repeated": descriptor(10, 4, (0, 1), (2, 7, 7), 3, 0x0400),
         "slot number 20": descriptor(10, 4, (0, 1), positions, 20, 0x0400),
         "lowest reserved bit": descriptor(10, 4, (0, 1), positions, 3, 0x0400, reserved=0x01),
-        "highest reserved bit": descriptor(10, 4, (0, 1), positions, 3, 0x0400, reserved=0x10),
+        "highest reserved bit": descriptor(10, 4, (0, 1), positions, 3, 0x0400, reserved=0x08),
     }
+
+
+def reserved_slot(bit, n_scid):
+    return Slot(descriptor(10, 4, (0, 1), (2, 5, 8, 11), 3, 0x0400, reserved=1 << (bit - 60), n_scid=n_scid))
+
+
+def scrambling_slots():
+    """n_scid = 1 at the first and last DMRS positions and at the ends of n_slot and n_id, then n_scid = 0
+    again, between descriptors with bits 61 and 62 alone and with each reserved bit beside n_scid = 1."""
+    return [
+        Slot(descriptor(120, 3, (1,), (0, 6, 13), 19, 0x0400, n_scid=1), doppler=0.030, noise=0.02),
+        reserved_slot(61, 0),
+        Slot(descriptor(268, 5, (0, 1), (0, 13), 0, 0x0400, n_scid=1), doppler=0.030, noise=0.02),
+        reserved_slot(62, 0),
+        Slot(descriptor(0, 2, (0, 1), (13,), 7, 0xFFFF, n_scid=1), doppler=0.030, noise=0.02),
+        reserved_slot(60, 1),
+        reserved_slot(61, 1),
+        Slot(descriptor(268, 5, (0, 1), (0, 13), 0, 0x0400), doppler=0.030, noise=0.02),
+        reserved_slot(62, 1),
+        reserved_slot(63, 1),
+    ]
 
 
 def small_case(basis):
@@ -321,6 +350,7 @@ def small_case(basis):
         *illegal[12:],
         Slot(descriptor(180, 6, (0, 1), (1, 6, 12), 8, 0x0400), doppler=0.040, noise=0.05, power=0.8),
         Slot(descriptor(60, 2, (0, 1), (2, 6, 9), 9, 0x0400), extreme=True),
+        *scrambling_slots(),
     ]
     setup = model.basis_load_writes(basis)
     return Case("small", 404, setup, slots)
@@ -420,7 +450,7 @@ def hex_lines(values, digits):
 
 def run_case(case):
     rng = random.Random(case.seed)
-    chest = model.Chest()
+    chest = model.Chest(release="2.2")
     front_end = FrontEnd()
     for address, data in case.setup:
         chest.csr_write(address, data)
@@ -513,7 +543,7 @@ def summary(case, output):
         loadings = sorted(result.loading.values())
         lines.append(
             f"  slot {index}: rb {desc.rb_start}+{desc.rb_count} ports {desc.ports} d {desc.dmrs_count}"
-            f" bound {result.bound} measured {measured}"
+            f" n_scid {desc.n_scid} bound {result.bound} measured {measured}"
             f" loading {loadings[0]}..{loadings[len(loadings) // 2]}..{loadings[-1]}"
             + (f" error {estimate_error(result, output.channels[index]):.1f} dB" if output.channels[index] else "")
         )

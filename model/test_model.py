@@ -145,13 +145,37 @@ class GoldTest(unittest.TestCase):
             self.assertEqual(jumped_gold(c_init, 300), naive_gold(c_init, 300))
 
     def test_c_init_formula(self):
-        self.assertEqual(model.pilot_c_init(0, 0, 0), 1 << 17)
-        self.assertEqual(model.pilot_c_init(1, 2, 3), ((1 << 17) * 17 * 7 + 6) % (1 << 31))
-        self.assertEqual(model.pilot_c_init(19, 13, 65535), ((1 << 17) * 280 * 131071 + 131070) % (1 << 31))
+        self.assertEqual(model.pilot_c_init(0, 0, 0, 0), 1 << 17)
+        self.assertEqual(model.pilot_c_init(1, 2, 3, 0), ((1 << 17) * 17 * 7 + 6) % (1 << 31))
+        self.assertEqual(model.pilot_c_init(19, 13, 65535, 0), ((1 << 17) * 280 * 131071 + 131070) % (1 << 31))
+        self.assertEqual(model.pilot_c_init(0, 0, 0, 1), (1 << 17) + 1)
+        self.assertEqual(model.pilot_c_init(1, 2, 3, 1), ((1 << 17) * 17 * 7 + 7) % (1 << 31))
+        self.assertEqual(model.pilot_c_init(19, 13, 65535, 1), ((1 << 17) * 280 * 131071 + 131071) % (1 << 31))
+
+    def test_c_init_bit_zero_is_n_scid(self):
+        for n_slot, symbol, n_id in scrambling_inputs():
+            for n_scid in (0, 1):
+                c_init = model.pilot_c_init(n_slot, symbol, n_id, n_scid)
+                self.assertEqual(c_init & 1, n_scid)
+                self.assertEqual(c_init >> 1, model.pilot_c_init(n_slot, symbol, n_id, 1 - n_scid) >> 1)
+
+    def test_n_scid_zero_is_release_21(self):
+        for n_slot, symbol, n_id in scrambling_inputs():
+            release_21 = ((1 << 17) * (14 * n_slot + symbol + 1) * (2 * n_id + 1) + 2 * n_id) % (1 << 31)
+            self.assertEqual(model.pilot_c_init(n_slot, symbol, n_id, 0), release_21)
+
+    def test_n_scid_changes_the_pilot(self):
+        for symbol in (0, 13):
+            first = model.pilot_signs(19, symbol, 0xFFFF, 0, 268, 5)
+            second = model.pilot_signs(19, symbol, 0xFFFF, 1, 268, 5)
+            self.assertEqual(len(first), len(second))
+            self.assertGreater(sum(a != b for a, b in zip(first, second)), len(first) // 4)
+            bits = naive_gold(model.pilot_c_init(19, symbol, 0xFFFF, 1), 12 * 273)
+            self.assertEqual(second[0], (1 - 2 * bits[12 * 268], 1 - 2 * bits[12 * 268 + 1]))
 
     def test_jump_from_rb_start_equals_stepping(self):
         for rb_start in (0, 1, 67, 205, 272):
-            c_init = model.pilot_c_init(7, 5, 0x3A1)
+            c_init = model.pilot_c_init(7, 5, 0x3A1, 1)
             jumped = model.GoldSequence(c_init)
             jumped.jump(model.GOLD_OFFSET + 12 * rb_start)
             stepped = model.GoldSequence(c_init)
@@ -160,11 +184,11 @@ class GoldTest(unittest.TestCase):
             self.assertEqual((jumped.x1, jumped.x2), (stepped.x1, stepped.x2))
 
     def test_pilot_signs_follow_carrier_rb(self):
-        whole = model.pilot_signs(3, 8, 0x155, 0, 273)
+        whole = model.pilot_signs(3, 8, 0x155, 0, 0, 273)
         for rb_start, rb_count in ((0, 273), (1, 5), (100, 67), (272, 1)):
-            part = model.pilot_signs(3, 8, 0x155, rb_start, rb_count)
+            part = model.pilot_signs(3, 8, 0x155, 0, rb_start, rb_count)
             self.assertEqual(part, whole[6 * rb_start: 6 * (rb_start + rb_count)])
-        bits = naive_gold(model.pilot_c_init(3, 8, 0x155), 12 * 273)
+        bits = naive_gold(model.pilot_c_init(3, 8, 0x155, 0), 12 * 273)
         self.assertEqual(whole[10], (1 - 2 * bits[20], 1 - 2 * bits[21]))
 
 
@@ -187,6 +211,24 @@ class DescriptorTest(unittest.TestCase):
         self.assertEqual(word >> 59, 0)
         self.assertEqual(Descriptor.decode(word), self.legal())
 
+    def test_n_scid_and_reserved_bits(self):
+        word = self.legal(n_scid=1).encode()
+        self.assertEqual(word >> 59, 1)
+        self.assertEqual(word ^ self.legal().encode(), 1 << 59)
+        self.assertEqual(Descriptor.decode(word), self.legal(n_scid=1))
+        self.assertEqual(Descriptor.decode(1 << 59).n_scid, 1)
+        self.assertEqual(Descriptor.decode(1 << 59).reserved, 0)
+        for bit in range(60, 64):
+            with self.subTest(bit=bit):
+                decoded = Descriptor.decode(self.legal().encode() | 1 << bit)
+                self.assertEqual(decoded.reserved, 1 << (bit - 60))
+                self.assertEqual(decoded.n_scid, 0)
+                self.assertEqual(self.legal(reserved=1 << (bit - 60)).encode() >> 59, 1 << (bit - 59))
+        with self.assertRaises(ValueError):
+            self.legal(n_scid=2).encode()
+        with self.assertRaises(ValueError):
+            self.legal(reserved=16).encode()
+
     def test_legality(self):
         self.assertTrue(self.legal().legal())
         self.assertTrue(self.legal(rb_start=272, rb_count=1).legal())
@@ -194,6 +236,7 @@ class DescriptorTest(unittest.TestCase):
         self.assertTrue(self.legal(dmrs_count=1, dmrs_pos=(13, 0, 0, 0)).legal())
         self.assertTrue(self.legal(dmrs_count=2, dmrs_pos=(3, 4, 1, 15)).legal())
         self.assertTrue(self.legal(n_slot=19, n_id=0xFFFF).legal())
+        self.assertTrue(self.legal(n_scid=1).legal())
         self.assertFalse(self.legal(rb_start=273, rb_count=1).legal())
         self.assertFalse(self.legal(rb_start=1, rb_count=273).legal())
         self.assertFalse(self.legal(rb_count=0).legal())
@@ -203,6 +246,15 @@ class DescriptorTest(unittest.TestCase):
         self.assertFalse(self.legal(dmrs_count=1, dmrs_pos=(14, 0, 0, 0)).legal())
         self.assertFalse(self.legal(n_slot=20).legal())
         self.assertFalse(self.legal(reserved=1).legal())
+        for reserved in (1, 2, 4, 8):
+            self.assertFalse(self.legal(reserved=reserved, n_scid=1).legal())
+
+
+def scrambling_inputs():
+    for n_slot in range(20):
+        for symbol in range(14):
+            for n_id in (0, 1, 0x0400, 0x7FFF, 0xFFFF):
+                yield n_slot, symbol, n_id
 
 
 class IngestTest(unittest.TestCase):
@@ -432,7 +484,7 @@ def gain_tolerance(expected):
 def transmit(descriptor, channel):
     elements = []
     for symbol in descriptor.positions:
-        signs = model.pilot_signs(descriptor.n_slot, symbol, descriptor.n_id,
+        signs = model.pilot_signs(descriptor.n_slot, symbol, descriptor.n_id, descriptor.n_scid,
                                   descriptor.rb_start, descriptor.rb_count)
         for rb in range(descriptor.rb_count):
             for element in range(6):
@@ -609,6 +661,91 @@ class FramingCheckTest(unittest.TestCase):
         self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_LAST)
         chest.reset_clock_domain()
         self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), 0)
+
+
+class ScramblingIdentityTest(unittest.TestCase):
+    def setUp(self):
+        generator = random.Random(6)
+        self.channel = [
+            [complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3)) for _ in range(4)]
+            for _ in range(2)
+        ]
+
+    def chest(self, release):
+        chest = model.Chest(release=release)
+        for address, data in model.basis_load_writes(polynomial_basis()):
+            chest.csr_write(address, data)
+        chest.csr_write(model.ADDR_NOISE_SCALE, 0)
+        chest.csr_write(model.ADDR_NOISE_FLOOR, 1)
+        return chest
+
+    def descriptor(self, n_scid, positions=(0, 4, 9, 13), port_mask=3, reserved=0):
+        padded = tuple(positions) + (0,) * (4 - len(positions))
+        return Descriptor(268, 2, port_mask, len(positions), padded, 19, 0xFFFF, n_scid, reserved)
+
+    def worst_error(self, descriptor, result):
+        worst = 0.0
+        for index, (word, _) in enumerate(result.beats):
+            port = descriptor.ports[index % len(descriptor.ports)]
+            for antenna, value in enumerate(model.unpack_antennas(word)):
+                expected = self.channel[port][antenna] * 32768
+                worst = max(worst, abs(complex(*value) - expected) / gain_tolerance(expected))
+        return worst
+
+    def test_id_gives_release_22(self):
+        self.assertEqual(model.Chest(lanes=6, release="2.1").csr_read(model.ADDR_ID), 0x43480106)
+        self.assertEqual(model.Chest(lanes=6, release="2.2").csr_read(model.ADDR_ID), 0x43480206)
+
+    def test_n_scid_one_is_reproduced(self):
+        for positions in ((0, 4, 9, 13), (0,), (13,), (0, 13)):
+            for port_mask in (1, 2, 3):
+                with self.subTest(positions=positions, port_mask=port_mask):
+                    descriptor = self.descriptor(1, positions, port_mask)
+                    result = self.chest("2.2").run_slot(descriptor.encode(), transmit(descriptor, self.channel))
+                    self.assertTrue(result.accepted)
+                    self.assertEqual(len(result.beats), 14 * 2 * len(descriptor.ports))
+                    self.assertLess(self.worst_error(descriptor, result), 1.0)
+
+    def test_wrong_n_scid_is_not_reproduced(self):
+        for n_scid in (0, 1):
+            sent = self.descriptor(n_scid)
+            taken = self.descriptor(1 - n_scid)
+            result = self.chest("2.2").run_slot(taken.encode(), transmit(sent, self.channel))
+            self.assertTrue(result.accepted)
+            self.assertGreater(self.worst_error(taken, result), 4.0)
+
+    def test_n_scid_zero_gives_release_21_estimates(self):
+        for positions in ((0, 4, 9, 13), (13,)):
+            descriptor = self.descriptor(0, positions)
+            elements = model.mark_symbol_ends(descriptor, transmit(descriptor, self.channel))
+            release_21 = self.chest("2.1").run_slot(descriptor.encode(), elements)
+            release_22 = self.chest("2.2").run_slot(descriptor.encode(), elements)
+            self.assertTrue(release_21.accepted)
+            self.assertEqual(release_22.beats, release_21.beats)
+            self.assertEqual(release_22.estimates, release_21.estimates)
+            self.assertEqual(release_22.coefficients, release_21.coefficients)
+
+    def test_bit_59_is_reserved_before_release_22(self):
+        descriptor = self.descriptor(1)
+        elements = model.mark_symbol_ends(descriptor, transmit(descriptor, self.channel))
+        for release in ("1.0", "1.1", "2.1"):
+            chest = self.chest(release)
+            result = chest.run_slot(descriptor.encode(), elements)
+            self.assertFalse(result.accepted)
+            self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_DESC)
+        chest = self.chest("2.2")
+        self.assertTrue(chest.run_slot(descriptor.encode(), elements).accepted)
+        self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), 0)
+
+    def test_reserved_bits_drop_the_slot(self):
+        for reserved in (1, 2, 4, 8):
+            for n_scid in (0, 1):
+                with self.subTest(reserved=reserved, n_scid=n_scid):
+                    chest = self.chest("2.2")
+                    result = chest.run_slot(self.descriptor(n_scid, reserved=reserved).encode(), [])
+                    self.assertFalse(result.accepted)
+                    self.assertEqual(result.beats, [])
+                    self.assertEqual(chest.csr_read(model.ADDR_SLOT_ERROR), model.SLOT_ERROR_DESC)
 
 
 if __name__ == "__main__":

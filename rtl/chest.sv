@@ -261,6 +261,7 @@ module chest #(
   logic [15:0]  ingest_dmrs_pos;
   logic [4:0]   ingest_n_slot;
   logic [15:0]  ingest_n_id;
+  logic         ingest_n_scid;
   logic [111:0] thresh;
   logic         ingest_done;
   logic [1:0]   class_valid;
@@ -299,6 +300,7 @@ module chest #(
     .ingest_dmrs_pos     (ingest_dmrs_pos),
     .ingest_n_slot       (ingest_n_slot),
     .ingest_n_id         (ingest_n_id),
+    .ingest_n_scid       (ingest_n_scid),
     .thresh              (thresh),
     .ingest_done         (ingest_done),
     .class_valid         (class_valid),
@@ -358,6 +360,7 @@ module chest #(
     .dmrs_pos     (ingest_dmrs_pos),
     .n_slot       (ingest_n_slot),
     .n_id         (ingest_n_id),
+    .n_scid       (ingest_n_scid),
     .thresh       (thresh),
     .settings_valid (settings_valid),
     .ingest_done  (ingest_done),

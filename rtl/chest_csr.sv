@@ -24,7 +24,7 @@ module chest_csr #(
   input  logic        cross_busy
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h4348, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4348, 8'h02, 8'(LANES)};
   localparam logic [3:0] MARKER_INDEX = 4'd10;
 
   typedef enum logic [1:0] {

@@ -7,6 +7,7 @@ module chest_gold (
   input  logic [15:0] dmrs_pos,
   input  logic [4:0]  n_slot,
   input  logic [15:0] n_id,
+  input  logic        n_scid,
   input  logic        advance,
   input  logic        symbol_end,
   output logic        negate_re,
@@ -162,7 +163,8 @@ module chest_gold (
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_LOAD) begin
       engine_x1 <= 31'd1;
-      engine_x2 <= {product, n_id, 1'b0};
+      // c_init = 2^17 (14 n_slot + l + 1)(2 n_id + 1) + 2 n_id + n_scid, below 2^31
+      engine_x2 <= {product, n_id, n_scid};
       jump_count <= jump_words;
     end
     else if (engine_state == ENGINE_JUMP_WORD) begin

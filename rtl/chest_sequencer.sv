@@ -20,6 +20,7 @@ module chest_sequencer (
   output logic [15:0]  ingest_dmrs_pos,
   output logic [4:0]   ingest_n_slot,
   output logic [15:0]  ingest_n_id,
+  output logic         ingest_n_scid,
   output logic [111:0] thresh,
   input  logic         ingest_done,
   input  logic [1:0]   class_valid,
@@ -119,6 +120,7 @@ module chest_sequencer (
   assign ingest_dmrs_pos = desc_q[37:22];
   assign ingest_n_slot = desc_q[42:38];
   assign ingest_n_id = desc_q[58:43];
+  assign ingest_n_scid = desc_q[59];
   assign thresh = setting_thresh;
 
   // descriptor check, first stage
@@ -141,7 +143,7 @@ module chest_sequencer (
       port_ok_q <= (ingest_port_mask != 2'd0);
       position_ok_q <= position_ok;
       slot_ok_q <= (ingest_n_slot <= 5'd19);
-      reserved_ok_q <= (desc_q[63:59] == 5'd0);
+      reserved_ok_q <= (desc_q[63:60] == 4'd0);
       rb_end_q <= {1'b0, ingest_rb_start} + {1'b0, ingest_rb_count};
     end
   end

@@ -1,145 +1,0 @@
-# Release 2.2: n_scid in the scrambling init, made on the routed 2.1 top by
-# wires and vias alone through its spare cells. The limits are the top's,
-# unchanged.
-include = ["signoff/chest.limits.toml", "signoff/chest.bumps.toml"]
-design = "build/eco/src/design.json"
-patience = 3
-
-[files]
-synth = "build/eco/chest/synth.v"
-def = "build/metal/chest/11_metal.def"
-gds = "build/metal/chest/chest.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "chest_lane"
-lef = "build/chest_lane/chest_lane.lef"
-gds = "build/chest_lane/chest_lane.gds"
-lib = { slow = "build/chest_lane/chest_lane_SS.lib", typical = "build/chest_lane/chest_lane_TT.lib", fast = "build/chest_lane/chest_lane_FF.lib" }
-
-# drive and load at every port; scan ports carry nothing in func
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/chest.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/chest.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, "chest_lane/scan_in[0]" = 0, "chest_lane/scan_in[1]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the sixteen chains through the lanes' scan inputs, which only shift mode reads"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_q", "u_reset_sync.second_q"]
-modes = ["func"]
-reason = "rst_n is asynchronous and clears only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.first_q", "u_reg_reset_sync.second_q"]
-modes = ["func"]
-reason = "reg_rst_n is asynchronous and clears only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_sync.second_q", "u_reg_reset_sync.second_q"]
-to = ["u_csr.u_clk_running_sync.first_q", "u_csr_target.u_reg_running_sync.first_q"]
-modes = ["func"]
-reason = "each domain's reset state reaches the other domain through two flops, both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at once through its synchronizer's clear and releases on its own clock; every register takes it within the minimum reset length, so only the release needs the synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr.cross_request", "u_csr_target.cross_acknowledge"]
-reason = "four-phase request and acknowledge levels of the register crossing"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.cross_data", "u_csr.cross_address", "u_csr.staging_q", "u_csr.cross_write", "u_csr.cross_marker", "u_csr.cross_basis"]
-reason = "request words held from before the request rises until the acknowledge; the clk side loads them when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
-reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
-
-# block power at full load, TT, activity of the bench run workload, as the
-# 2.1 top; the SRAM part rests on the kit's views
-[[goal]]
-figure = "power_mw"
-max = 60
-
-[frozen]
-start = "build/chest/10_eco.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 2.2 changes metal and vias of M1 to M5 alone: the base layers, the port shapes, their order, the outline, the clock tree and the wires and vias from M6 up stay as release 2.1 made them"
-
-# No cell is added, removed, resized or moved. The nets routed again are
-# those that gain or lose a pin in the patch: the four new nets, the seven
-# nets of its points and the four tie nets of the two spare groups
-# (runs/release-2.2.rst).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 15
