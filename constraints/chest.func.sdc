@@ -1,5 +1,8 @@
 # clk
-create_clock -name clk -period 677.9 [get_ports clk]
+# 1.6 GHz speed grade. The neighbours keep their share of the cycle, so the
+# port budgets below scale with the period.
+set clk_period 625.0
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # reg_clk
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -35,23 +38,23 @@ source /opt/signoff/sdc.tcl
 # dmrs interface (clk)
 set clk_outside [at_mean_arrival clk]
 set dmrs_in [get_ports {dmrs_valid dmrs_data[*] dmrs_last}]
-set_input_delay {*}$clk_outside -max 305 $dmrs_in
+set_input_delay {*}$clk_outside -max 281 $dmrs_in
 set_input_delay {*}$clk_outside -min 0 $dmrs_in
-set_output_delay {*}$clk_outside -max 305 [get_ports dmrs_ready]
+set_output_delay {*}$clk_outside -max 281 [get_ports dmrs_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports dmrs_ready]
 
 # slot interface (clk)
 set slot_in [get_ports {slot_valid slot_desc[*]}]
-set_input_delay {*}$clk_outside -max 270 $slot_in
+set_input_delay {*}$clk_outside -max 249 $slot_in
 set_input_delay {*}$clk_outside -min 0 $slot_in
-set_output_delay {*}$clk_outside -max 270 [get_ports slot_ready]
+set_output_delay {*}$clk_outside -max 249 [get_ports slot_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports slot_ready]
 
 # est interface (clk)
-set_input_delay {*}$clk_outside -max 340 [get_ports est_ready]
+set_input_delay {*}$clk_outside -max 313 [get_ports est_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports est_ready]
 set est_out [get_ports {est_valid est_data[*] est_last}]
-set_output_delay {*}$clk_outside -max 340 $est_out
+set_output_delay {*}$clk_outside -max 313 $est_out
 set_output_delay {*}$clk_outside -min 0 $est_out
 
 # csr interface (reg_clk)
@@ -94,7 +97,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # A reset also drops the ready and valid outputs of its domain in the cycle
 # that it asserts, through the synchronizer's clear. That path gets one cycle
 # of its own clock, from which the output budget is taken.
-set_max_delay -ignore_clock_latency 677.9 -from [get_ports rst_n] -to [get_ports {dmrs_ready slot_ready est_valid}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_ports {dmrs_ready slot_ready est_valid}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n] -to [get_ports csr_ack]
 
 # clock crossings
@@ -103,7 +106,7 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n] -to [get_p
 # receiving clock. One clk period bounds the data and the qualifier alike, so
 # the data settles before the qualifier is seen, and hold does not apply
 # between the two clocks.
-set_max_delay -ignore_clock_latency 677.9 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 677.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -78,11 +78,13 @@ set_output_delay {*}$reg_outside -max 1000 $csr_out
 set_output_delay {*}$reg_outside -min 0 $csr_out
 
 # clock crossings
+# The bound is one cycle of clk in mission mode.
+set clk_mission_period 625.0
 # No chain crosses between the clocks, which the tester drives from separate
 # pins. The crossings left are the functional ones, synchronizers or data held
 # by the handshake. They keep the mission-mode bound and have no hold check
 # between the clocks.
-set_max_delay -ignore_clock_latency 677.9 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 677.9 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_mission_period -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $clk_mission_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

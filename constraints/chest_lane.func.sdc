@@ -1,5 +1,6 @@
 # clk
-create_clock -name clk -period 677.9 [get_ports clk]
+# 1.6 GHz speed grade
+create_clock -name clk -period 625.0 [get_ports clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

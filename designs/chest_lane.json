@@ -8,8 +8,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.6779,
-      "target_ns": 0.6779
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

@@ -14,10 +14,11 @@ macro_mw.fakeram_256x128 = 1.2
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram7_128x64 = 1.2
 
+# 1.6 GHz speed grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.6779
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -32,23 +33,24 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
 
+# the neighbours keep their 1.475 GHz share of the cycle
 [[timing.port]]
 name = "dmrs_*"
 modes = ["func"]
-input_ns = [0.0, 0.305]
-output_ns = [0.0, 0.305]
+input_ns = [0.0, 0.281]
+output_ns = [0.0, 0.281]
 
 [[timing.port]]
 name = "est_*"
 modes = ["func"]
-input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.340]
+input_ns = [0.0, 0.313]
+output_ns = [0.0, 0.313]
 
 [[timing.port]]
 name = "slot_*"
 modes = ["func"]
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
+input_ns = [0.0, 0.249]
+output_ns = [0.0, 0.249]
 
 [[timing.port]]
 name = "csr_*"

@@ -105,8 +105,9 @@ scheme = "qualified"
 from = ["u_csr_target.cross_read_data", "u_csr_target.cross_busy"]
 reason = "return words held from before the acknowledge rises; the reg_clk side loads them when the synchronized acknowledge rises"
 
-# release 2.0: block power at full load, TT, activity of the bench run
-# workload; the SRAM part rests on the kit's views
+# release 3.0: block power at full load, TT, activity of the bench run
+# workload at 1.6 GHz (the specification's 65 mW, which keeps 2.x's energy a
+# cycle); the SRAM part rests on the kit's views
 [[goal]]
 figure = "power_mw"
-max = 60
+max = 65

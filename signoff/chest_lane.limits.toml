@@ -9,10 +9,11 @@ ir_drop_pct = 1.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 1.6 GHz speed grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.6779
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
