@@ -16,7 +16,9 @@ judge = commands.add_parser("judge")
 judge.add_argument("folder")
 judge.add_argument("--idle-limit", type=float, default=0.15)
 judge.add_argument("--partial-limit", type=float, default=0.40)
-judge.add_argument("--full-limit", type=float, default=29.2)
+judge.add_argument("--full-limit", type=float, default=31.7)
+judge.add_argument("--period-ns", type=float, required=True,
+                   help="the simulated clk cycle, in ns, in which the windows are counted")
 args = parser.parse_args()
 
 
@@ -77,12 +79,22 @@ def judge_runs():
         start, end, cells, macros, parasitics = rows[run]
         print(f"{run:<9} {start:>10.1f} {end:>10.1f} {cells:>9.3f} {macros:>8.3f} {cells / full:>8.3f} {parasitics}")
     # The testbench counts the idle window in clock edges and the others in
-    # time, and its clock edges fall on whole picoseconds, so the lengths may
-    # differ by a few cycles.
-    lengths = [end - start for start, end, _, _, _ in rows.values()]
-    if max(lengths) > 1.001 * min(lengths):
-        print(f"power: the windows differ in length: {min(lengths):.1f} to {max(lengths):.1f} ns")
+    # time, so the windows are compared in simulated cycles: each must be a
+    # whole number of them, and all the same number.
+    cycles = {}
+    for run in RUNS:
+        start, end = rows[run][0], rows[run][1]
+        count = (end - start) / args.period_ns
+        if abs(count - round(count)) > 0.01:
+            print(f"power: the {run} window, {end - start:.3f} ns, is no whole number of {args.period_ns:.3f} ns cycles")
+            trusted = False
+        cycles[run] = round(count)
+    print("simulated cycle " + f"{args.period_ns * 1000:.0f} ps; windows in cycles: "
+          + ", ".join(f"{run} {cycles[run]}" for run in RUNS))
+    if len(set(cycles.values())) != 1:
+        print(f"power: the windows differ in cycles: {min(cycles.values())} to {max(cycles.values())}")
         trusted = False
+    print(f"energy a cycle: standard cells {full * args.period_ns:.2f} pJ at full load")
 
     idle = rows["idle"][2] / full
     partial = rows["partial"][2] / full

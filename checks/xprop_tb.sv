@@ -2,7 +2,8 @@
 
 module xprop_tb;
 
-  localparam real CLK_PERIOD = 0.6779;
+  // clk's period in ns, +period_ns=N (the make rule passes the design's)
+  real CLK_PERIOD = 0.625;
   localparam real REG_PERIOD = 10.0;
   localparam int WATCH_CYCLES = 400;
 
@@ -34,6 +35,7 @@ module xprop_tb;
 
   chest dut (.*);
 
+  initial void'($value$plusargs("period_ns=%f", CLK_PERIOD));
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
   initial begin
