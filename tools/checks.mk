@@ -22,6 +22,14 @@ check_missing = { python3 checks/verdict.py $(1); exit 1; }
 check_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1 || (tail -20 $(1); false)
 check_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
+# The project's simulations run at the first clock's period of the design
+# file, with a half period of whole picoseconds: the simulator's 1 ps
+# resolution would round 312.5 ps to 313 and stretch every cycle to 626 ps,
+# so the half period is rounded down and a simulated cycle is 624 ps at the
+# 625.0 ps clock. The power check counts its windows in these cycles.
+CHECK_SIM_PERIOD := $(shell python3 -c 'import json, math; p = json.load(open("$(or $(CHECK_DESIGN),design.json)"))["clocks"][0]["period_ns"]; print("%.3f" % (2 * math.floor(p * 500 + 1e-9) / 1000))')
+check_period = +period_ns=$(CHECK_SIM_PERIOD)
+
 CHECK_RTL ?= $(TOP_RTL)
 CHECK_TB ?= tb/chest_tb.sv
 CHECK_DESIGN ?= design.json
@@ -104,10 +112,10 @@ check-scan:
 	done; exit $$status
 
 # four-state run of the RTL through both resets
-$(CHECK_DIR)/xprop/sim.log: $(CHECK_RTL) checks/xprop_tb.sv checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
+$(CHECK_DIR)/xprop/sim.log: $(CHECK_RTL) $(CHECK_DESIGN) checks/xprop_tb.sv checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
 	@mkdir -p $(@D)
 	$(check_sim) --top xprop_tb $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) \
-	  checks/xprop_tb.sv > $@ 2>&1; echo $$? > $(CHECK_DIR)/xprop/sim.status
+	  checks/xprop_tb.sv $(check_period) > $@ 2>&1; echo $$? > $(CHECK_DIR)/xprop/sim.status
 
 check-xprop:
 	@$(check_make) $(CHECK_DIR)/xprop/sim.log || $(call check_missing,xprop_controls:0)
@@ -120,7 +128,7 @@ $(CHECK_DIR)/gates/runs.txt: $(CHECK_GATE_FILES) $(CHECK_CASES) $(CHECK_DESIGN) 
 	@mkdir -p $(@D)
 	python3 checks/gates.py runs $(CHECK_DESIGN) > $@.new
 	while read name plusargs; do \
-	  $(check_sim) --top chest_tb $(CHECK_GATE_FILES) $$plusargs > $(@D)/$$name.log 2>&1; \
+	  $(check_sim) --top chest_tb $(CHECK_GATE_FILES) $$plusargs $(check_period) > $(@D)/$$name.log 2>&1; \
 	  echo $$? > $(@D)/$$name.status; \
 	done < $@.new
 	mv $@.new $@
@@ -137,7 +145,7 @@ $(CHECK_DIR)/sram_clocks/runs.txt: $(CHECK_SRAM_FILES) $(CHECK_CASES) $(CHECK_DE
 	@mkdir -p $(@D)
 	python3 checks/sram_clocks.py runs $(CHECK_DESIGN) > $@.new
 	while read name plusargs; do \
-	  $(check_sim) --top chest_tb $(CHECK_SRAM_FILES) $$plusargs > $(@D)/$$name.log 2>&1; \
+	  $(check_sim) --top chest_tb $(CHECK_SRAM_FILES) $$plusargs $(check_period) > $(@D)/$$name.log 2>&1; \
 	  echo $$? > $(@D)/$$name.status; \
 	done < $@.new
 	mv $@.new $@
@@ -159,17 +167,17 @@ check-gate-levels:
 # fast. The run on the netlists then records activity from the window's
 # start and stops at its end, and the judgement compares both windows.
 CHECK_POWER_RUNS := workload partial idle
-CHECK_BENCH := $(CHECK_TB) $(CHECK_CASES)
+CHECK_BENCH := $(CHECK_TB) $(CHECK_CASES) $(CHECK_DESIGN)
 $(CHECK_DIR)/power/%.rtl.log: $(CHECK_RTL) $(CHECK_BENCH) checks/sram_models.sv $(CHECK_DIR)/cells/clock_gates.v
 	@mkdir -p $(@D)
 	$(check_sim) --top chest_tb $(CHECK_DIR)/cells/clock_gates.v checks/sram_models.sv $(CHECK_RTL) \
-	  $(CHECK_TB) +test=$* > $@ 2>&1 || true
+	  $(CHECK_TB) +test=$* $(check_period) > $@ 2>&1 || true
 $(CHECK_DIR)/power/%.window: $(CHECK_DIR)/power/%.rtl.log checks/power.py
 	python3 checks/power.py window $< $@
 $(CHECK_DIR)/power/%.saif: $(CHECK_DIR)/power/%.window $(CHECK_NETLISTS) $(CHECK_CELLS) checks/sram_models.sv \
     checks/power_window.sv $(CHECK_BENCH)
 	$(check_sim) --top chest_tb --top power_window -nospecify $(CHECK_CELLS) checks/sram_models.sv $(CHECK_NETLISTS) \
-	  $(CHECK_TB) checks/power_window.sv +test=$* +power_to_ns=$$(cut -d' ' -f2 $<) \
+	  $(CHECK_TB) checks/power_window.sv +test=$* $(check_period) +power_to_ns=$$(cut -d' ' -f2 $<) \
 	  --activity $@ --activity-scope chest_tb.dut --activity-from $$(cut -d' ' -f3 $<) \
 	  > $(CHECK_DIR)/power/$*.log 2>&1 || (tail -20 $(CHECK_DIR)/power/$*.log; rm -f $@; false)
 $(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/power.tcl constraints/chest.func.sdc
@@ -179,8 +187,8 @@ $(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/pow
 
 check-power:
 	@$(check_make) $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_DIR)/power/$(run).txt) || \
-	  $(call check_missing,power_full_cells_mw:29.2 power_idle_ratio:0.15 power_partial_ratio:0.4)
-	@python3 checks/power.py judge $(CHECK_DIR)/power
+	  $(call check_missing,power_full_cells_mw:31.7 power_idle_ratio:0.15 power_partial_ratio:0.4)
+	@python3 checks/power.py judge $(CHECK_DIR)/power --period-ns $(CHECK_SIM_PERIOD)
 
 # power by unit and by register group, for one run
 # The folder holds the check folder's layout, so that a release's netlists,
