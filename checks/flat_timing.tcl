@@ -30,7 +30,7 @@ if {[info exists ::env(CHECK_NO_PARASITICS)] && $::env(CHECK_NO_PARASITICS) eq "
 set ::clock_tree_built 1
 read_sdc [file join constraints chest.$mode.sdc]
 
-set setup_wns [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set lanes [llength [get_cells -filter "ref_name == chest_lane" *]]
@@ -39,6 +39,6 @@ report_checks -path_delay max -group_path_count 3 > [file rootname $result].setu
 report_checks -path_delay min -group_path_count 3 > [file rootname $result].hold.rpt
 
 set file [open $result w]
-puts $file [format "mode %s corner %s lanes %d parasitics %s setup_wns %.1f setup_tns %.1f hold_worst %.1f" \
-  $mode $corner $lanes $parasitics $setup_wns $setup_tns $hold_worst]
+puts $file [format "mode %s corner %s lanes %d parasitics %s setup_worst %.1f setup_tns %.1f hold_worst %.1f" \
+  $mode $corner $lanes $parasitics $setup_worst $setup_tns $hold_worst]
 close $file

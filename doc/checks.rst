@@ -37,8 +37,9 @@ Checks
      - 120 ps
      - the lane's database
    * - ``check-flat-timing``
-     - ``flat_setup_wns`` and ``flat_hold_worst``: worst setup and hold slack
-       of the flat design over ``func`` and ``shift`` at SS and FF
+     - ``flat_setup_worst`` and ``flat_hold_worst``: worst setup and hold slack
+       of the flat design over ``func`` and ``shift`` at SS and FF, signed
+       (a margin is printed, not clipped at 0)
      - 0 ps
      - both netlists and SPEF files
    * - ``check-cells``
