@@ -82,7 +82,7 @@ $(CHECK_DIR)/flat/%.txt: $(CHECK_NETLISTS) checks/flat_timing.tcl constraints/ch
 	  $(call check_pnr,$(CHECK_DIR)/flat/$*.log,checks/flat_timing.tcl)
 
 check-flat-timing:
-	@$(check_make) $(CHECK_FLAT) || $(call check_missing,flat_setup_wns:0 flat_hold_worst:0)
+	@$(check_make) $(CHECK_FLAT) || $(call check_missing,flat_setup_worst:0 flat_hold_worst:0)
 	@python3 checks/flat_timing.py $(CHECK_FLAT)
 
 # cell counts
