@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Count standard cells by unit and by Vt in a netlist or a DEF."""
+"""Count standard cells by unit and by Vt in a netlist or a DEF, and with
+--lefs their area and flops by unit."""
 import argparse
 import collections
 import re
@@ -32,13 +33,31 @@ def unit(name):
     return head[0] if len(head) > 1 and head[0].startswith("u_") else "(top)"
 
 
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["SIZE"]:
+                    areas[master] = float(words[1]) * float(words[3])
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--units", action="store_true", help="count by unit too")
+    parser.add_argument("--lefs", nargs="+", help="cell LEFs, for area and flops by unit")
     arguments = parser.parse_args()
 
     by_unit = collections.Counter()
+    area_unit = collections.Counter()
+    flops_unit = collections.Counter()
+    areas = lef_areas(arguments.lefs) if arguments.lefs else {}
     by_vt = collections.Counter()
     flops = 0
     gates = 0
@@ -46,6 +65,11 @@ def main():
     spare_flops = 0
     for name, master, vt in cells(arguments.netlist):
         by_unit[unit(name)] += 1
+        if areas:
+            if master not in areas:
+                sys.exit(f"no LEF size for {master}")
+            area_unit[unit(name)] += areas[master]
+            flops_unit[unit(name)] += master.startswith(("DFF", "SDF"))
         by_vt[vt] += 1
         if master.startswith(("DFF", "SDF")):
             flops += 1
@@ -66,7 +90,10 @@ def main():
         print(f"vt_{vt} {by_vt[vt]} {100.0 * by_vt[vt] / total:.1f}%")
     if arguments.units:
         for name, count in sorted(by_unit.items(), key=lambda item: -item[1]):
-            print(f"unit {name} {count}")
+            extra = f" {area_unit[name]:.1f} um2 {flops_unit[name]} flops" if areas else ""
+            print(f"unit {name} {count}{extra}")
+    if areas:
+        print(f"area {sum(area_unit.values()):.1f} um2")
 
 
 if __name__ == "__main__":
