@@ -149,6 +149,13 @@ $(BUILD)/%_$(IMAGE_STAGE).png: $(BUILD)/%/$(IMAGE_STAGE).odb
 	  -exit flow/image.tcl > $(BUILD)/$*/logs/image_$(IMAGE_STAGE).log 2>&1
 
 # spare cells marked on the final floorplan, drawn by KLayout
+# picture of the routed top for the README, drawn from the DEF
+$(BUILD)/chest_readme.png: $(BUILD)/chest/$(FINAL_STAGE).odb flow/readme_picture.py
+	python3 flow/readme_picture.py --def $(BUILD)/chest/$(FINAL_STAGE).def \
+	  --lef $(KIT_CELL_LEFS) $(SRAM_LEFS) $(BUILD)/chest_lane/chest_lane.lef --out $@
+readme-picture: $(BUILD)/chest_readme.png
+.PHONY: readme-picture
+
 $(BUILD)/%_spares.png: $(BUILD)/%/$(FINAL_STAGE).odb flow/spare_picture.py
 	$(GDS_PYTHON) flow/spare_picture.py --def $(BUILD)/$*/$(FINAL_STAGE).def \
 	  --lef $(SRAM_LEFS) $(BUILD)/chest_lane/chest_lane.lef --out $@
