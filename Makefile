@@ -178,3 +178,20 @@ include metal.mk
 include metal_checks.mk
 include handoff.mk
 include activity.mk
+
+# one layout stage alone, on the databases that its build folder holds,
+# without the stamps: make pnr-stage PNR_LEVEL=chest PNR_STAGE=7_cts BUILD=...
+pnr-stage:
+	$(call pnr_recipe,$(PNR_LEVEL),flow/$(PNR_STAGE).tcl,$(PNR_CORNER))
+.PHONY: pnr-stage
+
+# port registers against the mean clock arrival on the top's final stage
+PORT_CLOCK_STAGE ?= $(FINAL_STAGE)
+port-clocks: export PORT_CLOCK_STAGE := $(PORT_CLOCK_STAGE)
+port-clocks:
+	$(call pnr_recipe,chest,flow/port_clock_report.tcl,SS)
+	$(call pnr_recipe,chest,flow/port_clock_report.tcl,TT)
+	$(call pnr_recipe,chest,flow/port_clock_report.tcl,FF)
+	@for corner in SS TT FF; do head -3 $(BUILD)/chest/$(PORT_CLOCK_STAGE).port_clocks_$$corner.txt; \
+	  tail -1 $(BUILD)/chest/$(PORT_CLOCK_STAGE).port_clocks_$$corner.txt; done
+.PHONY: port-clocks
