@@ -19,6 +19,8 @@ judge.add_argument("--partial-limit", type=float, default=0.40)
 judge.add_argument("--full-limit", type=float, default=31.7)
 judge.add_argument("--period-ns", type=float, required=True,
                    help="the simulated clk cycle, in ns, in which the windows are counted")
+judge.add_argument("--clock-ns", type=float,
+                   help="the design's clk period, to which the power is scaled (default: the simulated cycle)")
 args = parser.parse_args()
 
 
@@ -71,6 +73,11 @@ def judge_runs():
         cells, macros = cell_power(summary, paths["txt"])
         rows[run] = (float(start), float(end), cells, macros, summary.get("parasitics"))
 
+    # The activity was taken at the simulated cycle; the same energy a cycle
+    # at the design's period gives the power that the limit is for.
+    scale = args.period_ns / (args.clock_ns or args.period_ns)
+    rows = {run: (start, end, cells * scale, macros * scale, parasitics)
+            for run, (start, end, cells, macros, parasitics) in rows.items()}
     full = rows["workload"][2]
     if full <= 0:
         missing(NAMES, "-", "power: no full-load power")
@@ -94,7 +101,8 @@ def judge_runs():
     if len(set(cycles.values())) != 1:
         print(f"power: the windows differ in cycles: {min(cycles.values())} to {max(cycles.values())}")
         trusted = False
-    print(f"energy a cycle: standard cells {full * args.period_ns:.2f} pJ at full load")
+    print(f"power scaled by {scale:.5f} to the {(args.clock_ns or args.period_ns) * 1000:.1f} ps clock; "
+          f"energy a cycle: standard cells {full * (args.clock_ns or args.period_ns):.2f} pJ at full load")
 
     idle = rows["idle"][2] / full
     partial = rows["partial"][2] / full
