@@ -23,11 +23,12 @@ check_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/nu
 check_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # The project's simulations run at the first clock's period of the design
-# file, with a half period of whole picoseconds: the simulator's 1 ps
-# resolution would round 312.5 ps to 313 and stretch every cycle to 626 ps,
-# so the half period is rounded down and a simulated cycle is 624 ps at the
-# 625.0 ps clock. The power check counts its windows in these cycles.
-CHECK_SIM_PERIOD := $(shell python3 -c 'import json, math; p = json.load(open("$(or $(CHECK_DESIGN),design.json)"))["clocks"][0]["period_ns"]; print("%.3f" % (2 * math.floor(p * 500 + 1e-9) / 1000))')
+# file as sign-off's bench does. The simulator's 1 ps resolution rounds a
+# half period of 312.5 ps up to 313, so the cycle is given as 626 ps, which
+# the bench then also takes for its times, and the power check counts its
+# windows in these cycles and scales the power to the design's period.
+CHECK_CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(or $(CHECK_DESIGN),design.json)"))["clocks"][0]["period_ns"])')
+CHECK_SIM_PERIOD := $(shell python3 -c 'import math; print("%.3f" % (2 * math.ceil($(CHECK_CLOCK_PERIOD) * 500 - 1e-9) / 1000))')
 check_period = +period_ns=$(CHECK_SIM_PERIOD)
 
 CHECK_RTL ?= $(TOP_RTL)
@@ -188,7 +189,7 @@ $(CHECK_DIR)/power/%.txt: $(CHECK_DIR)/power/%.saif $(CHECK_NETLISTS) checks/pow
 check-power:
 	@$(check_make) $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_DIR)/power/$(run).txt) || \
 	  $(call check_missing,power_full_cells_mw:31.7 power_idle_ratio:0.15 power_partial_ratio:0.4)
-	@python3 checks/power.py judge $(CHECK_DIR)/power --period-ns $(CHECK_SIM_PERIOD)
+	@python3 checks/power.py judge $(CHECK_DIR)/power --period-ns $(CHECK_SIM_PERIOD) --clock-ns $(CHECK_CLOCK_PERIOD)
 
 # power by unit and by register group, for one run
 # The folder holds the check folder's layout, so that a release's netlists,
