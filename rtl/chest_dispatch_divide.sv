@@ -8,19 +8,23 @@ module chest_dispatch_divide (
   output logic [8:0]  remainder
 );
 
-  // x div 9 equals (x * 3641) >> 15 for every x below 4096
-  localparam logic [23:0] RECIPROCAL = 24'd3641;
-
+  // With x = 64h + l and 64 = 7 * 9 + 1, x div 9 is 7h + (h + l) div 9 and
+  // x mod 9 is (h + l) mod 9. Each digit is divided by 9 on its own first,
+  // and the quotient keeps its low eight bits.
   logic        input_valid;
   logic [11:0] dividend_q;
   logic        partial_valid;
-  logic [17:0] partial_low;
-  logic [17:0] partial_high;
-  logic [3:0]  dividend_partial;
+  logic [5:0]  high_digit;
+  logic [2:0]  high_quotient;
+  logic [3:0]  high_remainder;
+  logic [2:0]  low_quotient;
+  logic [3:0]  low_remainder;
+  logic [4:0]  remainder_sum;
+  logic        remainder_wrap;
   logic        product_valid;
-  logic [3:0]  dividend_low;
-  logic [7:0]  quotient_early;
-  logic [3:0]  remainder_next;
+  logic [7:0]  high_part;
+  logic [3:0]  sum_quotient;
+  logic [3:0]  sum_remainder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,28 +40,28 @@ module chest_dispatch_divide (
     end
   end
 
+  assign remainder_sum = {1'b0, high_remainder} + {1'b0, low_remainder};
+  assign remainder_wrap = remainder_sum >= 5'd9;
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
       dividend_q <= dividend;
     end
     if (input_valid) begin
-      dividend_partial <= dividend_q[3:0];
-      partial_low <= 18'({18'd0, dividend_q[5:0]} * RECIPROCAL);
-      partial_high <= 18'({18'd0, dividend_q[11:6]} * RECIPROCAL);
+      high_digit <= dividend_q[11:6];
+      high_quotient <= 3'(dividend_q[11:6] / 6'd9);
+      high_remainder <= 4'(dividend_q[11:6] % 6'd9);
+      low_quotient <= 3'(dividend_q[5:0] / 6'd9);
+      low_remainder <= 4'(dividend_q[5:0] % 6'd9);
     end
     if (partial_valid) begin
-      dividend_low <= dividend_partial;
-      quotient_early <= 8'(({partial_high, 6'd0} + {6'd0, partial_low}) >> 15);
+      high_part <= {high_digit[4:0], 3'd0} - {2'd0, high_digit};
+      sum_quotient <= {1'b0, high_quotient} + {1'b0, low_quotient} + {3'd0, remainder_wrap};
+      sum_remainder <= remainder_wrap ? 4'(remainder_sum - 5'd9) : remainder_sum[3:0];
     end
-  end
-
-  // remainder from the low bits, since it is below 9
-  assign remainder_next = dividend_low - quotient_early[3:0] - {quotient_early[0], 3'b000};
-
-  always_ff @(posedge clk) begin
     if (product_valid) begin
-      quotient <= quotient_early;
-      remainder <= 9'd1 << remainder_next;
+      quotient <= high_part + {4'd0, sum_quotient};
+      remainder <= 9'd1 << sum_remainder;
     end
   end
 

@@ -68,19 +68,31 @@ module chest_dispatch_eval #(
     end
   end
 
-  logic settings_valid;
+  // results of the slot, 14 per operation, low half first
+  logic       settings_valid;
+  logic       settings_high;
+  logic [7:0] low_difference;
+  logic       low_borrow;
+
+  assign low_difference = {1'b0, symbol_ops[2:0], 4'd0} - {1'b0, symbol_ops[5:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settings_valid <= 1'b0;
+      settings_high <= 1'b0;
     end else begin
       settings_valid <= fit_start;
+      settings_high <= settings_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (settings_valid) begin
-      total_results <= 15'({symbol_ops, 4'd0} - {symbol_ops, 1'b0});
+      total_results[6:0] <= low_difference[6:0];
+      low_borrow <= low_difference[7];
+    end
+    if (settings_high) begin
+      total_results[14:7] <= symbol_ops[10:3] - {2'd0, symbol_ops[11:6]} - {7'd0, low_borrow};
     end
   end
 

@@ -429,12 +429,20 @@ module chest_dispatch_fit #(
     end
   end
 
+  // The word address takes its increment behind the register, on the way to
+  // the address flops of the coefficient store, which have the time for it.
+  logic [7:0] coef_base;
+  logic       coef_wrap;
+
   always_ff @(posedge clk) begin
     if (word_complete) begin
       coef_data <= word;
       coef_bank <= rotate_bank(base_bank[base_head], {2'b00, word_index});
-      coef_addr <= base_addr[base_head] + {7'd0, wrap_bank(base_bank[base_head], {2'b00, word_index})};
+      coef_base <= base_addr[base_head];
+      coef_wrap <= wrap_bank(base_bank[base_head], {2'b00, word_index});
     end
   end
+
+  assign coef_addr = coef_base + {7'd0, coef_wrap};
 
 endmodule
