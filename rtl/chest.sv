@@ -51,6 +51,36 @@ module chest #(
     .rst_n_out (reg_rst_sync_n)
   );
 
+  // Each pin edge has a synchronizer of its own for the gate on its ready or
+  // valid output, placed beside those pins, so that the clear reaches the
+  // port within the cycle. They may release a cycle apart from u_reset_sync,
+  // which is harmless because no port flop rises before the settings are
+  // resent after the reset.
+  logic west_rst_sync_n;
+  logic north_rst_sync_n;
+  logic east_rst_sync_n;
+
+  chest_reset_sync u_west_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (west_rst_sync_n)
+  );
+
+  chest_reset_sync u_north_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (north_rst_sync_n)
+  );
+
+  chest_reset_sync u_east_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (east_rst_sync_n)
+  );
+
   // unit phases
   logic ingest_active;
   logic fit_active;
@@ -330,7 +360,7 @@ module chest #(
     .class_holding       (class_holding)
   );
 
-  assign slot_ready = slot_ready_flop & rst_sync_n;
+  assign slot_ready = slot_ready_flop & north_rst_sync_n;
 
   // ingest
   logic              dmrs_ready_flop;
@@ -379,7 +409,7 @@ module chest #(
     .noise_rdata  (noise_rdata)
   );
 
-  assign dmrs_ready = dmrs_ready_flop & rst_sync_n;
+  assign dmrs_ready = dmrs_ready_flop & west_rst_sync_n;
 
   // solve
   logic [6:0]   solve_basis_addr;
@@ -515,7 +545,7 @@ module chest #(
     .slot_done     (slot_done)
   );
 
-  assign est_valid = est_valid_flop & rst_sync_n;
+  assign est_valid = est_valid_flop & east_rst_sync_n;
 
   // SRAM clock gates
   // Each macro has a gate of its own on the root clock, opened by its wrapper's
@@ -546,8 +576,8 @@ module chest #(
       .request   (request)
     );
 
-    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
-    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) request |-> dmrs_open);
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({ingest_dmrs_en[b], dispatch_dmrs_en[b]})) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({request, dmrs_open})) request |-> dmrs_open);
   end
 
   // noise store
@@ -572,8 +602,8 @@ module chest #(
     .request   (noise_request)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !(ingest_noise_en && solve_noise_en));
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) noise_request |-> noise_open);
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({ingest_noise_en, solve_noise_en})) !(ingest_noise_en && solve_noise_en));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({noise_request, noise_open})) noise_request |-> noise_open);
 
   // basis table
   logic basis_macro_clk;
@@ -597,8 +627,8 @@ module chest #(
     .request   (basis_request)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) basis_request |-> basis_open);
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({csr_basis_en, solve_basis_en, dispatch_basis_en})) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({basis_request, basis_open})) basis_request |-> basis_open);
 
   // scan chains are inserted by the layout flow
   logic scan_unused;

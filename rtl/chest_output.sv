@@ -80,11 +80,16 @@ module chest_output #(
 
   // output and skid registers
   // The FIFO pops on registered state only, into the skid register while the
-  // output is held, so est_ready reaches no more than the output register's
-  // load enable and the skid's valid flag.
+  // output is held. beat_absent is next_valid, inverted and set a cycle ahead,
+  // so that the load enable is one gate from est_ready and two flops at the
+  // east pins (the flops have an inverted output only). skid_copy drives the
+  // FIFO side, away from the skid flag's multiplexer fanout.
   logic         pop;
+  logic         beat_absent;
   logic         advance;
   logic         skid_valid;
+  logic         skid_copy;
+  logic         skid_next;
   logic [127:0] skid_data;
   logic         skid_last;
   logic         next_valid;
@@ -93,14 +98,17 @@ module chest_output #(
   logic         ready_q;
   logic         valid_delay;
   logic         last_delay;
+  logic         count_filled;
+  logic [5:0]   count_up;
+  logic [5:0]   count_down;
 
-  logic [5:0] count_kept;
-
-  assign count_kept = complete_count + {5'd0, beat_complete};
-  assign pop = (complete_count != 6'd0) & ~skid_valid;
+  assign pop = (complete_count != 6'd0) & ~skid_copy;
   assign advance = est_ready | ~est_valid;
-
-  assign next_valid = skid_valid | pop;
+  assign next_valid = ~beat_absent;
+  assign skid_next = ~advance & next_valid;
+  assign count_filled = beat_complete | (complete_count > 6'd1) | ((complete_count == 6'd1) & ~pop);
+  assign count_up = complete_count + 6'd1;
+  assign count_down = complete_count - 6'd1;
   assign next_data = skid_valid ? skid_data : head_data;
   assign next_last = skid_valid ? skid_last : head_last;
 
@@ -112,6 +120,8 @@ module chest_output #(
       complete_count <= 6'd0;
       est_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_copy <= 1'b0;
+      beat_absent <= 1'b1;
       ready_q <= 1'b0;
       valid_delay <= 1'b0;
       last_delay <= 1'b0;
@@ -124,9 +134,15 @@ module chest_output #(
       if (pop) begin
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
-      complete_count <= pop ? count_kept - 6'd1 : count_kept;
+      if (beat_complete & ~pop) begin
+        complete_count <= count_up;
+      end else if (pop & ~beat_complete) begin
+        complete_count <= count_down;
+      end
       est_valid <= ~advance | next_valid;
-      skid_valid <= ~advance & next_valid;
+      skid_valid <= skid_next;
+      skid_copy <= skid_next;
+      beat_absent <= ~(count_filled | skid_next);
       ready_q <= est_ready;
       valid_delay <= est_valid;
       last_delay <= est_last;
@@ -157,6 +173,12 @@ module chest_output #(
   end
 
   assign beat_accepted = ready_q & valid_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($time == 0 || $isunknown({beat_absent, skid_valid, pop}) || (beat_absent == ~(skid_valid | pop)));
+    end
+  end
 
   // the dispatch issues only against free entries, so a new beat always finds one
   logic [5:0] entries_used;
