@@ -22,7 +22,7 @@ module chest_recip (
   logic [3:0]  leading;
   logic [6:0]  index;
   logic        index_valid_q;
-  logic [6:0]  index_q;
+  logic [14:0] magnitude_q;
   logic [3:0]  leading_q;
 
   // leading one of max(pivot, 1)
@@ -37,8 +37,6 @@ module chest_recip (
     end
   end
 
-  assign index = 7'((magnitude << (4'd14 - leading)) >> 7);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index_valid_q <= 1'b0;
@@ -49,15 +47,17 @@ module chest_recip (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      index_q <= index;
+      magnitude_q <= magnitude;
       leading_q <= leading;
     end
   end
 
-  // table lookup
+  // normalize and look up
+  assign index = 7'((magnitude_q << (4'd14 - leading_q)) >> 7);
+
   always_ff @(posedge clk) begin
     if (index_valid_q) begin
-      reciprocal <= TABLE[index_q];
+      reciprocal <= TABLE[index];
       exponent <= leading_q;
     end
   end

@@ -254,7 +254,7 @@ module chest_solve (
   logic [6:0]        front_tag_q [0:3];
   logic signed [16:0] front_a_q;
   logic signed [16:0] front_b_q;
-  logic signed [25:0] front_low_q;
+  logic signed [24:0] front_low_q [1];
   logic signed [25:0] front_high_q;
   logic signed [33:0] front_addend;
   logic signed [33:0] front_sum_q;
@@ -337,7 +337,7 @@ module chest_solve (
 
   always_ff @(posedge clk) begin
     if (front_valid_q[1]) begin
-      front_sum_q <= 34'(front_low_q) + (34'(front_high_q) <<< 8) + front_addend;
+      front_sum_q <= 34'(front_low_q[0]) + (34'(front_high_q) <<< 8) + front_addend;
     end
   end
 

@@ -33,14 +33,14 @@ module chest_solve_stage #(
   logic signed [15:0] factor_q [3];
 
   // valid and first flags of the column pipeline
-  logic [7:1]        valid_q;
-  logic [7:1]        first_q;
+  logic [6:1]        valid_q;
+  logic [6:1]        first_q;
 
   logic signed [15:0] row_q;
   logic [47:0]       late_q [1:5];
 
-  logic signed [24:0] scale_low_q;
-  logic signed [23:0] scale_high_q;
+  logic signed [20:0] scale_low_q [2];
+  logic signed [21:0] scale_high_q;
   logic              scale_negative_q;
   logic signed [31:0] scale_round;
   logic signed [31:0] scale_sum;
@@ -48,8 +48,8 @@ module chest_solve_stage #(
   logic signed [31:0] shifted;
   logic signed [15:0] scaled_row_q [4:6];
 
-  logic signed [24:0] elim_low_q [3];
-  logic signed [23:0] elim_high_q [3];
+  logic signed [20:0] elim_low_q [3][2];
+  logic signed [21:0] elim_high_q [3];
   logic [2:0]        elim_negative_q;
   logic signed [31:0] elim_sum [3];
   logic signed [19:0] elim_q [3];
@@ -78,8 +78,8 @@ module chest_solve_stage #(
       end else if (row_load) begin
         pending_first_q <= 1'b0;
       end
-      valid_q <= {valid_q[6:1], row_load};
-      first_q <= {first_q[6:1], row_load && pending_first_q};
+      valid_q <= {valid_q[5:1], row_load};
+      first_q <= {first_q[5:1], row_load && pending_first_q};
     end
   end
 
@@ -108,9 +108,13 @@ module chest_solve_stage #(
   end
 
   // pivot row scaling
+  // each product of a stage comes in three parts of 5, 5 and 6 multiplier
+  // bits, which keeps every partial product shallow enough for the clock
   chest_solve_product #(
     .A_WIDTH (16),
-    .B_WIDTH (16)
+    .B_WIDTH (16),
+    .PARTS   (3),
+    .CHUNK   (5)
   ) scale_product (
     .clk          (clk),
     .enable       (valid_q[1]),
@@ -128,7 +132,7 @@ module chest_solve_stage #(
 
   // rounding constant 2^(2+e) - [v < 0] joins the product sum
   assign scale_round = (32'sd4 <<< exponent) - {31'd0, scale_negative_q};
-  assign scale_sum = 32'(scale_low_q) + (32'(scale_high_q) <<< 8) + scale_round;
+  assign scale_sum = 32'(scale_low_q[0]) + (32'(scale_low_q[1]) <<< 5) + (32'(scale_high_q) <<< 10) + scale_round;
 
   always_ff @(posedge clk) begin
     if (valid_q[2]) begin
@@ -154,7 +158,9 @@ module chest_solve_stage #(
   for (genvar s = 0; s < 3; s++) begin : elimination
     chest_solve_product #(
       .A_WIDTH (16),
-      .B_WIDTH (16)
+      .B_WIDTH (16),
+      .PARTS   (3),
+      .CHUNK   (5)
     ) elim_product (
       .clk          (clk),
       .enable       (valid_q[4]),
@@ -171,7 +177,7 @@ module chest_solve_stage #(
     end
 
     // M - rnd(f rn, 12) = floor((4096 M - f rn + 2047 + [f rn < 0]) / 4096)
-    assign elim_sum[s] = {{4{late_q[5][16*s+15]}}, late_q[5][16*s +: 16], 12'd0} - 32'(elim_low_q[s]) - (32'(elim_high_q[s]) <<< 8) + 32'sd2047 + {31'd0, elim_negative_q[s]};
+    assign elim_sum[s] = {{4{late_q[5][16*s+15]}}, late_q[5][16*s +: 16], 12'd0} - 32'(elim_low_q[s][0]) - (32'(elim_low_q[s][1]) <<< 5) - (32'(elim_high_q[s]) <<< 10) + 32'sd2047 + {31'd0, elim_negative_q[s]};
 
     always_ff @(posedge clk) begin
       if (valid_q[5]) begin
@@ -180,17 +186,15 @@ module chest_solve_stage #(
     end
   end
 
-  // saturate and assemble the column
-  always_ff @(posedge clk) begin
-    if (valid_q[6]) begin
-      for (int s = 0; s < 3; s++) begin
-        out_column[16*other_row(s) +: 16] <= sat16(32'(elim_q[s]));
-      end
-      out_column[16*PIVOT +: 16] <= scaled_row_q[6];
+  // saturate and assemble the column, registered by the next stage
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      out_column[16*other_row(s) +: 16] = sat16(32'(elim_q[s]));
     end
+    out_column[16*PIVOT +: 16] = scaled_row_q[6];
   end
 
-  assign out_valid = valid_q[7];
-  assign out_first = first_q[7];
+  assign out_valid = valid_q[6];
+  assign out_first = first_q[6];
 
 endmodule
