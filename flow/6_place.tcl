@@ -8,6 +8,11 @@ set_dont_use $dont_use
 buffer_ports -buffer_cell $port_buffer
 
 global_placement -timing_driven -skip_initial_place -density $place_density -skip_io
+if {[info exists pin_side_cells]} {
+  foreach {pattern port} $pin_side_cells {
+    place_beside_pin $pattern $port 3.0
+  }
+}
 
 estimate_parasitics -placement
 repair_design

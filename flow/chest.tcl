@@ -44,10 +44,21 @@ set sram_setup_floor 100
 # SRAM gate taps no higher, and hold repair mends what its inputs then lack.
 set sram_top_depth 3
 
-# The reset synchronizer's output masks the ready and valid outputs through
-# the whole reset tree, and it missed their output budget by 6 ps at the
-# routed stage. Its flops take their clock one tree level early.
-set early_clock_cells {u_reset_sync.*}
+# Each pin edge's reset synchronizer masks its ready or valid output, and
+# the main one no longer does, so no flop takes its clock early: the main
+# synchronizer, a port register while it took a level early for that path,
+# lay 35.2 ps before the mean at SS on the first 3.0 top.
+
+# registers on the budgeted ports, for make port-clocks
+set port_register_ports {dmrs_* slot_* est_*}
+
+# Each pin edge's reset synchronizer sits beside the port that it masks, so
+# that the clear and the clock-to-output reach the port within the cycle.
+set pin_side_cells {
+  u_west_reset_sync.* dmrs_ready
+  u_north_reset_sync.* slot_ready
+  u_east_reset_sync.* est_valid
+}
 
 # routing
 set signal_layers M2-M7
@@ -333,6 +344,37 @@ proc plan_pins {} {
   }
   place_edge_pins south {scan_in[15] scan_out[15]} 0.56 0.58
   place_edge_pins south {scan_en scan_mode} 0.50 0.52
+}
+
+# Moves the cells whose names match to the core just inside the port's pin,
+# a micron apart, for detailed placement to legalize.
+proc place_beside_pin {pattern port inset} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "place_beside_pin: no port $port"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [expr {round($inset * $unit)}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    $inst setLocation [expr {$x + $moved * $unit}] $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {!$moved} {
+    error "place_beside_pin: no cell matches $pattern"
+  }
+  puts "beside $port: $moved cells of $pattern at [format %.2f [expr {double($x) / $unit}]] [format %.2f [expr {double($y) / $unit}]] um"
 }
 
 proc scan_chains_of {domain} {

@@ -66,9 +66,10 @@ reason = "the layout flow swaps in scan flops and stitches the sixteen chains th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_q", "u_reset_sync.second_q"]
+to = ["u_reset_sync.first_q", "u_reset_sync.second_q", "u_west_reset_sync.first_q", "u_west_reset_sync.second_q",
+  "u_north_reset_sync.first_q", "u_north_reset_sync.second_q", "u_east_reset_sync.first_q", "u_east_reset_sync.second_q"]
 modes = ["func"]
-reason = "rst_n is asynchronous and clears only its two-flop synchronizer"
+reason = "rst_n is asynchronous and clears only its two-flop synchronizers: the main one for every register, and one beside each pin edge that masks that edge's ready or valid output"
 
 [[crossing]]
 scheme = "reset"
