@@ -35,3 +35,22 @@ bench-faults: $(CHECK_DIR)/cells/clock_gates.v $(foreach name,$(BENCH_FAULT_NAME
 	$(foreach name,$(BENCH_FAULT_NAMES),$(call bench_fault,$(name))) \
 	exit $$failed
 .PHONY: bench-faults
+
+# The power check must fail on windows of unequal cycle counts: a copy of
+# the check's folder has its idle window one simulated cycle longer.
+check-power-windows-fault:
+	@for run in workload partial idle; do for kind in window log txt rpt; do \
+	  test -f $(CHECK_DIR)/power/$$run.$$kind || { echo "power fault: no $(CHECK_DIR)/power/$$run.$$kind, run make check-power"; exit 1; }; \
+	done; done
+	@rm -rf $(BUILD)/power_fault; mkdir -p $(BUILD)/power_fault; cp $(CHECK_DIR)/power/*.window $(CHECK_DIR)/power/*.log \
+	  $(CHECK_DIR)/power/*.txt $(CHECK_DIR)/power/*.rpt $(BUILD)/power_fault/
+	@read start end first < $(BUILD)/power_fault/idle.window; \
+	  end=$$(python3 -c "print('%.3f' % ($$end + $(CHECK_SIM_PERIOD)))"); \
+	  echo "$$start $$end $$first" > $(BUILD)/power_fault/idle.window; \
+	  sed -i "s/^POWER window closed at .*/POWER window closed at $$end/" $(BUILD)/power_fault/idle.log
+	@python3 checks/power.py judge $(BUILD)/power_fault --period-ns $(CHECK_SIM_PERIOD) --clock-ns $(CHECK_CLOCK_PERIOD) \
+	  > $(BUILD)/power_fault/judge.txt 2>&1; status=$$?; cat $(BUILD)/power_fault/judge.txt; \
+	  if [ $$status -ne 0 ] && grep -q "windows differ in cycles" $(BUILD)/power_fault/judge.txt; then \
+	    echo "power fault: caught, the windows differ by one cycle"; \
+	  else echo "power fault: MISSED"; exit 1; fi
+.PHONY: check-power-windows-fault
