@@ -54,9 +54,10 @@ Checks
      - both netlists
    * - ``check-power``
      - ``power_full_cells_mw``: standard-cell power at TT of the full-load
-       window; ``power_idle_ratio`` and ``power_partial_ratio``: that of the
-       idle and partial-load windows over full load
-     - 29.2 mW, 0.15 and 0.40
+       window, scaled to the ``clk`` period; ``power_idle_ratio`` and
+       ``power_partial_ratio``: that of the idle and partial-load windows
+       over full load
+     - 31.7 mW, 0.15 and 0.40
      - both netlists, SPEF files and the activity of three runs
    * - ``check-scan``
      - ``scan_chains_chest_lane`` and ``scan_chains_chest``: chains that
@@ -143,6 +144,15 @@ routed, extracts its parasitics with the kit's RC rules into
 scan chains are those of the flow's chain report,
 ``build/LEVEL/5_scan_stitch.scan_chains.txt``.
 
+Every simulation of the checks (power, gate check, SRAM clocks and the
+four-state reset run) runs ``clk`` at the design's period, from the design
+file, as sign-off's bench does. The simulator's 1 ps resolution rounds the
+312.5 ps half period of 625.0 ps up to 313 ps, so the clock runs a 626 ps
+cycle. The checks pass that cycle, 0.626 ns, to the bench, so that the
+bench's own times agree with its clock edges. Given 624 ps instead, with the
+half period rounded down, ``reg_rst_n`` of ``reset_both`` fell on a ``clk``
+edge and the bench counted one edge too many.
+
 Gate-level runs use models of the kit's cells that Yosys writes from the TT
 Liberty files, and clock gate models written by ``checks/cell_models.py``,
 because the Liberty files describe the gates by attribute only. The SRAM
@@ -218,13 +228,32 @@ SRAMs, as the timer gives them to four decimals. The group report rounds to
 three digits, and its sum read 32.40 mW for release 1.1, whose exact figure
 is 32.51 mW.
 
+The testbench counts the idle window in clock edges and the other two in
+time, so the check compares the windows in simulated cycles. Each window
+must be a whole number of them, within 0.01 of a cycle, and all three must
+be the same number, or every figure fails. The activity is that of the
+simulated cycle, so the check scales each power by the simulated cycle over
+the design's period (626/625 at 1.6 GHz), which keeps the energy a cycle,
+and prints the simulated cycle, each window's cycles, the scale and the
+standard cells' energy a cycle at full load. The figures compare with
+those of earlier releases in energy a cycle. ``make
+check-power-windows-fault`` copies the check's folder with the idle window
+one simulated cycle longer and must see the judgement fail on windows that
+differ in cycles.
+
+.. figures of release 3.0 follow the release run
+
+Its result on the power runs of release 3.0 is not yet recorded.
+
 ``make power-units`` splits one run's power (``RUN``, by default
 ``workload``) by unit, clock subtree, SRAM and register group, from the
 same netlists, parasitics and activity (``POWER_UNITS_DIR``, by default the
 check folder). ``checks/power_units.tcl`` writes each cell's power and the
 activity of every register output, clock gate and SRAM pin, and
 ``checks/power_units.py`` attributes them. The cells must add up to the
-power check's total within 1 uW, or it fails.
+power report's total within 1 uW, or it fails. That total is the timer's
+figure for the activity as simulated, before the check's scaling to the
+design's period.
 
 Every activity file is rebuilt by make from the committed RTL, testbench,
 test cases and check scripts, and from the netlists of the databases. A
@@ -255,7 +284,8 @@ the same report. On the chains of d37ba0e (1,157 to 1,586 flops, mean
 Reset run
 ---------
 
-``checks/xprop_tb.sv`` runs the RTL in four states from unknown registers.
+``checks/xprop_tb.sv`` runs the RTL in four states from unknown registers,
+with ``clk`` at the simulated cycle (``+period_ns``).
 Both resets are asserted together at the start and released after exactly
 their minimum lengths, counted in edges of both clocks (``rst_n`` 32
 ``clk`` and 8 ``reg_clk`` edges, ``reg_rst_n`` 32 and 4). From the later
@@ -355,6 +385,48 @@ gates' enables, and the flops of the register block, the CSR target and the
 sequencer that no leaf gate took. Every SRAM pin has its bank group's unit
 gate, and every lane flop the lane's unit gate at the top and, for all but
 eight flops of each lane, a leaf gate inside it.
+
+Reports
+-------
+
+These targets measure without a limit of their own. Sign-off judges the
+same figures, and the reports show where they come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - report
+   * - ``port-clocks``
+     - every register on a ``dmrs_``, ``slot_`` or ``est_`` port path of the
+       final top (``PORT_CLOCK_STAGE``), its clock arrival (the midpoint of
+       early and late) and its distance from the mean arrival of ``clk``,
+       farthest first, at SS, TT and FF, each corner in a session of its
+       own on the stage's extraction. Clock gates are left out. Sign-off
+       holds the farthest to 5% of the period (31.25 ps) as
+       ``port_skew_ns``.
+   * - ``endpoint-signoff-chest``, ``endpoint-signoff-chest_lane``
+     - sign-off's timing and clock checks on a routed layout that is not the
+       main line's (by default that of ``make release-build-2.2``, or the
+       build folder that ``ENDPOINT_REF`` names), signed with the current
+       limits and constraints and no new layout
+   * - ``endpoint-table-chest``, ``endpoint-table-chest_lane``
+     - every endpoint below ``ENDPOINT_SLACK`` (0 ps) at SS on that sign-off
+       run's layout and extraction, its worst path grouped by unit, by start
+       and end register, by logic depth against wire share and by the clock
+       arrival at each end with the common path's pessimism given back
+       (``scripts/endpoint_table.py``)
+   * - ``pnr-stage``
+     - one layout script alone on a build folder (``PNR_LEVEL``,
+       ``PNR_STAGE``). ``PNR_STAGE=clock_spread`` gives every ``clk``
+       register's clock arrival on the stage that ``SPREAD_STAGE`` names.
+   * - ``chest-units``
+     - a synthesis of the top that keeps its modules, whose report by
+       module ``scripts/unit_area.py`` turns into cell area and flops by
+       unit
+
+The endpoint table of the routed 2.1 layouts at 625.0 ps, with the area by
+unit, decided the RTL changes of release 3.0 (``runs/endpoints-3.0.rst``).
 
 Failing inputs
 --------------
@@ -458,5 +530,7 @@ CI.
 ``make signoff`` builds both levels to GDS, checks that the committed supply
 sources match the routed top's M9 straps, runs the sign-off command on the
 lane and then on the top, and then runs every check above, the floorplan and
-scan checks and equivalence of both levels. Each step runs even after a
-miss, and the target fails at the end, naming the steps that failed.
+scan checks, equivalence of both levels, the framing mutants and the bench
+faults (``make bench-faults``, verification document). Each step runs even
+after a miss, and the target fails at the end, naming the steps that
+failed.

@@ -401,9 +401,11 @@ it.
        the reserved-bit row of the verification document changes. New
        slots are appended to ``small`` and ``overlap``, since the bench
        already has twelve runs, the most allowed.
-     - ``make eco-bench`` (twelve runs on the patched RTL), ``make
-       eco-bench-faults`` (the patched bench fails on the 2.1 RTL at an
-       ``n_scid = 1`` slot) and sign-off's gate-level runs of the ECO top
+     - the twelve bench runs on the RTL and in sign-off's gate-level
+       simulation, with the ``n_scid`` slots in the cases of
+       ``tests/cases``, and ``make bench-faults`` (the bench fails at an
+       ``n_scid = 1`` slot on an RTL that leaves bit 0 of ``c_init`` at 0).
+       The 2.2 patches and their runs stay at the 2.2 commit.
    * - DR29
      - Planned at 200 to 340 um across the DMRS columns, the new net could
        pass below M6 only through the 13.44 um strip between stacked
@@ -469,3 +471,142 @@ it.
        22 um, 0 router and antenna violations, no cell changed), ``make
        metal-compare`` (no changed net with a wire or via on M6 to M9) and
        sign-off's frozen check of M6 to M9 with their vias
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (the 2.2 function closed at 1.6 GHz, a new
+implementation from the RTL up on the 2.1 floorplan) was reviewed in the
+same way, with the released 2.1 design, its 2.2 patches, the locked limits
+and sign-off's notes at hand, giving rows DR35 to DR40. Two findings rest on
+figures of the 1.0 and 1.1 layouts, because the 2.1 records do not give
+them. The fixes are given as the design now has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR35
+     - The power check cannot measure the new design. The power, gate-check
+       and SRAM-clock runs passed no period, so the bench kept its default
+       of 677.9 ps and every 3.0 power figure came from 1.475 GHz activity.
+       Passing 0.625 ns fails another way. The simulator's 1 ps resolution
+       rounds the 312.5 ps half period, ``idle`` counts its window in edges
+       while ``workload`` and ``partial`` count it in time, and at 36,272
+       cycles the windows differ by 0.16% against the check's 0.1%, so all
+       three figures fail.
+     - serious
+     - Every project simulation (power, gate check, SRAM clocks, four-state)
+       runs at the design's period, which the simulator makes a 626 ps
+       cycle, and gives the bench that cycle. The power check counts its
+       windows in simulated cycles, requires each to be a whole number and
+       all three equal, prints the simulated cycle, and scales the power to
+       625.0 ps at the same energy a cycle.
+     - the power check's three figures on the 3.0 layouts, with the
+       simulated cycle and each window's cycles in its output; ``make
+       check-power-windows-fault`` (the check fails on windows of unequal
+       cycle counts)
+   * - DR36
+     - The standard-cell target fails by construction. 2.1's 31.80 mW is
+       21.56 pJ a cycle, which is 34.49 mW at 1.6 GHz against the scaled
+       target of 31.7 mW, before any register is added, and the plan had no
+       power work for it.
+     - serious
+     - The 31.7 mW target stays open in the pending list unless it is met.
+       3.0 may exceed 2.1's standard-cell energy a cycle only by the
+       measured power of what it adds, by unit. The power check prints the
+       energy a cycle.
+     - the power check and ``make power-units`` on 3.0 against 2.1, in
+       energy a cycle, in the release record (``runs/release-3.0.rst``)
+   * - DR37
+     - The port-register bound tightens. Sign-off holds every port register
+       within 5% of the period of the mean clock arrival: 33.9 ps at
+       677.9 ps, 31.25 ps at 625.0 ps. 1.1 read 33.3 ps with the same
+       floorplan, pins and tree, and 2.1's spread of flop arrival grew
+       without the port figure being recorded. A port register at 337 ps
+       against a mean of 305 ps passes in 2.1 and fails in 3.0.
+     - serious
+     - The bound is a 3.0 target. The routed 2.1 top timed at 625.0 ps read
+       30.4 ps, set by the reset synchronizer, whose flops took their clock
+       one tree level early, and the first 3.0 top put it 35.2 ps before the
+       mean at SS. The per-edge synchronizers of DR38 replace it on the port
+       paths, and no flop takes its clock early. The port registers are
+       judged on the routed layout, since the tree stage's estimate put them
+       15 to 65 ps after the mean where routing put them 20 ps before to
+       5 ps after. ``make port-clocks`` reports each against the mean.
+     - sign-off's clocks item on the 3.0 top at SS, TT and FF, with
+       ``port_skew_ns`` in the record; ``make port-clocks`` on the final top
+       (``runs/endpoints-3.0.rst``: 30.4 ps on the routed 2.1 top, 35.2 ps
+       on the first 3.0 top)
+   * - DR38
+     - Two east-edge paths cannot take a register. ``est_ready`` enables
+       the load of about 130 output flops (``advance = est_ready |
+       ~est_valid``). 1.0 routed it at +15.7 ps, and at 3.0 it loses 52.9 ps
+       of period and gains 27 ps of budget, about -10 ps. The reset gate on
+       ``est_valid`` must drop the port in the cycle that ``rst_n`` asserts,
+       and one synchronizer flop feeds the west, north and east pins. 1.0
+       read 602.6 ps required at ``est_valid``, 3.0 gives 576.7 ps, and the
+       flop's clock arrival and output take 387 ps of it.
+     - serious
+     - The load enable of ``est_data`` and ``est_last`` is one gate from
+       ``est_ready`` and two flops at the east pins, ``est_valid`` and
+       ``beat_absent`` (the next beat's valid, inverted and set a cycle
+       ahead). ``est_ready`` reaches only that enable and the flops
+       ``est_valid``, ``skid_valid``, ``beat_absent``, ``skid_copy`` and
+       ``ready_q``. Each pin edge has its own ``rst_n`` synchronizer for its
+       port gate, placed beside its pins (``u_west_reset_sync`` for
+       ``dmrs_ready``, ``u_north_reset_sync`` for ``slot_ready``,
+       ``u_east_reset_sync`` for ``est_valid``), and ``u_reset_sync``
+       serves every other register. The three are listed as reset
+       crossings in the sign-off configuration.
+     - sign-off's slack on the port paths at the new budgets; the reset runs
+       of the locked bench (each port low in the cycle that ``rst_n``
+       asserts); sign-off's crossings item
+   * - DR39
+     - The locked bench is not free of latency. It needs ``slot_ready`` low
+       by the fourth ``clk`` edge after ``reg_rst_n`` asserts, and 2.x uses
+       all four (two synchronizer flops, ``settings_valid``,
+       ``slot_ready``), so one more register fails ``reset_reg``,
+       ``reset_both`` and ``framing``. Its power window is fixed at 36,272
+       cycles and a 2.1 full slot spans 35,905 of them, so a slot figure
+       above about 29,720 cycles leaves the window before the slot's last
+       beat. It also closes unit gates within 16 cycles, sets
+       ``SLOT_ERROR.DESC`` within 32 cycles and reads ``SLOT_STATUS`` 100
+       cycles after a phase change.
+     - serious
+     - The specification and the verification document list these counts.
+       The path from ``reg_rst_n`` to ``slot_ready`` keeps exactly its four
+       registers, and the slot figure is held to at most 29,700 cycles. No
+       latency at the ports changes. Inside, the solve takes 41 cycles where
+       it took 45, and the evaluation's result count is ready two cycles
+       after ``fit_start`` where it took one.
+     - every locked bench run on the RTL and in gate-level simulation, with
+       the slot figure and the window in the record
+   * - DR40
+     - Utilization leaves little room. 2.0's synthesis, which 2.1 repeats,
+       measured 62.2%, and the floorplan check's upper edge of 63.5% leaves
+       about 850 um2 of synthesized cell area for both levels, lane growth
+       counted three times, about 2,300 scan flops and no resizing.
+     - minor
+     - Added area is budgeted by unit from the endpoint table's area by
+       unit. If it still overflows, the outline is derived again at 62% and
+       2:1, the die-area goal is listed in the pending list, and the
+       integration notes say that 3.0 is no longer a drop-in.
+     - the floorplan check's utilization line on the 3.0 netlist (62.5% on
+       the first 3.0 top, window 62% +- 1.5%), with the area by unit in
+       ``runs/endpoints-3.0.rst``
+
+Checked and found to hold in the review of the change: the arithmetic of
+the period, the port budgets, the slot time and the power limits; 5% of the
+period (31 ps) and the solve's 15-cycle margin; the fit paced by the solve
+(16 operations a system against 24 lane slots in 16 cycles); 17 output
+credits covering a 45-cycle loop; the SRAM inputs' setup margin at the new
+period; the estimates at 1.6 GHz of block power (about 57.8 mW) and of the
+drop (about 1.41% at the top and 0.26% in a lane) against their limits; the
+power ratios; the reset lengths, which the bench times
+in ``reg_clk`` periods; the watchdog and the test clocks, which do not
+depend on the period; and ``ID`` 0x4348_0203.

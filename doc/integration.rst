@@ -9,38 +9,34 @@ specification.
 Views
 -----
 
-``make handoff`` builds the views of the main line's release into
-``build/handoff-2.1/`` from each level's last stage (``FINAL_STAGE``, by
+``make handoff`` builds the views of the main line's release, 3.0, into
+``build/handoff-3.0/`` from each level's last stage (``FINAL_STAGE``, by
 default the routed ECO round ``10_eco``) and lists every file with its
-SHA-256 checksum in ``MANIFEST``. An earlier release's views come from its
-own commit: ``make release-build-1.1`` checks it out under
-``build/release-1.1/tree`` and rebuilds it, and ``make handoff`` there gives
-release 1.1's views (and ``HANDOFF_RELEASE=1.0`` release 1.0's);
-``make release-build-2.0`` does the same for release 2.0. Every
-release has the same ports, pins, outline and bumps, so a later macro drops
-into an earlier floorplan. The top's files are the views of the macro. The
-lane's files are needed wherever the top's netlist is read, because it
-instantiates ``chest_lane`` three times. Liberty and SDC are in ps and fF,
-SPEF in ns and pF.
+SHA-256 checksum in ``MANIFEST``. Release 3.0 runs ``clk`` at 1.6 GHz and
+keeps the ports, pins, pin order, outline, clock entry, supplies, bumps and
+scan interface of release 2.1, so it drops into a 2.1 or 2.2 floorplan
+while its netlist fits the 2.1 outline (specification, Floorplan). The
+top's files are the views of the macro. The lane's files are needed
+wherever the top's netlist is read, because it instantiates ``chest_lane``
+three times. Liberty and SDC are in ps and fF, SPEF in ns and pF.
 
-Release 2.2 is made on the routed 2.1 top by a metal-only ECO
-(specification, Release 2.2 ECO), whose database is under
-``build/metal/chest/``, and its lane is release 2.1's. Its base layers are
-those of 2.1, so a wafer started with the 2.1 base layers takes 2.2 from
-new masks of the changed layers alone. The hand-off of 2.2 holds the top's
-views, written from that database as listed below, the lane's 2.1 views,
-the list of the masks to make again, from a per-layer comparison of the
-2.1 and 2.2 merged GDS, and the spare list with the spares that 2.2 uses
-marked with their roles (see Spare cells). ``make metal-handoff`` writes it
-to ``build/handoff-2.2/``, with ``masks.txt`` (the masks to make again are
-M1 to M5 and V1 to V4) and ``spares_used.txt`` beside the views.
+An earlier release's views come from its own commit. ``make
+release-build-2.2`` and ``make release-build-2.1`` check out the release's
+commit under ``build/release-N/tree``, run its own ``make signoff`` there
+and hold the routed DEFs to the checksums of its record. ``make handoff``
+in that tree then gives release 2.1's views, and ``make metal-handoff``
+there release 2.2's, which is the 2.1 top changed in its metal layers with
+its own mask list (releases document). Releases 2.0, 1.1 and 1.0 are
+rebuilt in the same way.
 
-Software tells the releases apart by ``ID[15:8]``: 0x01 for 2.1 and 0x02
-for 2.2. Only release 2.2 takes ``n_scid`` in descriptor bit 59. Release
-2.1 drops a descriptor with that bit set and sets ``SLOT_ERROR.DESC``, so
-the scheduler must not send ``n_SCID = 1`` to a 2.1 macro.
+Software tells the function apart by ``ID[15:8]``. Release 3.0 reads 0x02,
+as 2.2 does, because its function is the same, and both take ``n_scid`` in
+descriptor bit 59. Releases 1.1 to 2.1 read 0x01 and release 1.0 reads
+0x00. They drop a descriptor with that bit set and set ``SLOT_ERROR.DESC``,
+so the scheduler must not send ``n_SCID = 1`` to them. The speed grade is
+not visible in a register.
 
-.. list-table:: Views of the top, ``build/handoff-2.1/chest/``
+.. list-table:: Views of the top, ``build/handoff-3.0/chest/``
    :header-rows: 1
 
    * - file
@@ -85,7 +81,7 @@ the scheduler must not send ``n_SCID = 1`` to a 2.1 macro.
      - every spare cell of the top, from the final database (see Spare
        cells)
 
-.. list-table:: Views of the lane, ``build/handoff-2.1/chest_lane/``
+.. list-table:: Views of the lane, ``build/handoff-3.0/chest_lane/``
    :header-rows: 1
 
    * - file
@@ -116,7 +112,7 @@ the scheduler must not send ``n_SCID = 1`` to a 2.1 macro.
      - none
      - every spare cell of the lane, in the lane's coordinates
 
-.. list-table:: Power, ``build/handoff-2.1/power/``
+.. list-table:: Power, ``build/handoff-3.0/power/``
    :header-rows: 1
 
    * - file
@@ -129,7 +125,9 @@ the scheduler must not send ``n_SCID = 1`` to a 2.1 macro.
        the activity of the testbench run's window (SAIF, scope
        ``chest_tb/dut``), from ``make check-power``. The ``Macro`` group is
        the SRAMs' power from their typical view, an estimate, and the other
-       groups are the standard cells.
+       groups are the standard cells. The activity was simulated at a
+       626 ps cycle (see Power), so these reports read 625/626 of the power
+       at 1.6 GHz.
 
 The SDC files are the project's constraints (``constraints/``) read in one
 session on the routed database, with the clock tree built and SS, TT and FF
@@ -148,7 +146,11 @@ netlist and SPEF. At the SoC's level the Liberty views stand for it.
 The Liberty views leave out the constraints' exceptions that end at
 registers or ports, so ``rst_n`` and ``reg_rst_n`` appear as data inputs of
 both clocks. The SoC bounds them as the block's constraints do, by
-``set_max_delay -ignore_clock_latency`` without a hold check. The arcs
+``set_max_delay -ignore_clock_latency`` without a hold check: one
+625.0 ps cycle from ``rst_n`` to ``dmrs_ready``, ``slot_ready`` and
+``est_valid``, and one 10 ns cycle from ``reg_rst_n`` to ``csr_ack``. The
+crossings between ``clk`` and ``reg_clk`` inside the block are bounded by
+one 625.0 ps cycle in the same way. The arcs
 count from the macro's clock pins and include the block's clock tree, which
 the views also give as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 With ideal clocks a timer takes that tree off the arcs, as if the registers
@@ -163,91 +165,96 @@ files name the same pins, and times the wrapper with the clocks of
 ``chest.func.sdc`` and no delay outside. On the release 2.1 layout (the
 release run of 2.1, release record) both files were read without a warning,
 with 449 signal pins and two supply pins, 902 timing arcs and 443 ports
-timed against one clock. With propagated clocks the latest output of
-``clk`` was ``slot_ready`` at 592.8 ps (85.1 ps of slack), and the latest of
-``reg_clk`` was ``csr_ack`` at 401.8 ps. With no delay outside, hold at the
-inputs misses by up to 258.8 ps (``slot_desc[7]``), which the port budgets
-cover as below. On the release 1.1 layout both
-files were read without a warning, with 449 signal pins, 902 timing arcs and
-443 ports timed against one clock, because ``dmrs_last`` now has its setup
-and hold arcs. On the release 1.0 layout both files were read without a
-warning. The session found 449 signal pins and two
-supply pins in each, 900 timing arcs, and 442 ports timed against one clock.
-The resets' arcs name both clocks and stay untimed there. With propagated
-clocks the latest output of ``clk`` was ``scan_out[1]`` at 600.4 ps (77.5 ps
-of slack), and the latest of ``reg_clk`` was ``csr_ack`` at 382.4 ps. With
-no delay outside, hold at the inputs misses by up to 241.8 ps
-(``slot_desc[21]``). The port budgets cover this, because they count from
-the mean clock arrival inside the block, 299.6 ps after the pin at SS.
+timed against one clock. The resets' arcs name both clocks and stay
+untimed there. With propagated clocks the latest output of ``clk`` was
+``slot_ready`` at 592.8 ps, and the latest of ``reg_clk`` was ``csr_ack`` at
+401.8 ps. With no delay outside, hold at the inputs misses by up to
+258.8 ps (``slot_desc[7]``), which the port budgets cover, because they
+count from the mean clock arrival inside the block (305.0 ps after the pin
+at SS in release 2.1).
+
+.. figures of release 3.0 follow the release run
+
+The cell area and the read-back figures of release 3.0 are not yet
+measured.
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the centre of the north edge and ``reg_clk`` beside the
-``csr_`` pins. The insertion delay from ``clk`` to every register and macro
-clock pin is at most 380 ps at SS, so that the front end's and the
-equalizer's trees can be balanced against it. Both resets are asynchronous
-to assert and are released inside the block. ``scan_mode`` must be 0 in
+``clk`` runs at 625.0 ps (1.6 GHz) and ``reg_clk`` at 10 ns, asynchronous to
+each other, and scan shift runs at 5 ns on both. ``clk`` enters at the
+centre of the north edge and ``reg_clk`` beside the ``csr_`` pins. The
+insertion delay from ``clk`` to every register and macro clock pin is at
+most 380 ps at SS (240 ps to the lanes' clock pins, 120 ps inside a lane,
+at most two gate levels), as in release 2.1, so that the front end's and
+the equalizer's trees can be balanced against it. Both resets are
+asynchronous to assert and are released inside the block, ``rst_n`` through
+a synchronizer for the block and one beside each of the west, north and
+east pin edges for its ready or valid output. ``scan_mode`` must be 0 in
 mission mode.
 
-The release layouts give these figures at SS (``make check-insertion``,
-run on each release's build, and sign-off's clock check). The mean arrival
-and the skew of 1.0 and 1.1 are release 1.0's; release 1.1 adds three sinks
-to existing leaves. The 2.1 figures come from the release run of 2.1
-(release record), whose skew is sign-off's ``clock_skew_ns``. Its mean
-arrival is that of ``make mean-arrival``: the mean clock arrival over the
-top's registers, as the mission-mode SDC's helper counts it for the port
-budgets, one corner a session, on the routed database of a build whose
-routed DEFs equal the release run's (305.0 ps and 113.2 ps at SS, 226.1 and
-83.6 ps at TT, 182.9 and 66.9 ps at FF).
+The figures below are at SS, from ``make check-insertion`` and sign-off's
+clock check. The 2.1 figures come from the release run of 2.1 (release
+record), whose skew is sign-off's ``clock_skew_ns``. Its mean arrival is
+that of ``make mean-arrival``: the mean clock arrival over the top's
+registers, as the mission-mode SDC counts it for the port budgets, one
+corner a session, on the routed database of a build whose routed DEFs equal
+the release run's (305.0 ps and 113.2 ps at SS, 226.1 and 83.6 ps at
+TT, 182.9 and 66.9 ps at FF). The port-register figure of 2.1 is that of
+its routed top timed at 625.0 ps (``runs/endpoints-3.0.rst``), set by the
+synchronizer that the per-edge ones replace. The figures of earlier
+releases are in their records.
+
+.. figures of release 3.0 follow the release run
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0
-     - release 1.1
      - release 2.1
+     - release 3.0
      - limit
    * - latest arrival at any flop or macro clock pin, flat
-     - 345.0 ps
-     - 345.5 ps
      - 353.8 ps
+     - not yet measured
      - 380 ps
    * - latest arrival at a lane's ``clk`` pin
-     - 211.3 ps
-     - 211.9 ps
      - 225.0 ps
+     - not yet measured
      - 240 ps
    * - latest arrival inside a lane, from its pin
-     - 103.7 ps
-     - 103.7 ps
      - 101.8 ps
+     - not yet measured
      - 120 ps
    * - mean arrival inside the block, ``clk`` and ``reg_clk``
-     - 299.6 ps and 119.9 ps
-     - not measured
      - 305.0 ps and 113.2 ps
+     - not yet measured
      - \-
    * - skew at the registers of ``clk``
-     - 50.1 ps
-     - 50.2 ps
      - 65.3 ps
+     - not yet measured
      - \-
+   * - port register farthest from the mean (``port_skew_ns``)
+     - 30.4 ps
+     - not yet measured
+     - 31.25 ps at SS, TT and FF
 
 The SRAM clock pins arrive ahead of the flops that drive them, by design
 (specification, clock tree), so their arrivals lie below the flops'.
-
-Release 2.2 adds, removes, resizes or moves no cell and changes no clock
-net, and its sign-off holds its clock tree to release 2.1's.
 
 Port budgets
 ------------
 
 The block leaves the budgets below to the SoC, counted from the mean clock
-arrival at the block's port registers. Every input drives one flop and every
-output comes from one (ready and valid outputs through one AND gate with
-the reset).
+arrival at the block's port registers. They are release 2.1's scaled to the
+625.0 ps period (305, 270 and 340 ps at 677.9 ps), so the neighbours keep
+their share of the cycle. Every input drives one flop and every output comes
+from one (ready and valid outputs through one AND gate with the reset of
+their pin edge). ``est_ready`` also drives, through one gate, the load
+enable of the output flops. Every register on a
+``dmrs_``, ``slot_`` or ``est_`` port path must lie within 31.25 ps of the
+mean arrival at SS, TT and FF, which ``make port-clocks`` reports on the
+final top.
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +263,13 @@ the reset).
      - budget outside the block
      - edge
    * - ``dmrs_``
-     - 305 ps
+     - 281 ps
      - west
    * - ``slot_``
-     - 270 ps
+     - 249 ps
      - north
    * - ``est_``
-     - 340 ps
+     - 313 ps
      - east
    * - ``csr_``
      - 5 ns
@@ -270,6 +277,24 @@ the reset).
    * - ``scan_``
      - none in mission mode
      - south
+
+Latency
+-------
+
+Release 3.0 changes no latency at the ports: every handshake, the reset
+behaviour and the register port's timing in cycles are those of release 2.2
+(interface specification). Inside the block the solve takes 41 cycles from a
+system's noise read request to its projection, where 2.2 took 45, and the
+evaluation's result count is ready two cycles after the slot's fit starts,
+where it took one. Neither is visible at the ports. The full slot's figure
+at three lanes must stay at most 29,700 cycles, below the block's budget of
+32,450 cycles (20.3 us at 1.6 GHz, inside the equalizer's 22 us), so that
+the power window holds the whole slot (specification, Size and lane count).
+Release 2.1 measured 29,353 cycles.
+
+.. figures of release 3.0 follow the release run
+
+The slot figure of release 3.0 is not yet measured.
 
 Power
 -----
@@ -284,15 +309,27 @@ the sign-off's supply sources written again by ``scripts/bump_sources.py``.
 The static drop inside the block is at most 2.0% of the supply at the top
 level and 1.0% inside a lane, which leaves the rest of the SoC's budget to
 the package and the SoC grid. Sign-off measured 1.25% (VDD) and 1.30% (VSS)
-at the release 2.1 top (release 2.0: 1.01% and 0.86%; release 1.1: 1.13%
-and 1.27%), with the bumps above as its sources, and 0.24% in a lane
-(release 2.0: 0.28%), on the full-load workload (53.3 mW at TT for release
-2.1, 53.7 mW for release 2.0, 86.2 mW for release 1.1). The 2.1 top's drop
-is highest beside the buffers of the SRAM clock gates, which are larger in
-2.1 (release record). The SRAMs' share rests on the
-kit's views, which charge a full access for every clock edge; from release
-2.0 each SRAM is clocked only in its read and write cycles, so the figure is an
-estimate, as is its saving.
+at the release 2.1 top, with the bumps above as its sources, and 0.24% in a
+lane, on the full-load workload (53.3 mW at TT). The 2.1 top's drop is
+highest beside the buffers of the SRAM clock gates (release record). The
+SRAMs' share rests on the kit's views, which charge a full access for every
+clock edge. Each SRAM is clocked only in its read and write cycles, so the
+figure is an estimate, as is its saving.
+
+Release 3.0's power limits keep the energy a cycle of release 2.2, so they
+scale with the clock: block power at most 65 mW at full load at TT
+(sign-off's ``power_mw``), and standard-cell power at most 31.7 mW. Release
+2.1's 31.80 mW of standard cells is 21.56 pJ a cycle, which gives 34.49 mW at
+1.6 GHz, so the standard-cell target stays open unless the 3.0 work recovers
+it, and 3.0 may exceed 2.1's energy a cycle only by the measured power of
+what it adds, reported by unit. The power runs simulate ``clk`` at the
+design's period, which the simulator's 1 ps resolution makes a 626 ps cycle,
+and the power check scales their power to 625.0 ps at the same energy a
+cycle (project checks, Power).
+
+.. figures of release 3.0 follow the release run
+
+The power, its ratios and the drop of release 3.0 are not yet measured.
 
 Spare cells
 -----------
@@ -322,14 +359,11 @@ leaf beside the group. A change that takes one wires
 its D input and its output's new loads, and needs no change to the chains.
 Every spare is fixed in place.
 
-Release 2.2 uses four spare gates of the top, ``spare_5_5_inv1`` and
-``spare_5_5_oai1`` for the pilot generator and ``spare_6_5_nand0`` and
-``spare_6_5_nand1`` for the register block, and ties one working input
-each to ``spare_5_5_tiehi`` and ``spare_6_5_tielo`` (specification, Spare
-cells). Its ``chest.spares.csv`` has two more columns, the role and the
-unit that a used spare now serves, and a used spare's tie column reads
-``-``. Every other spare keeps its ties, and the lane's spares are all
-unused.
+In release 3.0 every spare is unused. The hand-off of a metal-only change
+gives ``chest.spares.csv`` two more columns, the role and the unit that a
+used spare now serves, and a used spare's tie column reads ``-``, as
+release 2.2's did for the four spare gates that it took from the 2.1 top
+(releases document).
 
 Limits of the memories' views
 -----------------------------
@@ -352,15 +386,17 @@ The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
 Chain 15 holds the ``reg_clk`` registers and the others the ``clk``
 registers, so no chain crosses clocks. The ASAP7 scan flops have an inverting
 output, so a chain with an odd number of flops returns the complement of its
-input. Each lane contributes two chains of 404 flops, which the top joins
-into its own. In release 1.0 chains 0 to 4 hold 1,438 flops, chains 5 to
-14 hold 1,437 (lane chains counted in), and chain 15 holds 354, as the
-layout flow's chain report (``5_scan_stitch.scan_chains.txt``) gives them.
-Release 1.1 adds its three flops to chains 0 and 2 (1,439 each) and 5
-(1,438), as the ECO's chain report gives them, so a test program must take
-each release's lengths. From release 2.1 the spare flops end the chains,
-and the chain report counts them: each lane chain holds 407 or 406 flops,
-chains 0 and 7 hold 1,447 and chains 1 to 6 and 8 to 14 hold 1,448 (lane
-chains and 118 spare flops counted in), and chain 15 holds 354. Release 2.2
-uses no spare flop and keeps the 2.1 chains. Shift runs at
-200 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
+input. Each lane contributes two chains, which the top joins into its own,
+and the spare flops end the chains. The layout flow's chain report
+(``5_scan_stitch.scan_chains.txt``) gives each chain's length, and a test
+program must take the lengths of its release. In release 2.1, and 2.2,
+which uses no spare flop, each lane chain holds 407 or 406 flops, chains 0
+and 7 hold 1,447 and chains 1 to 6 and 8 to 14 hold 1,448 (lane chains and
+118 spare flops counted in), and chain 15 holds 354. Release 3.0 changes the
+flops of the solve, the dispatch and the output, so its lengths come from
+its own chain report. Shift runs at 200 MHz on both clocks with ``scan_en``
+and ``scan_mode`` at 1.
+
+.. figures of release 3.0 follow the release run
+
+The chain lengths of release 3.0 are not yet measured.

@@ -5,14 +5,12 @@ This document gives what is seen at the ports and registers of ``chest``,
 fully enough to verify the block from it. The arithmetic that links the
 DMRS stream to the estimates is in the specification.
 
-It covers releases 1.0 to 2.2. Release 1.1 reports a misplaced
-``dmrs_last`` in ``SLOT_ERROR.LAST`` and gives 0x01 in ``ID[15:8]``, where
-release 1.0 gives 0x00, and the estimates of both are the same bit for bit.
-Releases 2.0 and 2.1 do exactly what release 1.1 does. Release 2.2 takes
-``n_scid`` from descriptor bit 59, which every earlier release reserves,
-uses it in the pilot, and gives 0x02 in ``ID[15:8]``. A slot with
-``n_scid = 0`` gives the same estimates in release 2.2 as in 2.1, and
-nothing else seen at the ports or registers differs.
+It describes release 3.0, which behaves at its ports and registers exactly
+as release 2.2 does, with ``clk`` at 625.0 ps and the port budgets scaled
+to it. No latency seen at the ports changed. The releases document gives
+what earlier releases do differently: release 1.0 does not check
+``dmrs_last``, and releases before 2.2 reserve descriptor bit 59 and read
+an older function in ``ID[15:8]``.
 
 Ports
 -----
@@ -31,7 +29,7 @@ Ports
      - 1
      -
      - north
-     - main clock, 677.9 ps
+     - main clock, 625.0 ps
    * - ``rst_n``
      - in
      - 1
@@ -73,7 +71,7 @@ Ports
      - 1
      - ``clk``
      - west
-     - last element of a DMRS symbol, checked from release 1.1
+     - last element of a DMRS symbol
    * - ``slot_valid``
      - in
      - 1
@@ -178,10 +176,12 @@ Ports
      - chain outputs
 
 Every input goes straight to a flop, and every output comes from a flop (a
-ready or valid output through an AND with its domain's synchronized reset).
-The one exception is ``dmrs_last`` in release 1.0, which has no load.
-The SDC drives every input from ``BUFx2_ASAP7_75t_R`` and loads every output
-with 4 fF.
+ready or valid output through an AND with the synchronized reset of its
+pin edge). The one exception is ``est_ready``, which reaches the load
+enable of ``est_data`` and ``est_last`` through one gate, and the next
+states of ``est_valid`` and the output's skid flags (specification,
+Units). The SDC drives every input from
+``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF.
 
 Port timing
 -----------
@@ -197,13 +197,13 @@ counted from the mean clock arrival at the registers. The minimum delay is 0.
      - input and output budget
    * - ``dmrs_``
      - ``clk``
-     - 305 ps
+     - 281 ps
    * - ``slot_``
      - ``clk``
-     - 270 ps
+     - 249 ps
    * - ``est_``
      - ``clk``
-     - 340 ps
+     - 313 ps
    * - ``csr_``
      - ``reg_clk``
      - 5 ns
@@ -239,7 +239,7 @@ Slot descriptor
      - ``n_id``, scrambling identity
      - any
    * - 59
-     - ``n_scid``, release 2.2
+     - ``n_scid``
      - any
    * - 63:60
      - reserved
@@ -247,12 +247,10 @@ Slot descriptor
 
 Positions beyond ``dmrs_count`` are ignored. A descriptor with an illegal
 field, nonzero reserved bits included, is accepted and dropped: it starts no slot, takes no DMRS element and
-sets ``SLOT_ERROR.DESC``. In releases 1.0 to 2.1 bit 59 is reserved like
-bits 63:60, so a descriptor with ``n_scid = 1`` is dropped there.
+sets ``SLOT_ERROR.DESC``.
 
-``n_id`` and, in release 2.2, ``n_scid`` set the scrambling init of the
-pilots of every DMRS symbol of the slot (specification, Pilot sequence). In
-earlier releases the init takes ``n_scid = 0``.
+``n_id`` and ``n_scid`` set the scrambling init of the pilots of every DMRS
+symbol of the slot (specification, Pilot sequence).
 
 DMRS stream
 -----------
@@ -265,10 +263,10 @@ last element of each symbol, and on no other. A symbol therefore holds
 pilots share the elements through the frequency OCC.
 
 A marker on an element that is not its symbol's last, or a symbol's last
-element without one, is a protocol error. In both releases the slot is still
-ingested, fitted and evaluated by the descriptor's counts, so its estimates
-do not change. Release 1.0 ignores the error, and release 1.1 also sets
-``SLOT_ERROR.LAST``. Only accepted elements are checked. Elements outside a
+element without one, is a protocol error. The slot is still ingested,
+fitted and evaluated by the descriptor's counts, so its estimates do not
+change, and the error sets ``SLOT_ERROR.LAST``. Only accepted elements are
+checked. Elements outside a
 slot are not accepted and are not checked, and a dropped descriptor takes no
 element.
 
@@ -320,9 +318,8 @@ start once ``csr_ack`` is low.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4348_RRLL
-     - [31:16] 0x4348, [15:8] release ``RR`` (0x00 for 1.0, 0x01 for 1.1,
-       2.0 and 2.1, 0x02 for 2.2), [7:0] ``LANES``
+     - 0x4348_02LL
+     - [31:16] 0x4348, [15:8] the function, 0x02, [7:0] ``LANES``
    * - 0x0001
      - ``ERROR``
      - W1C
@@ -339,8 +336,8 @@ start once ``csr_ack`` is low.
      - ``SLOT_ERROR``
      - W1C, ``clk``
      - 0
-     - [0] ``DESC``: an illegal descriptor was dropped; [1] ``LAST``, release
-       1.1 only: an accepted DMRS element had a misplaced ``dmrs_last``
+     - [0] ``DESC``: an illegal descriptor was dropped; [1] ``LAST``: an
+       accepted DMRS element had a misplaced ``dmrs_last``
    * - 0x0020
      - ``NOISE_SCALE``
      - RW, setting
@@ -375,9 +372,8 @@ start once ``csr_ack`` is low.
      - entry ``e = (addr - 0x1000) >> 1``; an even address is bits [31:0] and
        an odd one bits [63:32]
 
-Unused bits read 0 and ignore writes, so ``SLOT_ERROR.LAST`` reads 0 in
-release 1.0. Any other address reads 0, ignores writes and is acknowledged
-normally.
+Unused bits read 0 and ignore writes. Any other address reads 0, ignores
+writes and is acknowledged normally.
 
 The bits of ``ERROR`` and ``SLOT_ERROR`` are sticky. Each is set by its
 event and cleared by a write with 1 in its position, and an event in the
@@ -476,7 +472,7 @@ Requests that meet
      - the second slot's ingest overlaps the first slot's evaluation; its fit
        waits until the first slot's last evaluation operation has issued;
        output order is slot order
-   * - two overlapped slots with different ``n_scid`` (release 2.2)
+   * - two overlapped slots with different ``n_scid``
      - each slot's pilots use its own descriptor's ``n_scid`` and ``n_id``
    * - ``est_ready`` low
      - the evaluation stops issuing so that the 16-beat FIFO never overflows;

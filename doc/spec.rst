@@ -6,7 +6,11 @@ Hodonin-CHEST estimates the uplink channel of one 100 MHz, 30 kHz carrier
 For every antenna-port pair of every allocated RB it fits a four-term basis
 expansion in time to the DMRS estimates, with the basis chosen per port by a
 Doppler class, and emits the channel at all 14 symbols of the slot. The block
-is a hard macro on ASAP7, closed at 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C.
+is a hard macro on ASAP7 with a 1.6 GHz main clock (625.0 ps) at SS, 0.63 V,
+100 C. This is release 3.0, which keeps the function of release 2.2 and
+moves it to the faster clock with the outline, pins and interfaces of
+release 2.1. Releases 1.0 to 2.2 ran at 1.475 GHz (677.9 ps), and each is
+described in the releases document.
 
 This document is the plan of record. It fixes the arithmetic bit for bit, the
 slot schedule, the memories, the internal unit boundaries, the floorplan and
@@ -28,16 +32,16 @@ Names and sizes
    * - fit lane partition
      - ``chest_lane``, hardened once and placed ``LANES`` times
    * - clocks
-     - ``clk`` (677.9 ps), ``reg_clk`` (10 ns, asynchronous)
+     - ``clk`` (625.0 ps), ``reg_clk`` (10 ns, asynchronous)
    * - resets
      - ``rst_n`` (``clk`` domain), ``reg_rst_n`` (``reg_clk`` domain), both active low
    * - modes
      - ``func`` and ``shift``
    * - sizing parameter
      - ``LANES`` in ``chest``, 3 to 8
-   * - releases
-     - 1.0; 1.1, 2.0 and 2.1 with the framing check; 2.2 with ``n_scid`` in
-       the pilot. ``ID[15:8]`` gives the function (0x00, 0x01, 0x02).
+   * - release
+     - 3.0, the function of 2.2 (framing check and ``n_scid``) at 1.6 GHz.
+       ``ID[15:8]`` gives the function, 0x02, as in 2.2.
    * - supplies
      - ``VDD``, ``VSS``
 
@@ -66,10 +70,10 @@ sequence ``c(n) = x1(n + 1600) xor x2(n + 1600)`` with
 * ``c_init = (2^17 (14 n_slot + l + 1)(2 n_id + 1) + 2 n_id + n_scid) mod 2^31``
   (TS 38.211, section 6.4.1.1.1.1)
 
-``n_scid`` is descriptor bit 59 in release 2.2 and 0 in every earlier
-release. Only the low 14 bits of the product matter, because of the factor
-2^17 and the modulus. ``2 n_id + n_scid`` stays below 2^17, so ``n_scid``
-is bit 0 of ``c_init`` and changes no other bit, and a slot with
+``n_scid`` is descriptor bit 59. Releases before 2.2 reserve that bit and take
+``n_scid = 0``. Only the low 14 bits of the product matter, because of the
+factor 2^17 and the modulus. ``2 n_id + n_scid`` stays below 2^17, so
+``n_scid`` is bit 0 of ``c_init`` and changes no other bit, and a slot with
 ``n_scid = 0`` gives exactly the estimates of release 2.1.
 
 The resource element ``e`` (0 to 5) of carrier RB ``r`` uses
@@ -257,8 +261,8 @@ A slot passes through three phases.
 
 A full slot (273 RBs, two ports, four DMRS symbols) takes about
 ``8,736 + 61,152/LANES`` cycles from its last DMRS element to its last
-estimate beat when the output is never stalled: 18,928 cycles (12.8 us) at six
-lanes, against the equalizer's budget of 32,450 cycles (22 us). The workload
+estimate beat when the output is never stalled. The block's budget is
+32,450 cycles, 20.3 us at 1.6 GHz, inside the equalizer's 22 us. The workload
 run prints the slowest slot's figure as ``FIGURE slot_cycles N``.
 
 Memories
@@ -350,7 +354,7 @@ Units
    * - ``chest``
      - top: reset synchronizers, unit clock gates, memories, lanes, output ports
    * - ``chest_ingest``
-     - port stage, Gold generator, derotation, despreading, RB averaging, noise, DMRS buffer and noise store writes, framing check (release 1.1)
+     - port stage, Gold generator, derotation, despreading, RB averaging, noise, DMRS buffer and noise store writes, framing check
    * - ``chest_gold``
      - the pilot generator with its jump
    * - ``chest_classifier``
@@ -380,12 +384,23 @@ The output packs four results into a beat and keeps complete beats in a
 16-entry FIFO. Behind the FIFO stand the output register, which drives
 ``est_valid``, ``est_data`` and ``est_last``, and a skid register. The FIFO
 pops on registered state only, into the output register while that register
-is empty or being accepted and into the skid register while it is held, so
-``est_ready`` reaches only the output register's load enable and the skid's
-valid flag. The dispatch holds 17 credits, one for each FIFO entry and one
-for the output register, and a beat's credit returns only when the beat is
-accepted at the port. A beat in the skid register has left its FIFO entry,
-so the FIFO cannot overflow.
+is empty or being accepted and into the skid register while it is held. The
+dispatch holds 17 credits, one for each FIFO entry and one for the output
+register, and a beat's credit returns only when the beat is accepted at the
+port. A beat in the skid register has left its FIFO entry, so the FIFO
+cannot overflow.
+
+``est_ready`` cannot take a register, because it decides in its own cycle
+whether the beat on the port is replaced. It reaches only the load enable of
+``est_data`` and ``est_last`` and the flops ``est_valid``, ``skid_valid``,
+``beat_absent``, ``skid_copy`` and ``ready_q``. The load enable is one gate
+from ``est_ready`` and two flops at the east pins, ``est_valid`` and
+``beat_absent``. ``beat_absent`` is set a cycle ahead to the inverse of the
+next beat's valid (the skid's flag or a pop), since the kit's flops have an
+inverted output only. ``skid_copy`` duplicates ``skid_valid`` for the FIFO's
+pop, away from the skid flag's multiplexer fanout, and the FIFO's count of
+complete beats takes a precomputed +1 or -1. An assertion checks in every
+simulation that ``beat_absent`` equals the inverse of the skid flag or a pop.
 
 Internal interfaces
 -------------------
@@ -395,9 +410,9 @@ All signals below are in the ``clk`` domain. A pulse is high for one cycle.
 Slot parameters (``slot_params``) are the decoded descriptor fields:
 ``rb_start[8:0]``, ``rb_count[8:0]``, ``port_mask[1:0]``, ``dmrs_count[2:0]``
 (1 to 4), ``dmrs_pos[15:0]`` (four 4-bit positions, ``l_j`` in bits
-``4j + 3 : 4j``), ``n_slot[4:0]``, ``n_id[15:0]`` and, in release 2.2,
-``n_scid``. The ingest passes ``n_slot``, ``n_id`` and ``n_scid`` on to the
-pilot generator.
+``4j + 3 : 4j``), ``n_slot[4:0]``, ``n_id[15:0]`` and ``n_scid``. The
+ingest passes ``n_slot``, ``n_id`` and ``n_scid`` on to the pilot
+generator.
 
 Sequencer to ingest: ``ingest_start`` (pulse), the slot parameters, held
 until ``ingest_done``, and the working thresholds ``thresh[111:0]`` (``T_i``
@@ -407,9 +422,9 @@ DMRS buffer and noise store write), ``class_valid[1:0]`` and
 ``class_value[5:0]`` (port ``p`` in bits ``3p + 2 : 3p``), valid with
 ``ingest_done``. Ingest drives the DMRS ``ready`` towards the top.
 
-Ingest to CSR target, release 1.1 only: ``last_error`` (pulse, an accepted
-element had a misplaced ``dmrs_last``). Sequencer to CSR target:
-``desc_error`` (pulse, a descriptor was dropped).
+Ingest to CSR target: ``last_error`` (pulse, an accepted element had a
+misplaced ``dmrs_last``). Sequencer to CSR target: ``desc_error`` (pulse, a
+descriptor was dropped).
 
 Sequencer to back end (solve and dispatch): ``fit_start`` (pulse), the slot
 parameters, ``bound_class[5:0]``, ``noise_scale[15:0]`` and
@@ -426,8 +441,32 @@ read of the slot, and the basis table then belongs to the dispatch.
 
 Each pivot stage handles one column of ``M`` a cycle with four multipliers,
 one for the pivot row and three for the other rows, and takes the next
-pivot's column first, so a stage adds 8 cycles. The solve takes 45 cycles
-from a system's noise read request to its projection.
+pivot's column first. Each product is registered in three parts, over 5, 5
+and 6 bits of the multiplier (the upper part signed), and the parts are
+summed with the rounding term in the stage's next pipeline step, which
+already held that sum. A stage has no output register. The saturation of
+its results is done in the cycle in which the next stage loads them, and
+after the fourth stage in the load of the projection register. The
+reciprocal registers the pivot's magnitude and leading-one position, and
+normalizes and reads the table in the following cycle. A stage adds 7
+cycles, and the solve takes 41 cycles from a system's noise read request to
+its projection (45 up to release 2.2, with 8 cycles a stage). An assertion
+holds the latency to at most 60 cycles and the projections at least 16
+cycles apart in every simulation.
+
+The fit and evaluation issue each find the bank and address of a word index
+``q`` below 4,096 (``q mod 9`` as a one-hot bank and ``q div 9``) in a
+four-cycle divider. It splits ``q`` into two 6-bit digits, ``q = 64h + l``,
+divides each digit by 9 on its own and sums the remainders. Since
+``64 = 7 x 9 + 1``, ``q div 9 = 7h + h div 9 + l div 9 + w`` and
+``q mod 9 = (h mod 9 + l mod 9) - 9w``, where ``w`` is 1 when the two
+remainders add up to 9 or more. The fit's coefficient write address is
+registered as the base address and the bank's wrap bit, and their sum is
+formed on the way to the wrapper's address flops. The evaluation's count of
+a slot's results (``total_results``, 14 times the operations of one symbol)
+is formed in two halves over the two cycles after ``fit_start``, where one
+cycle sufficed up to release 2.2, and is read only at ``eval_start``. None
+of these changes a latency at the ports.
 
 Memory read and write ports are per bank: ``en``, ``we``, ``addr`` and
 ``wdata`` in, ``rdata`` out three cycles after ``en``. A wrapper also takes
@@ -453,19 +492,16 @@ The ingest's port stage registers every accepted element, with
 ``dmrs_last`` in ``port_last`` and its own end-of-symbol flag
 ``port_symbol_end`` (from the descriptor's element count), all behind the
 ``accept`` enable. ``port_valid`` is high in the cycle after each
-acceptance. Release 1.0 reads ``port_last`` only in a simulation assertion,
-so synthesis removes it and ``dmrs_last`` has no load in the routed 1.0 top.
+acceptance.
 
-Release 1.1 registers ``port_valid & (port_last ^ port_symbol_end)``, one XOR
+The ingest registers ``port_valid & (port_last ^ port_symbol_end)``, one XOR
 of two port-stage flops, once in ``last_error`` and sends it to the CSR
 target. It is high for one cycle for each misplaced element, so elements
-misplaced back to back keep it high for as many cycles. The CSR target keeps it in the sticky flop
-``last_flag`` beside the ``DESC`` flag and returns it as bit 1 of
-``SLOT_ERROR``. A pulse sets the flop and a write of 0x11 with data bit 1
-clears it, and the pulse wins when both come in one cycle. ``rst_n`` resets
-both flops. The ``ID`` value of ``chest_csr`` carries the release in bits
-15:8 (0x00 for 1.0, 0x01 for 1.1). The assertion on ``port_last`` is
-removed, because the register bit replaces it.
+misplaced back to back keep it high for as many cycles. The CSR target
+keeps it in the sticky flop ``last_flag`` beside the ``DESC`` flag and
+returns it as bit 1 of ``SLOT_ERROR``. A pulse sets the flop and a write of
+0x11 with data bit 1 clears it, and the pulse wins when both come in one
+cycle. ``rst_n`` resets both flops.
 
 ``last_error`` loads in every cycle, and ``last_flag`` is a single flop,
 below the eight-flop groups that get a leaf gate. Both sit on ungated leaves
@@ -475,35 +511,27 @@ ingest unit clock runs during reset and for four cycles after the ingest
 goes idle, which is long after the last pulse, so ``last_error`` always
 returns to 0 before the clock stops.
 
-No timing budget changes. The compare reads two flops of the port stage
-and the pulse has a whole cycle to reach the CSR target, both inside the
-``clk`` domain. In the 1.0 placement ``port_symbol_end`` stands about 116 um
-from the DMRS pins, so the ECO places ``port_last`` near it, on the same
-leaf gate, and the wire from the pin takes the input budget. ``dmrs_last`` gains its first load, a port-stage flop like those of
-``dmrs_data``, under the same 305 ps input budget.
-
-Release 1.1 is made as a functional ECO on the routed release 1.0 top. The
-1.0 RTL, scripts and database stay as they are, and the change is kept as
-patches that the build applies to a copy of the sources. Its
-implementation on the routed database is described under "Release 1.1 ECO".
+The compare reads two flops of the port stage and the pulse has a whole
+cycle to reach the CSR target, both inside the ``clk`` domain.
+``dmrs_last`` loads one port-stage flop, as each bit of ``dmrs_data`` does,
+under the DMRS input budget. The check came in release 1.1 as a functional
+ECO on the routed 1.0 top (releases document).
 
 Scrambling identity
 -------------------
 
 A scheduler that pairs two users on one RB set gives one of them
 ``n_SCID = 1``, and that user's pilots then differ from those that a block
-with ``n_SCID = 0`` regenerates. Release 2.2 takes ``n_scid`` from
-descriptor bit 59, which releases 1.0 to 2.1 reserve, and uses it in bit 0
-of every DMRS symbol's ``c_init`` (see Pilot sequence). Bits 63:60 stay
-reserved.
+with ``n_SCID = 0`` regenerates. The block takes ``n_scid`` from descriptor
+bit 59 and uses it in bit 0 of every DMRS symbol's ``c_init`` (see Pilot
+sequence). Bits 63:60 stay reserved.
 
-In the RTL the change is small. The sequencer's reserved check reads
-``desc_q[63:60]``, and the sequencer passes ``desc_q[59]`` out as
-``ingest_n_scid`` beside ``ingest_n_id``. ``chest`` wires it to the ingest,
-which passes it to ``chest_gold`` as ``n_scid``. In its load state the
-pilot generator loads ``engine_x2 <= {product, n_id, n_scid}``, where
-release 2.1 loads a constant 0 in bit 0. The ``ID`` value of ``chest_csr``
-becomes ``{16'h4348, 8'h02, 8'(LANES)}``.
+The sequencer's reserved check reads ``desc_q[63:60]``, and the sequencer
+passes ``desc_q[59]`` out as ``ingest_n_scid`` beside ``ingest_n_id``.
+``chest`` wires it to the ingest, which passes it to ``chest_gold`` as
+``n_scid``. In its load state the pilot generator loads
+``engine_x2 <= {product, n_id, n_scid}``. The ``ID`` value of ``chest_csr``
+is ``{16'h4348, 8'h02, 8'(LANES)}``.
 
 The descriptor register ``desc_q`` loads in every cycle in which
 ``slot_ready`` is high, not only when a descriptor is accepted. It still
@@ -514,32 +542,59 @@ generator's last load for that slot. ``rst_n`` returns the generator to
 idle. Overlapped slots with different ``n_scid`` therefore each use their
 own.
 
-The new path runs from ``desc_q[59]`` to ``engine_x2[0]``, both in the
-``clk`` domain. It is a one-cycle path at 677.9 ps whose source is held for
-the whole ingest, and it is timed as a normal path with no exception. The
-lanes, the SRAMs and the register crossing are untouched.
-
-Release 2.2 is made as a metal-only ECO on the routed release 2.1 top,
-described under "Release 2.2 ECO". The main line stays release 2.1, and
-``make`` still rebuilds it exactly. ``eco/`` holds the change as patches to
-the RTL, the testbench, the model and the cases, and
-``scripts/eco_tree.py`` applies them to a copy of the sources under
-``build/eco/src``.
+The path from ``desc_q[59]`` to ``engine_x2[0]`` lies in the ``clk``
+domain, and its source is held for the whole ingest. It is timed as a
+normal one-cycle path with no exception. Release 2.2 made this change as a
+metal-only ECO on the routed 2.1 top. From release 3.0 it stands in the
+sources (releases document).
 
 Clocks, resets and scan
 -----------------------
 
-``clk`` runs at 677.9 ps in ``func`` and 5 ns in ``shift``. ``reg_clk`` runs
+``clk`` runs at 625.0 ps in ``func`` and 5 ns in ``shift``. ``reg_clk`` runs
 at 10 ns in ``func`` and 5 ns in ``shift``, asynchronous to ``clk``. Setup
 uncertainty is 20 ps and hold uncertainty 8 ps, with 5% derates early and
 late. Setup and hold are timed at SS and FF, and TT is the power corner.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain (``chest_reset_sync``). ``scan_mode`` bypasses
-the synchronizers. Every other flop has a synchronous reset or none. Every
-ready and valid output is the AND of its flop with its domain's synchronized
-reset, so it drops in the cycle that the reset asserts. The synchronized
-reset is ORed into every clock gate's enable.
+The front end and the equalizer move to the 1.6 GHz clock with the block and
+keep their share of the cycle, so the port budgets of the ``clk``
+interfaces scale with the period: DMRS 281 ps, estimates 313 ps and
+descriptor 249 ps, where 677.9 ps gave 305, 340 and 270 ps. The register
+port keeps 5 ns. The bounds from ``rst_n`` to the ready and valid outputs
+and between ``clk`` and ``reg_clk`` are one 625.0 ps cycle. The budgets
+count from the mean clock arrival at the block's registers, so every
+register on a ``dmrs_``, ``slot_`` or ``est_`` port path must lie within
+31.25 ps (5% of the period) of that mean at SS, TT and FF. The neighbours'
+trees stay as they are, so the insertion limits stay at 380 ps to every flop
+and macro clock pin, 240 ps to the lanes' clock pins and 120 ps inside a
+lane, with at most two gate levels. The power limits keep the energy a
+cycle of release 2.2: block power at most 65 mW (60 mW x 1.6 / 1.475) and
+standard-cell power at most 31.7 mW (29.2 mW x 1.6 / 1.475), both at full
+load at TT.
+
+Each reset is asserted asynchronously and released through two-flop
+synchronizers in its own domain (``chest_reset_sync``). ``scan_mode``
+bypasses the synchronizers. Every other flop has a synchronous reset or
+none. ``reg_rst_n`` has one synchronizer, which resets the ``reg_clk``
+registers and gates ``csr_ack``. ``rst_n`` has four. ``u_reset_sync``
+resets every ``clk`` register, and each pin edge has a synchronizer of its
+own, placed beside its pins, for the gate on its ready or valid output:
+``u_west_reset_sync`` for ``dmrs_ready``, ``u_north_reset_sync`` for
+``slot_ready`` and ``u_east_reset_sync`` for ``est_valid``. Each of these
+outputs is the AND of its flop with its edge's synchronized reset, so it
+drops in the cycle that ``rst_n`` asserts. One synchronizer for all three
+edges left too little of the 625.0 ps cycle after its clock arrival and
+output (design review DR38). The edge synchronizers may release a cycle
+apart from ``u_reset_sync``, which is harmless because no port flop rises
+before the settings are resent after the reset. All four are listed as
+reset crossings in the sign-off configuration, and none takes its clock
+early. The synchronized reset is ORed into every clock gate's enable.
+
+The path from ``reg_rst_n`` to ``slot_ready`` keeps exactly four ``clk``
+registers: the two flops that synchronize the ``reg_clk`` side's reset
+state, ``settings_valid`` and the ``slot_ready`` flop. ``slot_ready`` is
+therefore low by the fourth ``clk`` edge after ``reg_rst_n`` asserts, and a
+further register on that path would miss the interface's bound.
 
 Full scan uses 16 chains at the top. The ``reg_clk`` flops form a chain of
 their own, and each lane carries two chains that the top joins into its own.
@@ -547,18 +602,17 @@ Scan flops are ASAP7 SDFH cells, which have QN only, so the chains invert.
 Synchronizer flops are not scanned. The scan ports stand in the RTL with the
 outputs tied low, and the layout flow inserts the chains.
 
-The longest chain sets the tester's shift time, so the 15 ``clk`` chains,
-each lane chain counted with its own length (404 flops, 406 and 407 with
-the lane's spare flops from release 2.1), must stay within 5%
-of their mean length. The flow cuts the chains by location and moves a lane
-chain that would carry a chain past its share to the start of the next one,
-which keeps them within one flop of each other. After the clock tree is
-built, and again on global routes, the members of each chain are ordered by
-falling clock arrival at FF in 5 ps steps, and by location within a step. A
-shift path then ends at a flop clocked at most 5 ps after its own, which its
-clock-to-output (about 35 ps at FF) covers against the SI hold time, the
-8 ps uncertainty and the derates, so the chains need almost no hold
-buffers. A lane chain keeps its place.
+The longest chain sets the tester's shift time, so the 15 ``clk`` chains, each
+lane chain counted with its own length (in release 2.1, 406 and 407 flops with
+the lane's spare flops), must stay within 5% of their mean length. The flow
+cuts the chains by location and moves a lane chain that would carry a chain
+past its share to the start of the next one, which keeps them within one flop
+of each other. After the clock tree is built, and again on global routes, the
+members of each chain are ordered by falling clock arrival at FF in 5 ps
+steps, and by location within a step. A shift path then ends at a flop clocked
+at most 5 ps after its own, which its clock-to-output (about 35 ps at FF)
+covers against the SI hold time, the 8 ps uncertainty and the derates, so the
+chains need almost no hold buffers. A lane chain keeps its place.
 
 Clock gating has at most two levels on any path. A unit gate near the root
 stops each unit, each SRAM bank group and each lane while it is idle, and
@@ -623,8 +677,21 @@ Placement raised the top's own logic to 74,526 cells and a lane to 4,907.
 The placed count of both levels is therefore about 74,500 + 4,900 x LANES,
 which comes nearest 85,000 at ``LANES = 3`` (about 89,200). No unit was
 reduced to reach a count. At three lanes a full slot takes about
-``8,736 + 61,152/3 = 29,120`` cycles after its last DMRS element (19.7 us),
-inside the equalizer's 32,450 cycles, and the workload run measures 29,353.
+``8,736 + 61,152/3 = 29,120`` cycles after its last DMRS element (18.2 us
+at 1.6 GHz), inside the 32,450 cycles of the budget, and the workload run
+measured 29,353 in release 2.1.
+
+The testbench's power window (verification document, Power windows) is
+``6,552 + 29,120 + 600 = 36,272`` cycles at three lanes from the slot's
+first DMRS element, and a full slot's 6,552 elements take the first 6,552
+of them. The window therefore holds the slot's last beat only while the
+slot figure stays at most 29,720 cycles, and the figure is held to 29,700.
+Every unit may take more cycles only where this and the throughput figures
+hold.
+
+.. figures of release 3.0 follow the release run
+
+Release 3.0's slot figure is not yet measured.
 
 Floorplan
 ---------
@@ -632,9 +699,23 @@ Floorplan
 The outline is 2:1 at 62% starting utilization, taken as the standard cells
 of both levels (scan flops counted) plus the 20 SRAMs (26,344 um2) over the
 top's core. At three lanes that gives a core of 362.88 x 181.44 um inside a
-2.16 um margin (die 367.20 x 185.76 um), and the floorplan check measures
-62.2%. The core height and the lane rows step in eight rows, so that every
-SRAM stands flush with the north or south core edge on the M4 track grid.
+2.16 um margin (die 367.20 x 185.76 um), and the floorplan check measured
+62.2% in release 2.1. The core height and the lane rows step in eight rows,
+so that every SRAM stands flush with the north or south core edge on the M4
+track grid.
+
+Release 3.0 keeps this outline. The floorplan check allows 62% +- 1.5%, and
+its upper edge of 63.5% leaves about 850 um2 of synthesized cell area for
+the additions of both levels, the lane's counted three times, so added area
+is budgeted by unit from the area table of the endpoint record
+(``runs/endpoints-3.0.rst``). The first 3.0 layout, before any RTL change,
+measured 62.5%. A netlist beyond the window would need the outline derived
+again at 62% and 2:1, and 3.0 would then no longer drop into a 2.1
+floorplan.
+
+.. figures of release 3.0 follow the release run
+
+The utilization of the release 3.0 netlist is not yet measured.
 
 Data flows west to east. From the west edge the regions are the ingest with
 the DMRS pins, the five DMRS buffer columns with the noise store, the solve,
@@ -658,6 +739,18 @@ Clock tree
 and gates with a double-width, double-spacing rule on its trunk. The flow
 bounds skew at 40 ps at the top and 20 ps in a lane.
 
+No register takes its clock early. Before the per-edge synchronizers, the
+flops of the single reset synchronizer took theirs one tree level early, for
+the ready and valid outputs' budget. That made the synchronizer a port
+register about 31 ps before the mean arrival, which alone set the
+port-register figure (30.4 ps of 31.25 on the routed 2.1 top timed at 625.0
+ps, and 35.2 ps on the first 3.0 layout). The per-edge synchronizers beside
+the pins replace it on the port paths. The tree stage's estimates put the port
+registers of the first 3.0 layout 15 to 65 ps after the mean, where the routed
+stage put them 20 ps before to 5 ps after, so the port registers are judged on
+the routed layout (``make port-clocks``) and by sign-off's clocks check, and
+are not moved on the tree stage's estimate (``runs/endpoints-3.0.rst``).
+
 The SRAMs need 50 ps of setup and of hold at every corner (their single
 typical view), so each SRAM clock pin is scheduled ahead of the flops that
 drive its inputs. With ``L`` the advance of the SRAM clock over a driving
@@ -667,8 +760,8 @@ clock-to-output (35 to 38 ps for SDFH at FF), ``t_d`` the wire and any
 gate to the pin, and ``t_u`` the two clock paths after their common point.
 For a target of 10 ps of hold slack, ``L`` is about 30 to 45 ps at FF, which
 is 50 to 70 ps at SS. Setup into the SRAM at SS then keeps
-``677.9 - 50 - 20 - L_SS - 1.05 (t_cq + t_d)``, over 400 ps for a flop
-next to the macro. Paths out of the SRAM gain ``L``, and their hold keeps
+``625.0 - 50 - 20 - L_SS - 1.05 (t_cq + t_d)``, which the flow holds to at
+least 100 ps (below). Paths out of the SRAM gain ``L``, and their hold keeps
 ``0.9 x 218 ps - L`` of the SRAM's clock-to-output less the flop's hold
 and uncertainty, over 100 ps.
 
@@ -807,127 +900,21 @@ own. The floorplan check counts each group's cells by type on the placed
 and on the final database, and the hand-off lists every spare cell with
 its master, location, tile and tie cell.
 
-Release 2.2 uses four spare gates of the top, two in the group beside the
-pilot generator and two in the group beside the CSR block, and no spare
-flop, so the chains are those of release 2.1.
+In release 3.0 every spare is unused. Release 2.2 used four spare gates of
+the 2.1 top (releases document).
 
-.. list-table::
-   :header-rows: 1
+Metal-only changes
+------------------
 
-   * - spare
-     - cell
-     - role in release 2.2
-     - unit
-   * - ``spare_5_5_inv1``
-     - INVx2
-     - ``x2_old_n``, the inverted 2.1 next state of ``engine_x2[0]``
-     - ``u_ingest.u_gold``
-   * - ``spare_5_5_oai1``
-     - OAI22x1
-     - ``x2_load``, the new next state of ``engine_x2[0]``
-     - ``u_ingest.u_gold``
-   * - ``spare_6_5_nand0``
-     - NAND2x1
-     - ``id_select_n``, the ``ID`` select of a read
-     - ``u_csr``
-   * - ``spare_6_5_nand1``
-     - NAND2x1
-     - ``rdata9_next``, the next state of ``csr_rdata[9]``
-     - ``u_csr``
-
-Two working inputs move onto tie cells: the reserved check's input for
-bit 59 to ``spare_5_5_tiehi`` and the ``ID`` term of read-data bit 8 to
-``spare_6_5_tielo``. The remaining inputs of the used gates that the
-change leaves constant stay on their group's tie nets. The project's checks
-take the used spares from the ECO stage's list: the floorplan check exempts
-them from the tie rule, the hand-off lists each with its role, and the
-power report by unit books each to the unit that it serves. Every other
-spare keeps its ties.
-
-Release 1.1 ECO
----------------
-
-Release 1.0 holds no spare cells, so release 1.1 is an all-layer functional
-ECO on the routed 1.0 top database. The patched copy of the sources is
-synthesized with the 1.0 settings and views. Synthesis does not map
-unchanged logic to the same cells when a distant part changes (the patched
-netlist differs from 1.0's in most cell counts and keeps one register that
-1.0 merged), so the changed registers are found on the RTL instead. Both
-RTL trees are elaborated to single-bit gates, and a register bit is changed
-when the structure of its next-state logic, followed back to registers,
-ports, macros and constants, differs, or when it is new. For this patch
-that gives the three new flops (``u_ingest.port_last``,
-``u_ingest.last_error``, ``u_csr_target.last_flag``) and two changed ones:
-``u_csr_target.cross_read_data[1]``, which returns ``SLOT_ERROR``, and
-``u_csr.csr_rdata[8]``, whose next state holds the ``ID`` value.
-
-The ECO stage then works on the routed 1.0 database with every 1.0 cell
-locked.
-
-* The data cone of each changed or new register is copied cell for cell
-  from the patched netlist, back to registers, ports and macros, whose 1.0
-  nets it reads. Buffers in a cone are left out. Register names match, and
-  the new flops take their scan twins.
-* ``dmrs_last`` gets a port buffer at its pin, as the flow buffers every
-  input.
-* The old data cones of the changed registers lose their loads, and every
-  gate left without a load goes, back through the cone.
-* New cells start at the mean of the cells that they connect to and are
-  legalized into free sites. A new load on a 1.0 signal takes the copy of
-  the same polarity in that signal's buffer tree whose driver is nearest.
-  Where that driver is more than 15 um away, a buffer beside it takes the
-  new loads, so that no 1.0 path sees a long wire. The reset synchronizer's
-  output, which drives one gate in 1.0 and sets the timing of
-  ``est_valid`` and ``dmrs_ready``, lost 53 ps without it.
-* Each new flop hangs on the nearest leaf of the clock or gate that the
-  patched netlist gives it, found through the registers that share its
-  clock net there, and the stage stops if a leaf or a changed register's
-  own leaf comes from another gate.
-* Each new flop joins the ``clk`` chain of the nearest scanned register,
-  right after it, and takes its scan enable.
-* Hold is repaired in both modes over every end at the global-route margin
-  (3 ps), with buffers only, since the new loads on leaves and scan nets
-  move 1.0 paths. The stage stops if any 1.0 cell moved, changed or went
-  beyond the swept gates.
-* The nets of new cells and the nets that gained or lost pins lose their
-  wires and are routed again incrementally, and the stage fills, extracts
-  and writes the database, netlist and parasitics.
-
-The lanes and the SRAMs are untouched, and the lanes' 1.0 views serve the
-ECO. A metal-only change is not possible, because release 1.0 has no spare
-cells and the change needs three flops and over a hundred gates, so every
-layer from the cells up changes where new cells stand. The ECO record in
-``runs/`` lists the changed layers, the bounds on the added, removed and
-rerouted figures that it derives from the patch, and the timing before and
-after.
-
-Release 2.2 ECO
----------------
-
-Release 2.1 is the base for the masks, so release 2.2 changes only the
-metal and via layers of the routed 2.1 top, through its spare cells. In the
-2.1 netlist the RTL change of "Scrambling identity" comes to three edits,
-which ``eco/n_scid.gates`` gives as a gate-level patch:
-
-* The reserved check's AND5 input that reads ``~desc_q[59]`` is tied high,
-  so the check reads bits 63:60.
-* The next state of ``engine_x2[0]`` becomes its 2.1 next state ORed with
-  ``engine_state[1] & desc_q[59]``, from an inverter and an OAI22 that take
-  the 2.1 next-state net, the buffered ``~engine_state[1]`` and
-  ``~desc_q[59]``. In the load state, where the register loaded 0, it now
-  loads ``n_scid``.
-* The ``ID`` select moves from read-data bit 8 to bit 9. The ``ID`` term of
-  ``csr_rdata[8]`` is tied low, and two NAND2 gates give
-  ``csr_rdata[9]`` the term ``id & read`` beside its data term.
-
-In the routed 2.1 top the pilot generator (``u_ingest.u_gold``) stands
-beside the sequencer under the north pins, next to ``desc_q[59]``, so the
-edits of the slot path take tile 5_5's group and those of the ``ID`` tile
-6_5's, and no changed net crosses an SRAM column.
-
-The stage ``flow/11_metal.tcl`` (``make metal``) applies the patch to a copy
-of the routed top, ``build/chest/10_eco``, and writes
-``build/metal/chest/11_metal.*``.
+A logic change after release can be made in the metal and via layers alone,
+through the spare cells, so that a wafer started with the base layers takes
+it from new masks of the changed layers. The change is written as a
+gate-level patch, and the stage ``flow/11_metal.tcl`` (``make metal`` with
+``METAL_PATCH`` naming the patch) applies it to a copy of the final top
+database under ``build/metal/``. The main line names no patch, and the
+stage stops until one is named. Release 2.2 was made so on the routed 2.1
+top, and its patch, its patched sources and its sign-off configuration
+stay at its commit (releases document).
 
 * Each point of the patch is found by walking from a register's pin, found
   by its RTL name, through the cells that drive or load each net. Every
@@ -944,45 +931,46 @@ of the routed top, ``build/chest/10_eco``, and writes
   guides lie on M2 to M5, so the wires and vias above stay as made. The
   detailed router keeps the flow's layers (M2 to M7), because with a lower
   top layer it routes again every net that has a wire above it (about
-  7,700 at the top).
+  7,700 at the 2.1 top).
 * No cell, filler or tap is added, removed, resized or moved, and the stage
   stops if one is. It writes the used spares with their roles and units
-  (``11_metal.spares_used.txt``) for the checks and the hand-off, and times
-  the changed paths on new parasitics.
+  (``11_metal.spares_used.txt``) and times the changed paths on new
+  parasitics.
 
-The change routes 15 nets again: the four new nets, the seven nets at the
-patch's points (``~desc_q[59]``, the 2.1 next state of ``engine_x2[0]``,
-the buffered ``~engine_state[1]`` and the four nets of the ``ID`` decode)
-and the tie nets of groups 5_5 and 6_5. ``make metal-compare`` compares the
-routed DEFs of 2.1 and 2.2, lists the changed nets, their lengths and
-layers and the used spares, and fails if a cell differs or a changed net
-has a wire or via on M6 to M9. ``make metal-equiv`` proves the changed top
-equal to the patched RTL.
-
-The ECO has its own sign-off configuration, ``signoff/chest_metal.toml``,
-which includes the locked top limits and the bump file unchanged. Its
-design is the patched copy of the sources, and its ``files.synth`` is the
-patched RTL synthesized with the 2.1 settings (``make eco-synth``), so that
-equivalence compares the routed ECO netlist with an independent synthesis
-of the new function. Its ``[frozen]`` table starts from
-``build/chest/10_eco.def`` and keeps ``base_layers``, ``ports``, ``pins``,
-``pin_order``, ``outline``, ``clock_tree`` and the layers M6 to M9 with
-their vias. Its own targets are goals on the frozen figures: no cell added,
-removed, resized or moved, and at most 15 nets rerouted, every net that
-gains or loses a pin in the patch. Its figures are recorded with
-``--record`` and ``--only`` before its first whole run, because ``record``
-fails a configuration without a row. Every 2.1 target applies to the ECO
-top under the same limits, and the project's checks run on it as on 2.1.
-The lane keeps its 2.1 sign-off, and ``make signoff`` runs sign-off on the
-lane, the 2.1 top and the 2.2 ECO top.
+The project's checks take the used spares from that list: the floorplan
+check exempts them from the tie rule, the hand-off lists each with its role,
+and the power report by unit books each to the unit that it serves.
+``make metal-compare`` lists the changed nets, their lengths and layers and
+the used spares against the start, and fails if a cell differs or a changed
+net has a wire or via on M6 to M9. ``make metal-equiv`` proves the changed
+top equal to the patched RTL, which the patches of ``eco/`` give on a copy
+of the sources. A change signs off with a configuration of its own that
+includes the locked limits, synthesizes the patched RTL independently for
+equivalence, and freezes the base layers, ports, pins, outline, clock tree
+and the layers above the change in a ``[frozen]`` table, as release 2.2's
+did.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``46ea0a6``. A later change to the RTL needs a reason from a report, a
-review or a failing test, and its commit message names that reason. One
-change has landed since: the output skid register (commit ``cc496fa``), for
-the path from ``est_ready`` in the routed top's timing report. The release
-1.1 framing check leaves the frozen sources unchanged, because it is made as
-a functional ECO, and so does the release 2.2 ``n_scid``, which is made as a
-metal-only ECO with its RTL change as a patch in ``eco/``.
+The RTL was frozen for release 1.0 as of commit ``46ea0a6``. Every later
+change needs a reason from a report, a review or a failing test, and its
+commit message names it, as the output skid register of ``cc496fa`` names
+the path from ``est_ready`` in the routed top's timing report. Release 3.0
+changes the RTL for the 1.6 GHz clock, each change with its reason from the
+table of endpoints that fail at 625.0 ps on the routed 2.1 layouts
+(``runs/endpoints-3.0.rst``) or from a design review row:
+
+* ``a079a7a``, the dispatch's dividers, coefficient address and result
+  count;
+* ``1f2a78d``, the output's load enable and the per-edge reset
+  synchronizers (design review DR38);
+* ``fd35967``, the solve's products, stage registers and reciprocal.
+
+The lane takes no RTL change, because synthesized at 625.0 ps it meets
+timing. The RTL freeze of release 3.0 is declared in the run records before
+the first full routed run.
+
+.. figures of release 3.0 follow the release run
+
+The freeze of release 3.0 is not yet declared.

@@ -9,11 +9,18 @@ from the interface specification and the specification, not from the RTL.
 
 Each run is selected by ``+test=NAME``. ``+case=NAME`` replaces the run's
 default case and ``+seed=N`` seeds the random stalls. ``+period_ns`` sets the
-``clk`` period (677.9 ps in every sign-off run) and ``reg_clk`` runs at 10 ns.
-A run ends with ``BENCH PASS`` only when every check passed and every expected
-beat arrived; the first failed check prints ``BENCH FAIL`` with the time, the
-slot, the beat and the expected and seen values, and stops the run.
-``+keep_going`` prints every failure and carries on, for diagnosis only.
+``clk`` period and ``reg_clk`` runs at 10 ns. The bench's own default is
+677.9 ps, the period of releases 1.0 to 2.2, and every run of sign-off and
+of the project's checks gives the design's period, 625.0 ps. The
+simulator's 1 ps resolution rounds the 312.5 ps half period up, so
+``clk`` runs a 626 ps cycle. The project's checks therefore pass 0.626 ns,
+so that the bench's own times agree with its clock edges.
+
+A run ends with ``BENCH PASS`` only when every check passed and every
+expected beat arrived; the first failed check prints ``BENCH FAIL`` with the
+time, the slot, the beat and the expected and seen values, and stops the
+run. ``+keep_going`` prints every failure and carries on, for diagnosis
+only.
 
 Checks in every run
 -------------------
@@ -41,16 +48,18 @@ These checks run at the ports throughout, whatever the run.
    * - resets
      - ``dmrs_ready``, ``slot_ready`` and ``est_valid`` are low 1 ps after
        ``rst_n`` falls and at every ``clk`` edge while it is low; ``csr_ack``
-       likewise for ``reg_rst_n``; ``slot_ready`` is low at every ``clk`` edge
-       while ``reg_rst_n`` is low, because the settings are not valid
+       likewise for ``reg_rst_n``; ``slot_ready`` is low by the fourth ``clk``
+       edge after ``reg_rst_n`` asserts and while it stays low, because the
+       settings are not valid
    * - watchdog
      - a run fails after 60,000 ``clk`` cycles without a transfer while a slot
        is pending, and after a limit scaled to the case's size
 
 Before the first slot every run applies the power-up reset, reads ``ID``
-(0x4348 and the release in the upper bytes, ``LANES`` from 3 to 8), writes ``setup.hex`` and checks that ``ERROR`` is 0
-and ``SLOT_STATUS`` reads 4. The bench also checks each case against the
-descriptor fields: the element and beat counts, and the ``last`` markers.
+(0x4348_02LL, with ``LANES`` from 3 to 8 in the low byte), writes
+``setup.hex`` and checks that ``ERROR`` is 0 and ``SLOT_STATUS`` reads 4. The
+bench also checks each case against the descriptor fields: the element and
+beat counts, and the ``last`` markers.
 
 Runs
 ----
@@ -159,83 +168,50 @@ Runs
        case then runs and is checked.
      - R12, R16
 
-The release 1.0 sign-off plusargs are ``+test=workload``, ``+test=partial``,
-``+test=idle``, ``+test=overlap``, ``+test=small``, ``+test=stalls +seed=1``,
-``+test=stalls +seed=2 +case=workload``, ``+test=settings``,
-``+test=traffic``, ``+test=reset_clk``, ``+test=reset_reg`` and
-``+test=reset_both``. Together they take about 3 s of processor time at RTL.
+Sign-off runs the bench twelve times, the most that it allows, each within
+its 40 s budget:
 
-Release 1.1
------------
+* ``+test=workload``, ``+test=partial``, ``+test=idle``, ``+test=overlap``,
+  ``+test=small``
+* ``+test=stalls +seed=1``, ``+test=stalls +seed=2 +case=workload``
+* ``+test=settings``, ``+test=traffic``
+* ``+test=reset_clk,reset_reg``, ``+test=reset_both``, ``+test=framing``
 
-Release 1.1 reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST`` and reads
-0x01 in ``ID`` [15:8]. Its testbench, which now stands in the sources and is
-locked, is the release 1.0 testbench with these additions, and every release
-1.0 test runs in it unchanged:
+``+test=`` may name several tests separated by commas. They run one after
+another, each from its own power-up reset with its own case and its own
+watchdog limit, so each makes the checks of a run of its own. This lets
+``reset_clk`` and ``reset_reg`` share a run. At release 1.1 the twelve runs
+took about 5 s of wall-clock time together.
 
-* ``ID`` must read 0x4348_01LL.
+The bench is locked as release 2.2's, together with its gate check, its
+SRAM model and its cases, and release 3.0 runs it unchanged. Beyond the
+data ports it fixes a few counts that the design must keep:
+
+* ``slot_ready`` low by the fourth ``clk`` edge after ``reg_rst_n`` asserts,
+  which the four registers of that path use up (specification, Clocks,
+  resets and scan);
+* every unit gate closed within 16 cycles of its unit's last work (see
+  Clock gates while idle);
+* ``SLOT_ERROR.DESC`` set within 32 cycles of a dropped descriptor's
+  acceptance;
+* ``SLOT_STATUS`` phase bits read only more than 100 cycles from a phase
+  change;
+* the power window (see Power windows), the slot budget of 32,450 cycles and
+  the no-progress watchdog.
+
+Misplaced markers
+-----------------
+
+The block reports a misplaced ``dmrs_last`` in ``SLOT_ERROR.LAST``, which
+release 1.1 added. The bench checks it in every run and in a run of its
+own:
+
 * At the end of every test, once its last slot has left, ``SLOT_ERROR.LAST``
   must read 0, because every marker in the cases is in place. A set bit
   fails the run with ``SLOT_ERROR.LAST set at the end of test NAME``. In the
   ``stalls`` runs the idle inputs carry random markers, which must not set it.
-* ``+test=`` may name several tests separated by commas. They run one after
-  another, each from its own power-up reset with its own case and its own
-  watchdog limit, so each makes the checks of a run of its own.
 * ``+test=framing`` drives misplaced markers. ``+case=`` does not change its
   cases.
-
-Release 1.1 removes the ingest's simulation assertion on the marker. The
-register checks of ``framing`` replace it.
-
-The sign-off bench allows twelve runs, so ``reset_clk`` and ``reset_reg``
-share one run and ``framing`` takes the freed place. The release 1.1
-plusargs are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - plusargs
-     - Verilator
-     - simulator
-   * - ``+test=workload``
-     - 0.55 s
-     - 0.96 s
-   * - ``+test=partial``
-     - 0.30 s
-     - 0.34 s
-   * - ``+test=idle``
-     - 0.47 s
-     - 0.29 s
-   * - ``+test=overlap``
-     - 0.19 s
-     - 0.23 s
-   * - ``+test=small``
-     - 0.20 s
-     - 0.30 s
-   * - ``+test=stalls +seed=1``
-     - 0.16 s
-     - 0.20 s
-   * - ``+test=stalls +seed=2 +case=workload``
-     - 1.04 s
-     - 0.67 s
-   * - ``+test=settings``
-     - 0.21 s
-     - 0.19 s
-   * - ``+test=traffic``
-     - 0.54 s
-     - 0.50 s
-   * - ``+test=reset_clk,reset_reg``
-     - 0.45 s
-     - 0.53 s
-   * - ``+test=reset_both``
-     - 0.66 s
-     - 0.42 s
-   * - ``+test=framing``
-     - 0.49 s
-     - 0.44 s
-
-The times are wall-clock times of one run on the patched RTL, the Verilator
-build aside (about 50 s). Together the runs take about 5 s in either.
 
 The framing run
 ~~~~~~~~~~~~~~~
@@ -317,11 +293,12 @@ leave ``LAST`` at 0, 1 and 1. The first shows that the window was hit, since
 a clear one cycle after the error removes it, and the second is the case
 itself. The run fails if no read shows the error or every read does. The
 method takes a write and a read of ``SLOT_ERROR`` to pass the crossing
-alike. On the patched RTL reads show an error accepted up to 31 cycles after
-the request, and the clears at 31, 32 and 33 cycles leave 0, 1 and 1.
+alike. On the release 1.1 RTL reads show an error accepted up to 31 cycles
+after the request, and the clears at 31, 32 and 33 cycles leave 0, 1 and
+1.
 
 The framing run was seen to fail on the release 1.0 RTL and on hand mutants
-of the release 1.1 logic, each applied to a copy of the patched RTL:
+of its logic, each applied to a copy of the release 1.1 RTL:
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +327,8 @@ of the release 1.1 logic, each applied to a copy of the patched RTL:
    * - ``ID`` release byte 0x00
      - ``ID`` reads 0x4348_0003
 
-Sign-off's mutant draw over the patched RTL gave 27 of 30 and 18 of 20 in
-control, the same survivors as release 1.0, and none of its mutants fell in
+Sign-off's mutant draw over the release 1.1 RTL gave 27 of 30 and 18 of 20
+in control, the same survivors as release 1.0, and none of its mutants fell in
 the new logic, since the draw follows each expression's own text. The
 thirteen mutants of ``checks/framing_mutants.tsv`` therefore cover the new
 logic as a check of the project (``make framing-mutants``). Each is one change of a kind
@@ -375,37 +352,31 @@ abandons (design review R26), whose outcome the interface leaves open, and
 the marker on every element of the 273 RB slot, which ``framing`` applies to
 slots of 1, 4 and 6 RBs only.
 
-Release 2.2
------------
+Scrambling identity
+-------------------
 
-Release 2.2 takes ``n_scid`` from descriptor bit 59 into bit 0 of every
-DMRS symbol's ``c_init``, keeps bits 63:60 reserved and reads 0x02 in
-``ID[15:8]``. Its testbench is the release 2.1 testbench as
-``eco/tb.patch`` changes it, with the reference model and the cases changed
-by ``eco/model.patch`` and ``eco/cases.patch``. The build applies the
-patches to the copy of the sources under ``build/eco/src``, and the main
-line's testbench stays release 2.1's. Every 2.1 run and check stays in the
-patched bench, with these changes:
+Descriptor bit 59 is ``n_scid`` and enters bit 0 of every DMRS symbol's
+``c_init``, bits 63:60 stay reserved and ``ID[15:8]`` reads 0x02. The bench
+took these checks with release 2.2 and keeps them:
 
 * ``ID`` must read 0x4348_02LL. ``+release=RR`` sets the expected
   ``ID[15:8]`` instead, so that the bench runs on to its first functional
-  difference. Only the fault runs below use it.
+  difference on an older design.
 * The check of each case at load time takes bits 63:60 as the reserved
   field, so a slot with bit 59 set may carry elements and beats.
-* The bench reads the cases beside its own file, so that the patched copy,
-  run from the repository's root, reads the patched cases.
+* The bench reads the cases beside its own file.
 * ``overlap`` also fails unless some slot starts its ingest during the
   evaluation of a slot with the other ``n_scid``.
 * A failure names the slot with its ``n_scid``, and the no-progress failure
   names the oldest waiting slot with its elements and beats taken. The end
   of a run prints how many beats of ``n_scid = 1`` slots it compared.
 
-The bench already has twelve runs, the most that sign-off allows, so the
-new slots are appended to the cases ``small`` and ``overlap``, and slot 18
-of ``small``, which set bit 59 alone, sets bit 60 instead
-(0x102000EE14BC080A) and keeps its index. Every legal slot's beats are
-checked bit for bit against the patched model, and after every illegal
-descriptor ``SLOT_ERROR.DESC`` is checked as in ``small``.
+The bench has twelve runs, the most that sign-off allows, so the
+``n_scid`` slots are appended to the cases ``small`` and ``overlap``, and
+slot 18 of ``small`` sets bit 60 (0x102000EE14BC080A), where the 2.1 case
+set bit 59. Every legal slot's beats are checked bit for bit against the
+model, and after every illegal descriptor ``SLOT_ERROR.DESC`` is checked as
+in ``small``.
 
 .. list-table::
    :header-rows: 1
@@ -448,51 +419,37 @@ descriptor ``SLOT_ERROR.DESC`` is checked as in ``small``.
        back to back
      - estimates
 
-``make eco-bench`` runs the model's own tests and the regeneration check of
-the patched cases, then every run of the patched design file on the patched
-RTL, each within the bench's time. It fails unless some run compares a beat
-of an ``n_scid = 1`` slot. All twelve runs pass, with 1,484 beats of
-``n_scid = 1`` slots compared.
+``make bench-faults`` runs the bench against each deliberate fault of the
+RTL in ``tests/faults/``, applied to a copy of ``rtl/``, at the design's
+``clk`` period, and each run must fail first at the slot that shows the
+fault. The one fault, ``scid_ignored.patch``, accepts bit 59 but leaves bit
+0 of ``c_init`` at 0, and ``small`` and ``overlap`` must each fail at a wrong
+beat of an ``n_scid = 1`` slot. At commit ``f52840e`` they failed at
+slot 23 of ``small`` and slot 3 of ``overlap``. ``make ci`` and ``make
+signoff`` run it.
 
-``make eco-bench-faults`` runs ``small`` and ``overlap`` of the patched bench
-on the release 2.1 RTL (with ``+release=01``) and on the fault
-``eco/faults/scid_ignored.patch``, which accepts bit 59 but leaves bit 0 of
-``c_init`` at 0. Each run must fail first at an ``n_scid = 1`` slot, and on
-the fault at a wrong beat.
-
-.. list-table::
-   :header-rows: 1
-
-   * - design
-     - first failure in ``small``
-     - first failure in ``overlap``
-   * - release 2.1 RTL
-     - no progress at slot 23 (``n_scid`` 1)
-     - slot 3 (``n_scid`` 1), beat 0 wrong
-   * - ``n_scid`` accepted, bit 0 of ``c_init`` left at 0
-     - slot 23, beat 0 wrong
-     - slot 3, beat 0 wrong
-
-Sign-off of the ECO (``signoff/chest_metal.toml``) runs the patched bench,
-its mutants and coverage on the patched RTL and its gate-level simulation on
-the routed ECO netlist.
-
-On the release 2.1 RTL, ``small`` fails only through the 60,000-cycle
-no-progress watchdog, because the bench never reads ``SLOT_ERROR.DESC``
-after a legal descriptor. A design that drops an ``n_scid = 1`` slot
-therefore shows as a stalled run, not as a ``DESC`` error. No full slot of
-273 RBs has ``n_scid = 1``.
+The bench never reads ``SLOT_ERROR.DESC`` after a legal descriptor, so a
+design that drops an ``n_scid = 1`` slot shows as a stalled run, through the
+60,000-cycle no-progress watchdog, and not as a ``DESC`` error. The 2.1 RTL
+failed ``small`` that way. No full slot of 273 RBs has ``n_scid = 1``.
 
 Power windows
 -------------
 
 The ``workload``, ``partial`` and ``idle`` runs print ``FIGURE power_from_ns``
 and ``FIGURE power_to_ns``. Every window has the same length,
-``6552 + 8736 + 61152 / LANES + 600`` ``clk`` cycles (26,080 at six lanes),
-which holds one full slot from its first DMRS element to its last beat. In
-``workload`` and ``partial`` the window starts at the first accepted element
-of the second slot, and the next slot waits for the window to end. In
-``idle`` it starts 200 cycles after set-up.
+``6552 + 8736 + 61152 / LANES + 600`` ``clk`` cycles (36,272 at three
+lanes), which holds one full slot from its first DMRS element to its last
+beat while the slot figure stays at most 29,720 cycles (specification, Size
+and lane count). In ``workload`` and ``partial`` the window starts at the
+first accepted element of the second slot, and the next slot waits for the
+window to end. In ``idle`` it starts 200 cycles after set-up.
+
+The bench counts the ``idle`` window in clock edges and the other two in
+time at its ``+period_ns``. At 625.0 ps the clock runs 626 ps cycles, and
+windows counted in time at 625.0 ps would hold different numbers of cycles,
+so the project's power runs give the bench 0.626 ns, and the power check
+compares the windows in simulated cycles (project checks, Power).
 
 Clock gates while idle
 ----------------------
@@ -627,8 +584,8 @@ two of them.
    * - slot number
      - ``n_slot`` 20
    * - reserved bits
-     - release 2.2: bits 60, 61, 62 and 63 each alone; each of them beside
-       ``n_scid`` = 1
+     - bits 60 (slot 18), 61, 62 and 63 each alone; each of them beside
+       ``n_scid`` = 1 (see Scrambling identity)
 
 The ``settings`` case has a slot of two RBs and two DMRS symbols before which
 ``THRESH0`` to ``THRESH2`` are written 0xFFFF, ``THRESH5`` and ``THRESH6`` 0,
@@ -638,10 +595,6 @@ the class depends on the low half of the product. The next slot binds the two
 classes, and its beats differ by a whole class if the last unit of the
 comparison is lost. The generator computes ``C`` and ``E`` from the slot's own
 elements and fails if such a threshold does not exist.
-
-In the release 2.1 cases the reserved bits are 63:59, and the row's
-descriptors are bit 59 alone (slot 18) and bit 63 alone. The release 2.2
-patch moves slot 18's bit to 60 and appends the others (see Release 2.2).
 
 Decisions and limits
 --------------------
@@ -718,13 +671,17 @@ because its bench may not reach inside the design.
        pair of the RB starts its port's sum afresh, so the extra term never
        reaches the noise estimate.
 
-
 On the release 2.0 RTL (commit ``6e9f341``, release run of ``make
 signoff``), sign-off's draw caught 28 of 30 and 18 of 20 in control at the
 top, and 30 of 30 and 20 of 20 in the lane. The four survivors at the top
 are rows of the table above: the test enable inverted (drawn on the
 ingest unit's gate), ``fit_tail``, ``state_q`` and ``pair_span``. The
 basis table gate's enable mutant was not among them.
+
+.. figures of release 3.0 follow the release run
+
+Sign-off's draw on the release 3.0 RTL, whose solve, dispatch and output
+changed, is not yet recorded.
 
 Assertions from a random start
 ------------------------------
@@ -734,3 +691,7 @@ clock gate whose latch starts open then gives its branch a rising edge at
 time 0, before any reset has acted, and an assertion evaluated there would
 judge a random state. Every assertion in the RTL is therefore skipped at
 time 0, and concurrent ones also while their domain's reset is asserted.
+The top's assertions on shared stores and SRAM requests also wait until
+their operands are known. At the 626 ps cycle two ``clk`` edges can release
+the reset synchronizer from its random state before the bench first asserts
+``rst_n``, and the operands are still unknown then.
