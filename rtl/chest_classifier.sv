@@ -50,6 +50,7 @@ module chest_classifier (
   logic [3:0]         step_port;
   logic [4:0]         step_end;
   logic [15:0]        operand_threshold;
+  logic [17:0]        operand_triple;
   logic [15:0]        operand_energy;
   logic [23:0]        partial_low;
   logic [23:0]        partial_high;
@@ -59,6 +60,32 @@ module chest_classifier (
   logic               below;
   logic [2:0]         count [2];
   logic [15:0]        selected_threshold;
+
+  // radix-8 product of a threshold and an energy byte
+  // A row selects the multiple of the threshold that its digit names, the
+  // triple coming from the operand stage. A negative row is taken as its
+  // complement, with its carry-in added at the row's lowest bit.
+  function automatic logic [18:0] radix8_row(input logic [15:0] single, input logic [17:0] triple, input logic [3:0] bits);
+    logic [17:0] multiple;
+    case (bits)
+      4'b0001, 4'b0010, 4'b1101, 4'b1110: multiple = {2'd0, single};
+      4'b0011, 4'b0100, 4'b1011, 4'b1100: multiple = {1'd0, single, 1'b0};
+      4'b0101, 4'b0110, 4'b1001, 4'b1010: multiple = triple;
+      4'b0111, 4'b1000: multiple = {single, 2'b0};
+      default: multiple = 18'd0;
+    endcase
+    return {bits[3], multiple ^ {18{bits[3]}}};
+  endfunction
+
+  function automatic logic [23:0] radix8_product(input logic [15:0] single, input logic [17:0] triple, input logic [7:0] byte_value);
+    logic [18:0] row0;
+    logic [18:0] row1;
+    logic [18:0] row2;
+    row0 = radix8_row(single, triple, {byte_value[2:0], 1'b0});
+    row1 = radix8_row(single, triple, byte_value[5:2]);
+    row2 = radix8_row(single, triple, {1'b0, byte_value[7:5]});
+    return {{6{row0[18]}}, row0[17:0]} + {{3{row1[18]}}, row1[17:0], 3'b0} + {row2[17:0], 6'b0} + {23'd0, row0[18]} + {20'd0, row1[18], 3'b0};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (thresh_load) begin
@@ -197,14 +224,15 @@ module chest_classifier (
   always_ff @(posedge clk) begin
     if (decide_active) begin
       operand_threshold <= selected_threshold;
+      operand_triple <= {2'd0, selected_threshold} + {1'd0, selected_threshold, 1'b0};
       operand_energy <= decide_low ? energy[decide_port][15:0] : {4'd0, energy[decide_port][27:16]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (step_valid[0]) begin
-      partial_low <= operand_threshold * operand_energy[7:0];
-      partial_high <= operand_threshold * operand_energy[15:8];
+      partial_low <= radix8_product(operand_threshold, operand_triple, operand_energy[7:0]);
+      partial_high <= radix8_product(operand_threshold, operand_triple, operand_energy[15:8]);
     end
   end
 

@@ -10,8 +10,8 @@ module chest_gold (
   input  logic        n_scid,
   input  logic        advance,
   input  logic        symbol_end,
-  output logic        negate_re,
-  output logic        negate_im,
+  output logic [3:0]  negate_re,
+  output logic [3:0]  negate_im,
   output logic        running,
   output logic        running_next,
   output logic        prepared
@@ -29,9 +29,13 @@ module chest_gold (
 
   engine_state_t engine_state;
   logic [1:0]    prepare_symbol;
+  logic [1:0]    next_symbol;
+  logic [8:0]    start_rb;
   logic [7:0]    jump_words;
   logic [3:0]    jump_pairs;
   logic [7:0]    jump_count;
+  logic [4:0]    slot_number;
+  logic [3:0]    position;
   logic [8:0]    factor_a;
   logic [13:0]   factor_b;
   logic [13:0]   product;
@@ -40,7 +44,8 @@ module chest_gold (
   logic [30:0]   engine_x2;
   logic [30:0]   run_x1;
   logic [30:0]   run_x2;
-  logic [3:0]    position;
+  logic [30:0]   run_next_x1;
+  logic [30:0]   run_next_x2;
   logic [12:2]   jump_bits;
   logic          load;
   logic          more_symbols;
@@ -81,17 +86,22 @@ module chest_gold (
     return bits[32:2];
   endfunction
 
-  // jump length 1600 + 12 rb_start, a multiple of 4
-  assign jump_bits = {2'b0, rb_start} + {1'b0, rb_start, 1'b0} + 11'd400;
-
+  // The descriptor fields come from the sequencer, far from the ingest, and
+  // are copied into flops of their own before any arithmetic uses them.
   always_ff @(posedge clk) begin
-    if (start) begin
-      jump_words <= jump_bits[12:5];
-      jump_pairs <= {jump_bits[4:2], 1'b0};
+    if (start | load) begin
+      start_rb <= rb_start;
+      slot_number <= n_slot;
+      position <= start ? dmrs_pos[3:0] : dmrs_pos[4 * next_symbol +: 4];
     end
   end
 
-  assign position = dmrs_pos[4 * prepare_symbol +: 4];
+  // jump length 1600 + 12 rb_start, a multiple of 4
+  assign jump_bits = {2'b0, start_rb} + {1'b0, start_rb, 1'b0} + 11'd400;
+  assign jump_words = jump_bits[12:5];
+  assign jump_pairs = {jump_bits[4:2], 1'b0};
+
+  assign next_symbol = prepare_symbol + 2'd1;
   assign load = (engine_state == ENGINE_READY) & (~running | (advance & symbol_end));
   assign more_symbols = ({1'b0, prepare_symbol} + 3'd1) < dmrs_count;
   assign prepared = engine_state == ENGINE_READY;
@@ -145,7 +155,7 @@ module chest_gold (
   // c_init product, low 14 bits of (14 n_slot + l + 1)(2 n_id + 1)
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_SETUP) begin
-      factor_a <= {n_slot, 4'b0} - {3'b0, n_slot, 1'b0} + {5'b0, position} + 9'd1;
+      factor_a <= {slot_number, 4'b0} - {3'b0, slot_number, 1'b0} + {5'b0, position} + 9'd1;
       factor_b <= {n_id[12:0], 1'b1};
       product <= 14'd0;
       multiply_count <= 4'd0;
@@ -194,18 +204,19 @@ module chest_gold (
     end
   end
 
+  assign run_next_x1 = load ? engine_x1 : x1_next_pair(run_x1);
+  assign run_next_x2 = load ? engine_x2 : x2_next_pair(run_x2);
+
+  // The pilot bits are kept in flops of their own, one pair per antenna. The
+  // derotation then gets them without the generator's XOR and with a quarter
+  // of the fan-out.
   always_ff @(posedge clk) begin
-    if (load) begin
-      run_x1 <= engine_x1;
-      run_x2 <= engine_x2;
-    end
-    else if (advance) begin
-      run_x1 <= x1_next_pair(run_x1);
-      run_x2 <= x2_next_pair(run_x2);
+    if (load | advance) begin
+      run_x1 <= run_next_x1;
+      run_x2 <= run_next_x2;
+      negate_re <= {4{run_next_x1[0] ^ run_next_x2[0]}};
+      negate_im <= {4{run_next_x1[1] ^ run_next_x2[1]}};
     end
   end
-
-  assign negate_re = run_x1[0] ^ run_x2[0];
-  assign negate_im = run_x1[1] ^ run_x2[1];
 
 endmodule

@@ -35,11 +35,12 @@ module chest_ingest (
   // acceptance
   logic               accept_open;
   logic               ready_q;
-  logic [10:0]        symbol_remaining;
-  logic [10:0]        symbol_length;
+  logic [8:0]         rb_remaining;
+  logic [2:0]         accept_element;
   logic [2:0]         symbols_left;
   logic               first_pending;
   logic               accept;
+  logic               symbol_last;
   logic               symbol_close;
   logic               slot_close;
   logic               ready_next;
@@ -54,8 +55,8 @@ module chest_ingest (
   logic [1:0]         symbol_index;
 
   // pilot
-  logic               negate_re;
-  logic               negate_im;
+  logic [3:0]         negate_re;
+  logic [3:0]         negate_im;
   logic               gold_running;
   logic               gold_running_next;
   logic               gold_prepared;
@@ -69,6 +70,9 @@ module chest_ingest (
   logic [1:0]         derotated_symbol;
 
   // resource block sums
+  logic               pair_valid;
+  logic               pair_first;
+  logic               pair_last;
   logic [151:0]       pair_cover0;
   logic [151:0]       pair_cover1;
   logic signed [19:0] cover_sum0 [8];
@@ -78,7 +82,7 @@ module chest_ingest (
   logic signed [19:0] block_sum0 [8];
   logic signed [19:0] block_sum1 [8];
   logic               block_end;
-  logic [11:1]        event_stage;
+  logic [12:1]        event_stage;
   logic [1:0]         event_symbol;
   logic               event_symbol_end;
   logic               event_slot_end;
@@ -91,7 +95,7 @@ module chest_ingest (
   logic [3:0]         base_bank;
   logic [7:0]         base_address;
   logic [8:0]         rb_index;
-  logic [8:0]         rb_final;
+  logic [8:0]         rb_left;
   logic [3:0]         next_symbol_bank;
   logic [7:0]         next_symbol_address;
 
@@ -115,11 +119,11 @@ module chest_ingest (
 
   // estimate pipeline
   logic [3:0]         h_step;
-  logic               h_port;
-  logic               h_half;
+  logic signed [19:0] h_select [4];
   logic signed [19:0] h_sum [4];
   logic signed [31:0] h_product [4];
-  logic [15:0]        h_value [4];
+  logic [16:0]        h_value [4];
+  logic [15:0]        h_saturated [4];
   logic [127:0]       word;
 
   // memory requests
@@ -130,10 +134,13 @@ module chest_ingest (
   logic [8:0]         request_select;
   logic [7:0]         request_address_q;
   logic               request_write_q;
-  logic [2:0]         read_track_valid;
-  logic [8:0]         read_track_select [3];
-  logic [79:0]        read_field;
-  logic [63:0]        previous_rounded;
+  logic [3:0]         read_track_valid;
+  logic [8:0]         read_track_select [2];
+  logic [8:0]         field_bank;
+  logic               field_half;
+  logic [39:0]        read_field;
+  logic [39:0]        previous_field;
+  logic [31:0]        previous_rounded;
   logic               noise_request_read;
   logic               noise_request_write;
   logic               noise_en_q;
@@ -152,14 +159,13 @@ module chest_ingest (
   logic [16:0]        field_total [4];
 
   // classifier feed
+  logic [63:0]        current_word;
   logic [31:0]        rounded_current;
-  logic [31:0]        rounded_delay1;
-  logic [31:0]        rounded_delay2;
+  logic [31:0]        rounded_delay;
   logic [1:0]         beat_symbol;
   logic               beat_slot_end;
   logic               beat_valid;
   logic               beat_port;
-  logic               beat_half;
   logic               beat_correlate;
   logic               beat_energy;
   logic               beat_double;
@@ -196,7 +202,8 @@ module chest_ingest (
 
   // acceptance and ready
   assign accept = dmrs_valid & ready_q;
-  assign symbol_close = accept & (symbol_remaining == 11'd1);
+  assign symbol_last = (rb_remaining == 9'd1) & (accept_element == 3'd5);
+  assign symbol_close = accept & symbol_last;
   assign slot_close = symbol_close & (symbols_left == 3'd1);
   // The first element latches the thresholds, so it waits while a resend of
   // the settings after a register reset is still under way.
@@ -220,18 +227,22 @@ module chest_ingest (
     end
   end
 
-  assign symbol_length = {rb_count, 1'b0} + {rb_count, 2'b0};
-
+  // The symbol is counted in RBs of six elements. rb_count from the sequencer
+  // then reaches these flops through a multiplexer alone.
   always_ff @(posedge clk) begin
     if (ingest_start) begin
-      symbol_remaining <= symbol_length;
+      rb_remaining <= rb_count;
+      accept_element <= 3'd0;
       symbols_left <= dmrs_count;
       first_pending <= 1'b1;
     end
     else if (accept) begin
-      symbol_remaining <= (symbol_remaining == 11'd1) ? symbol_length : symbol_remaining - 11'd1;
+      accept_element <= (accept_element == 3'd5) ? 3'd0 : accept_element + 3'd1;
+      if (accept_element == 3'd5) begin
+        rb_remaining <= (rb_remaining == 9'd1) ? rb_count : rb_remaining - 9'd1;
+      end
       first_pending <= 1'b0;
-      if (symbol_remaining == 11'd1) begin
+      if (symbol_last) begin
         symbols_left <= symbols_left - 3'd1;
       end
     end
@@ -251,8 +262,9 @@ module chest_ingest (
     if (accept) begin
       port_data <= dmrs_data;
       port_last <= dmrs_last;
-      port_symbol_end <= symbol_remaining == 11'd1;
-      port_slot_end <= (symbol_remaining == 11'd1) & (symbols_left == 3'd1);
+      port_symbol_end <= symbol_last;
+      port_slot_end <= symbol_last & (symbols_left == 3'd1);
+      element_index <= accept_element;
     end
   end
 
@@ -269,14 +281,10 @@ module chest_ingest (
 
   always_ff @(posedge clk) begin
     if (ingest_start) begin
-      element_index <= 3'd0;
       symbol_index <= 2'd0;
     end
-    else if (port_valid) begin
-      element_index <= (element_index == 3'd5) ? 3'd0 : element_index + 3'd1;
-      if (port_symbol_end) begin
-        symbol_index <= symbol_index + 2'd1;
-      end
+    else if (port_valid & port_symbol_end) begin
+      symbol_index <= symbol_index + 2'd1;
     end
   end
 
@@ -312,8 +320,8 @@ module chest_ingest (
   always_ff @(posedge clk) begin
     if (port_valid) begin
       for (int a = 0; a < 4; a++) begin
-        derotated[36 * a +: 18] <= derotate(port_data[32 * a +: 16], negate_re, port_data[32 * a + 16 +: 16], ~negate_im);
-        derotated[36 * a + 18 +: 18] <= derotate(port_data[32 * a + 16 +: 16], negate_re, port_data[32 * a +: 16], negate_im);
+        derotated[36 * a +: 18] <= derotate(port_data[32 * a +: 16], negate_re[a], port_data[32 * a + 16 +: 16], ~negate_im[a]);
+        derotated[36 * a + 18 +: 18] <= derotate(port_data[32 * a + 16 +: 16], negate_re[a], port_data[32 * a +: 16], negate_im[a]);
       end
       derotated_element <= element_index;
       derotated_symbol_end <= port_symbol_end;
@@ -322,17 +330,26 @@ module chest_ingest (
     end
   end
 
-  // cover sums over the block
+  // cover sums over the block, from the pair covers held in flops
   for (genvar v = 0; v < 8; v++) begin : g_sum
-    assign sum_next0[v] = ((derotated_element == 3'd1) ? 20'sd0 : cover_sum0[v]) + 20'($signed(pair_cover0[19 * v +: 19]));
-    assign sum_next1[v] = ((derotated_element == 3'd1) ? 20'sd0 : cover_sum1[v]) + 20'($signed(pair_cover1[19 * v +: 19]));
+    assign sum_next0[v] = (pair_first ? 20'sd0 : cover_sum0[v]) + 20'($signed(pair_cover0[19 * v +: 19]));
+    assign sum_next1[v] = (pair_first ? 20'sd0 : cover_sum1[v]) + 20'($signed(pair_cover1[19 * v +: 19]));
   end
 
   always_ff @(posedge clk) begin
-    if (derotated_valid & derotated_element[0] & ~derotated_element[2]) begin
+    if (pair_valid & ~pair_last) begin
       for (int v = 0; v < 8; v++) begin
         cover_sum0[v] <= sum_next0[v];
         cover_sum1[v] <= sum_next1[v];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid & pair_last) begin
+      for (int v = 0; v < 8; v++) begin
+        block_sum0[v] <= sum_next0[v];
+        block_sum1[v] <= sum_next1[v];
       end
     end
   end
@@ -341,10 +358,6 @@ module chest_ingest (
 
   always_ff @(posedge clk) begin
     if (block_end) begin
-      for (int v = 0; v < 8; v++) begin
-        block_sum0[v] <= sum_next0[v];
-        block_sum1[v] <= sum_next1[v];
-      end
       event_symbol <= derotated_symbol;
       event_symbol_end <= derotated_symbol_end;
       event_slot_end <= derotated_slot_end;
@@ -353,10 +366,10 @@ module chest_ingest (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_stage <= 11'd0;
+      event_stage <= 12'd0;
     end
     else begin
-      event_stage <= {event_stage[10:1], block_end};
+      event_stage <= {event_stage[11:1], block_end};
     end
   end
 
@@ -366,6 +379,9 @@ module chest_ingest (
     .element_valid (derotated_valid),
     .element       (derotated_element),
     .derotated     (derotated),
+    .pair_valid    (pair_valid),
+    .pair_first    (pair_first),
+    .pair_last     (pair_last),
     .pair_cover0   (pair_cover0),
     .pair_cover1   (pair_cover1),
     .noise_valid   (noise_valid),
@@ -403,7 +419,6 @@ module chest_ingest (
     if (ingest_start) begin
       symbol_base_bank <= 4'd0;
       symbol_base_address <= 8'd0;
-      rb_final <= rb_start + rb_count - 9'd1;
     end
     else if (~base_ready) begin
       if (init_remaining >= 9'd8) begin
@@ -426,17 +441,20 @@ module chest_ingest (
       base_bank <= symbol_base_bank;
       base_address <= symbol_base_address;
       rb_index <= rb_start;
+      rb_left <= rb_count;
     end
     else if (event_stage[2]) begin
       if (event_symbol_end) begin
         base_bank <= next_symbol_bank;
         base_address <= next_symbol_address;
         rb_index <= rb_start;
+        rb_left <= rb_count;
       end
       else begin
         base_bank <= bank_plus(base_bank, 4'd8);
         base_address <= base_address + {7'd0, bank_carry(base_bank, 4'd8)};
         rb_index <= rb_index + 9'd1;
+        rb_left <= rb_left - 9'd1;
       end
     end
   end
@@ -457,7 +475,7 @@ module chest_ingest (
       noise_word <= rb_index[8:1];
       rb_odd <= rb_index[0];
       rb_first <= rb_index == rb_start;
-      rb_last <= rb_index == rb_final;
+      rb_last <= rb_left == 9'd1;
     end
   end
 
@@ -466,13 +484,16 @@ module chest_ingest (
 
   // estimate per component, four lanes, late enough that the holds stay put
   assign h_step = event_stage[6:3];
-  assign h_port = h_step[2] | h_step[3];
-  assign h_half = h_step[1] | h_step[3];
+
+  // sums of the step, selected one-hot
+  for (genvar l = 0; l < 4; l++) begin : g_select
+    assign h_select[l] = ({20{h_step[0]}} & block_sum0[l]) | ({20{h_step[1]}} & block_sum0[4 + l]) | ({20{h_step[2]}} & block_sum1[l]) | ({20{h_step[3]}} & block_sum1[4 + l]);
+  end
 
   always_ff @(posedge clk) begin
     if (|h_step) begin
       for (int l = 0; l < 4; l++) begin
-        h_sum[l] <= h_port ? block_sum1[4 * h_half + l] : block_sum0[4 * h_half + l];
+        h_sum[l] <= h_select[l];
       end
     end
   end
@@ -481,31 +502,39 @@ module chest_ingest (
     assign h_product[l] = 32'(h_sum[l]) * 32'sd3862 + 32'sd16383 + {31'd0, ~h_sum[l][19]};
   end
 
+  // The product keeps a guard bit, and it is saturated on its way into the
+  // write word, where the stage has time.
   always_ff @(posedge clk) begin
     if (|event_stage[7:4]) begin
       for (int l = 0; l < 4; l++) begin
-        if (h_product[l][31:30] == 2'b01) begin
-          h_value[l] <= 16'h7fff;
-        end
-        else if (h_product[l][31:30] == 2'b10) begin
-          h_value[l] <= 16'h8000;
-        end
-        else begin
-          h_value[l] <= h_product[l][30:15];
-        end
+        h_value[l] <= h_product[l][31:15];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (h_value[l][16:15] == 2'b01) begin
+        h_saturated[l] = 16'h7fff;
+      end
+      else if (h_value[l][16:15] == 2'b10) begin
+        h_saturated[l] = 16'h8000;
+      end
+      else begin
+        h_saturated[l] = h_value[l][15:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (event_stage[5] | event_stage[7]) begin
-      word[63:0] <= {h_value[3], h_value[2], h_value[1], h_value[0]};
+      word[63:0] <= {h_saturated[3], h_saturated[2], h_saturated[1], h_saturated[0]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (event_stage[6] | event_stage[8]) begin
-      word[127:64] <= {h_value[3], h_value[2], h_value[1], h_value[0]};
+      word[127:64] <= {h_saturated[3], h_saturated[2], h_saturated[1], h_saturated[0]};
     end
   end
 
@@ -567,32 +596,49 @@ module chest_ingest (
   // previous symbol words, three cycles after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_track_valid <= 3'd0;
+      read_track_valid <= 4'd0;
     end
     else begin
-      read_track_valid <= {read_track_valid[1:0], (|request_select) & ~request_write_q};
+      read_track_valid <= {read_track_valid[2:0], (|request_select) & ~request_write_q};
     end
   end
 
   always_ff @(posedge clk) begin
     read_track_select[0] <= request_select;
     read_track_select[1] <= read_track_select[0];
-    read_track_select[2] <= read_track_select[1];
   end
 
+  always_ff @(posedge clk) begin
+    if (read_track_valid[1]) begin
+      field_bank <= read_track_select[1];
+    end
+  end
+
+  // The read data comes from flops on a later clock and passes only the bank
+  // multiplexer before these flops. The low half is taken in the cycle that
+  // the data arrives and the high half a cycle later, which relies on the
+  // wrapper holding its read data until the bank's next read.
+  assign field_half = read_track_valid[3];
+
   always_comb begin
-    read_field = 80'd0;
+    read_field = 40'd0;
     for (int b = 0; b < 9; b++) begin
-      for (int v = 0; v < 8; v++) begin
-        read_field[10 * v +: 10] = read_field[10 * v +: 10] | ({dmrs_rdata[b][16 * v + 7 +: 9], |dmrs_rdata[b][16 * v +: 7]} & {10{read_track_select[2][b]}});
+      for (int v = 0; v < 4; v++) begin
+        read_field[10 * v +: 10] = read_field[10 * v +: 10] | ({dmrs_rdata[b][64 * field_half + 16 * v + 7 +: 9], |dmrs_rdata[b][64 * field_half + 16 * v +: 7]} & {10{field_bank[b]}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_track_valid[2]) begin
-      for (int v = 0; v < 8; v++) begin
-        previous_rounded[8 * v +: 8] <= round8(read_field[10 * v + 1 +: 9], read_field[10 * v]);
+    if (read_track_valid[2] | read_track_valid[3]) begin
+      previous_field <= read_field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|event_stage[11:8]) begin
+      for (int v = 0; v < 4; v++) begin
+        previous_rounded[8 * v +: 8] <= round8(previous_field[10 * v + 1 +: 9], previous_field[10 * v]);
       end
     end
   end
@@ -658,24 +704,21 @@ module chest_ingest (
   assign noise_addr = noise_address_q & {8{noise_en_q}};
   assign noise_wdata = noise_word_data;
 
-  // classifier feed, current symbol delayed to meet the previous symbol read
+  // classifier feed, the current symbol from the write words, delayed to meet
+  // the previous symbol read
+  assign current_word = (event_stage[8] | event_stage[10]) ? word[127:64] : word[63:0];
+
   always_ff @(posedge clk) begin
-    if (|event_stage[8:5]) begin
+    if (|event_stage[10:7]) begin
       for (int l = 0; l < 4; l++) begin
-        rounded_current[8 * l +: 8] <= round8(h_value[l][15:7], |h_value[l][6:0]);
+        rounded_current[8 * l +: 8] <= round8(current_word[16 * l + 7 +: 9], |current_word[16 * l +: 7]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|event_stage[9:6]) begin
-      rounded_delay1 <= rounded_current;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|event_stage[10:7]) begin
-      rounded_delay2 <= rounded_delay1;
+    if (|event_stage[11:8]) begin
+      rounded_delay <= rounded_current;
     end
   end
 
@@ -687,13 +730,12 @@ module chest_ingest (
   end
 
   assign measure = dmrs_count >= 3'd2;
-  assign beat_valid = |event_stage[11:8];
-  assign beat_port = event_stage[10] | event_stage[11];
-  assign beat_half = event_stage[9] | event_stage[11];
+  assign beat_valid = |event_stage[12:9];
+  assign beat_port = event_stage[11] | event_stage[12];
   assign beat_correlate = (beat_symbol != 2'd0) & port_mask[beat_port];
   assign beat_energy = measure & port_mask[beat_port];
   assign beat_double = (beat_symbol != 2'd0) & ({1'b0, beat_symbol} != dmrs_count - 3'd1);
-  assign beat_last = event_stage[11] & beat_slot_end;
+  assign beat_last = event_stage[12] & beat_slot_end;
 
   chest_classifier u_classifier (
     .clk            (clk),
@@ -703,8 +745,8 @@ module chest_ingest (
     .thresh         (thresh),
     .beat_valid     (beat_valid),
     .beat_port      (beat_port),
-    .beat_current   (rounded_delay2),
-    .beat_previous  (beat_half ? previous_rounded[63:32] : previous_rounded[31:0]),
+    .beat_current   (rounded_delay),
+    .beat_previous  (previous_rounded),
     .beat_correlate (beat_correlate),
     .beat_energy    (beat_energy),
     .beat_double    (beat_double),
@@ -726,6 +768,7 @@ module chest_ingest (
     if (rst_n) begin
       assert ($time == 0 || ((dmrs_en & (dmrs_en - 9'd1)) == 9'd0));
       assert ($time == 0 || (noise_valid == event_stage[8]));
+      assert ($time == 0 || ((pair_valid & pair_last) == event_stage[1]));
       assert ($time == 0 || (~port_valid | gold_running));
     end
   end

@@ -4,6 +4,9 @@ module chest_ingest_noise (
   input  logic         element_valid,
   input  logic [2:0]   element,
   input  logic [143:0] derotated,
+  output logic         pair_valid,
+  output logic         pair_first,
+  output logic         pair_last,
   output logic [151:0] pair_cover0,
   output logic [151:0] pair_cover1,
   output logic         noise_valid,
@@ -12,12 +15,14 @@ module chest_ingest_noise (
 );
 
   logic signed [17:0] z [8];
+  logic signed [17:0] z_pair [8];
   logic signed [18:0] held [8];
-  logic signed [18:0] previous_cover0 [8];
-  logic signed [18:0] previous_cover1 [8];
-  logic signed [18:0] cover0 [8];
-  logic signed [18:0] cover1 [8];
+  logic signed [18:0] incoming_cover [8];
+  logic signed [18:0] previous_cover [8];
+  logic signed [18:0] queued_cover [8];
   logic signed [19:0] difference [8];
+  logic [18:0]        folded [8];
+  logic [2:0]         sign_count [2];
   logic               pair_end;
   logic               pair_span;
   logic               pair_second;
@@ -39,16 +44,12 @@ module chest_ingest_noise (
   logic [18:0]        rounded_port1;
   logic [7:0]         result_stage;
 
-  function automatic logic [19:0] magnitude(input logic signed [19:0] value);
-    return value[19] ? 20'(-value) : 20'(value);
-  endfunction
-
   for (genvar v = 0; v < 8; v++) begin : g_unpack
     assign z[v] = derotated[18 * v +: 18];
-    assign cover0[v] = 19'(held[v]) + 19'(z[v]);
-    assign cover1[v] = 19'(held[v]) - 19'(z[v]);
-    assign pair_cover0[19 * v +: 19] = cover0[v];
-    assign pair_cover1[19 * v +: 19] = cover1[v];
+    assign z_pair[v] = port1_pending ? 18'sd0 : z[v];
+    assign incoming_cover[v] = held[v] + 19'(z_pair[v]);
+    assign pair_cover0[19 * v +: 19] = queued_cover[v];
+    assign pair_cover1[19 * v +: 19] = held[v];
   end
 
   // covers of the pair, port 1 parked in the even register for a cycle
@@ -64,23 +65,18 @@ module chest_ingest_noise (
     end
     else if (pair_end) begin
       for (int v = 0; v < 8; v++) begin
-        held[v] <= cover1[v];
+        held[v] <= 19'(held[v]) - 19'(z[v]);
       end
     end
   end
 
+  // The cover to subtract passes through two registers, and the port 0 and
+  // port 1 differences both read previous_cover without a multiplexer.
   always_ff @(posedge clk) begin
-    if (pair_end) begin
+    if (pair_end | port1_pending) begin
       for (int v = 0; v < 8; v++) begin
-        previous_cover0[v] <= cover0[v];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port1_pending) begin
-      for (int v = 0; v < 8; v++) begin
-        previous_cover1[v] <= held[v];
+        previous_cover[v] <= queued_cover[v];
+        queued_cover[v] <= incoming_cover[v];
       end
     end
   end
@@ -94,12 +90,19 @@ module chest_ingest_noise (
     end
   end
 
+  // The flags are read only in the port 1 cycle and may load again at its
+  // end, which lets them share the gate of the cover registers.
   always_ff @(posedge clk) begin
-    if (pair_end) begin
+    if (pair_end | port1_pending) begin
       port1_span <= pair_span;
       port1_second <= pair_second;
     end
   end
+
+  // both covers of the pair stand in flops in the cycle after its end
+  assign pair_valid = port1_pending;
+  assign pair_first = ~port1_span;
+  assign pair_last = port1_second;
 
   // differences of adjacent pairs, port 0 then port 1
   always_ff @(posedge clk) begin
@@ -116,12 +119,22 @@ module chest_ingest_noise (
       difference_port <= port1_pending;
       difference_second <= port1_pending ? port1_second : pair_second;
       for (int v = 0; v < 8; v++) begin
-        difference[v] <= 20'(held[v]) + (port1_pending ? 20'sd0 : 20'(z[v])) - (port1_pending ? 20'(previous_cover1[v]) : 20'(previous_cover0[v]));
+        difference[v] <= 20'(held[v]) + 20'(z_pair[v]) - 20'(previous_cover[v]);
       end
     end
   end
 
   // absolute sums
+  // A magnitude is taken as the value XOR its sign plus the sign. The signs
+  // join the sums as single bits, and no value is incremented alone.
+  for (genvar v = 0; v < 8; v++) begin : g_fold
+    assign folded[v] = 19'(difference[v] ^ {20{difference[v][19]}});
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_sign
+    assign sign_count[h] = 3'(difference[4 * h][19]) + 3'(difference[4 * h + 1][19]) + 3'(difference[4 * h + 2][19]) + 3'(difference[4 * h + 3][19]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
@@ -136,7 +149,7 @@ module chest_ingest_noise (
       partial_port <= difference_port;
       partial_second <= difference_second;
       for (int h = 0; h < 2; h++) begin
-        partial[h] <= 22'(magnitude(difference[4 * h])) + 22'(magnitude(difference[4 * h + 1])) + 22'(magnitude(difference[4 * h + 2])) + 22'(magnitude(difference[4 * h + 3]));
+        partial[h] <= 22'(folded[4 * h]) + 22'(folded[4 * h + 1]) + 22'(folded[4 * h + 2]) + 22'(folded[4 * h + 3]) + 22'(sign_count[h]);
       end
     end
   end
