@@ -346,8 +346,9 @@ proc plan_pins {} {
   place_edge_pins south {scan_en scan_mode} 0.50 0.52
 }
 
-# Moves the cells whose names match to the core just inside the port's pin,
-# a micron apart, for detailed placement to legalize.
+# Moves the cells whose names match, and the logic that drives the port from
+# them alone, to the core just inside the port's pin, a micron apart, for
+# detailed placement to legalize.
 proc place_beside_pin {pattern port inset} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -374,7 +375,53 @@ proc place_beside_pin {pattern port inset} {
   if {!$moved} {
     error "place_beside_pin: no cell matches $pattern"
   }
-  puts "beside $port: $moved cells of $pattern at [format %.2f [expr {double($x) / $unit}]] [format %.2f [expr {double($y) / $unit}]] um"
+
+  # the gate between them and the port, which would otherwise sit between
+  # the port and the scan_mode pin of the synchronizer's bypass
+  set cone {}
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} {
+          continue
+        }
+        set private 1
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $cone [[$load getInst] getName]] && $depth > 0} {
+              set private 0
+            }
+          }
+        }
+        if {!$private} {
+          continue
+        }
+        dict set cone [$inst getName] $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict for {name inst} $cone {
+    $inst setLocation [expr {$x + $moved * $unit}] $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "beside $port: $moved cells, $pattern and [dict size $cone] of the port's logic, at [format %.2f [expr {double($x) / $unit}]] [format %.2f [expr {double($y) / $unit}]] um"
 }
 
 proc scan_chains_of {domain} {
