@@ -258,8 +258,11 @@ module chest_ingest (
     end
   end
 
+  // The port registers load whenever the port is ready, so that dmrs_valid,
+  // which arrives late from the west pins, reaches none of their clock gates;
+  // they are read only behind port_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       port_data <= dmrs_data;
       port_last <= dmrs_last;
       port_symbol_end <= symbol_last;
