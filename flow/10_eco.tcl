@@ -26,7 +26,7 @@ set hold_cells {}
 global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_setup_to $eco_setup_margin
   repair_hold $eco_hold_margin
 }
 repair_shift_hold $eco_shift_hold_margin

@@ -23,7 +23,7 @@ unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
 repair_design
 read_constraints
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_to $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -278,7 +278,7 @@ clear_port_delays
 read_constraints
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_to $setup_margin
 repair_hold $cts_hold_margin
 repair_shift_hold $cts_hold_margin
 detailed_placement

@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 order_chains_by_arrival [stage_file $stage.scan_order txt]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_to $setup_margin
 repair_hold $route_hold_margin
 repair_shift_hold $route_hold_margin
 detailed_placement

@@ -114,10 +114,13 @@ proc report_stage {} {
   report_checks -path_delay min -group_path_count 5 >> $report
 }
 
-# Hold repair to a margin. The place-and-route tool's hook can give it
-# options of its own.
+# Hold and setup repair to a margin. The place-and-route tool's hook can
+# give them options of its own.
 proc repair_hold_to {margin} {
   repair_timing -hold -hold_margin $margin
+}
+proc repair_setup_to {margin} {
+  repair_timing -setup -setup_margin $margin
 }
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
