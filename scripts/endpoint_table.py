@@ -119,10 +119,12 @@ for entry in args.reports:
         sys.exit(f"endpoint_table: {path}: {error}")
     checks = [c for c in report.get("checks", []) if c.get("source_path")]
     paths = [analyse(c) for c in checks]
-    print(f"== {level}: {len(paths)} endpoints with negative setup slack ({path})")
+    print(f"== {level}: {len(paths)} endpoints below the report's slack bound ({path})")
     if not paths:
         continue
     worst = min(p["slack"] for p in paths)
+    failing = sum(p["slack"] < 0 for p in paths)
+    print(f"{failing} of them with negative setup slack")
     print(f"worst {worst:.1f} ps, total {sum(p['slack'] for p in paths):.0f} ps")
     print("columns: endpoints, worst and total slack (ps), median cells on the data path, median wire share "
           "of the data path's delay, median capture minus launch clock arrival with CRPR (ps)")
@@ -150,5 +152,5 @@ for entry in args.reports:
 
     print(f"\nworst {min(10, len(paths))} endpoints")
     for p in sorted(paths, key=lambda p: p["slack"])[:10]:
-        print(f"  {p['slack']:7.1f} ps  {p['levels']:3d} cells  wire {p['share']:.2f}  launch {p['launch']:6.1f}  "
-              f"capture {p['capture']:6.1f}  crpr {p['crpr']:5.1f}  {p['start']} -> {p['end']}")
+        print(f"  {p['slack']:7.1f} ps  {unit(p['end']):<28} {p['levels']:3d} cells  wire {p['share']:.2f}  "
+              f"launch {p['launch']:6.1f}  capture {p['capture']:6.1f}  crpr {p['crpr']:5.1f}  {p['start']} -> {p['end']}")
