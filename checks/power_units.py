@@ -13,6 +13,8 @@ parser.add_argument("run")
 parser.add_argument("--tolerance", type=float, default=0.001, help="mW")
 parser.add_argument("--groups", type=int, default=40)
 parser.add_argument("--used", help="spares that a metal-only change took, booked to the units that it names")
+parser.add_argument("--period-ns", type=float,
+                    help="the simulated clk cycle of the activity, where it differs from the constraints' period")
 args = parser.parse_args()
 
 EMPTY = re.compile(r"(FILLER|TAPCELL|DECAP)")
@@ -237,7 +239,7 @@ for key in ("total", "period_ns", "parasitics"):
     if key not in summary:
         print(f"power_units: {base}.txt has no {key}")
         raise SystemExit(1)
-period = float(summary["period_ns"]) * 1e-9
+period = (args.period_ns or float(summary["period_ns"])) * 1e-9
 
 check_path = need(os.path.join(folder, "power", args.run + ".txt"))
 with open(check_path) as file:
