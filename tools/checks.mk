@@ -208,7 +208,7 @@ $(POWER_UNITS_DIR)/power_units/%.txt: $(POWER_UNITS_DIR)/power/%.saif $(POWER_UN
 power-units:
 	@$(check_make) $(POWER_UNITS_DIR)/power/$(RUN).txt \
 	  $(POWER_UNITS_DIR)/power_units/$(RUN).txt
-	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
+	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN) --period-ns $(CHECK_SIM_PERIOD) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 .PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
   check-gate-levels check-power power-units
