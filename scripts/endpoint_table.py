@@ -114,7 +114,9 @@ for entry in args.reports:
     level, _, path = entry.partition("=")
     try:
         with open(path) as handle:
-            report = json.load(handle)
+            text = handle.read()
+        # the timer's warnings land in the redirected report ahead of it
+        report = json.loads(text[text.index('{"checks"'):] if '{"checks"' in text else text)
     except (OSError, ValueError) as error:
         sys.exit(f"endpoint_table: {path}: {error}")
     checks = [c for c in report.get("checks", []) if c.get("source_path")]
