@@ -241,9 +241,8 @@ check-power-windows-fault`` copies the check's folder with the idle window
 one simulated cycle longer and must see the judgement fail on windows that
 differ in cycles.
 
-.. figures of release 3.0 follow the release run
-
-Its result on the power runs of release 3.0 is not yet recorded.
+On the power runs of release 3.0 the judgement failed, as it must, on
+"the windows differ in cycles: 36272 to 36273".
 
 ``make power-units`` splits one run's power (``RUN``, by default
 ``workload``) by unit, clock subtree, SRAM and register group, from the

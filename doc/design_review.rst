@@ -582,10 +582,12 @@ them. The fixes are given as the design now has them.
        The path from ``reg_rst_n`` to ``slot_ready`` keeps exactly its four
        registers, and the slot figure is held to at most 29,700 cycles. No
        latency at the ports changes. Inside, the solve takes 41 cycles where
-       it took 45, and the evaluation's result count is ready two cycles
-       after ``fit_start`` where it took one.
-     - every locked bench run on the RTL and in gate-level simulation, with
-       the slot figure and the window in the record
+       it took 45, the ingest's ``ingest_done`` comes one cycle later (51
+       cycles after the last element), and the evaluation's result count is
+       ready two cycles after ``fit_start`` where it took one.
+     - every locked bench run on the RTL, and in gate-level simulation from
+       the first seed (DR41), with the slot figure (29,350 cycles) and the
+       window in the record
    * - DR40
      - Utilization leaves little room. 2.0's synthesis, which 2.1 repeats,
        measured 62.2%, and the floorplan check's upper edge of 63.5% leaves
@@ -597,8 +599,25 @@ them. The fixes are given as the design now has them.
        2:1, the die-area goal is listed in the pending list, and the
        integration notes say that 3.0 is no longer a drop-in.
      - the floorplan check's utilization line on the 3.0 netlist (62.5% on
-       the first 3.0 top, window 62% +- 1.5%), with the area by unit in
+       the first 3.0 top, 62.7% on the release top, window 62% +- 1.5%),
+       with the area by unit in
        ``runs/endpoints-3.0.rst``
+   * - DR41
+     - The locked bench first asserts ``rst_n`` at 1 ns. At the simulator's
+       626 ps cycle the second ``clk`` edge comes at 0.939 ns, before it
+       (at 677.9 ps it came at 1.017 ns, after it), and the bench judges
+       ``est_valid`` there. Sign-off's gate-level runs start from random
+       states and from all ones, so ``est_valid`` can be high at that edge
+       with ``est_ready`` high ("estimate beat with no slot expecting it").
+       A register is known one edge after power-up only if its input is a
+       constant, so no design passes this from every start.
+     - serious (locked bench)
+     - None in the design. The gate-level item stands in the pending list
+       at both levels with this reason, and the release is not signed off
+       while it does.
+     - sign-off's gate-level runs: every run fails only so, at clock cycle
+       2 from seed2, seed3 and all ones, on the synthesized and the final
+       netlist, and passes from the first seed; every run passes on the RTL
 
 Checked and found to hold in the review of the change: the arithmetic of
 the period, the port budgets, the slot time and the power limits; 5% of the

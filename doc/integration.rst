@@ -173,10 +173,8 @@ untimed there. With propagated clocks the latest output of ``clk`` was
 count from the mean clock arrival inside the block (305.0 ps after the pin
 at SS in release 2.1).
 
-.. figures of release 3.0 follow the release run
-
-The cell area and the read-back figures of release 3.0 are not yet
-measured.
+The top of release 3.0 holds 13,661.7 um2 of cells in its 68,211 um2 die,
+the lane 833.1 um2 in 1,184.2 um2 (sign-off, release record of 3.0).
 
 Clocks and resets
 -----------------
@@ -205,8 +203,6 @@ its routed top timed at 625.0 ps (``runs/endpoints-3.0.rst``), set by the
 synchronizer that the per-edge ones replace. The figures of earlier
 releases are in their records.
 
-.. figures of release 3.0 follow the release run
-
 .. list-table::
    :header-rows: 1
 
@@ -216,27 +212,27 @@ releases are in their records.
      - limit
    * - latest arrival at any flop or macro clock pin, flat
      - 353.8 ps
-     - not yet measured
+     - 359.4 ps
      - 380 ps
    * - latest arrival at a lane's ``clk`` pin
      - 225.0 ps
-     - not yet measured
+     - 230.2 ps
      - 240 ps
    * - latest arrival inside a lane, from its pin
      - 101.8 ps
-     - not yet measured
+     - 102.8 ps
      - 120 ps
    * - mean arrival inside the block, ``clk`` and ``reg_clk``
      - 305.0 ps and 113.2 ps
-     - not yet measured
+     - 317.9 ps and 114.5 ps (sign-off, SS)
      - \-
    * - skew at the registers of ``clk``
      - 65.3 ps
-     - not yet measured
+     - 50.5 ps
      - \-
    * - port register farthest from the mean (``port_skew_ns``)
      - 30.4 ps
-     - not yet measured
+     - 29.6 ps (SS), 24.8 ps (TT), 22.9 ps (FF)
      - 31.25 ps at SS, TT and FF
 
 The SRAM clock pins arrive ahead of the flops that drive them, by design
@@ -292,9 +288,7 @@ at three lanes must stay at most 29,700 cycles, below the block's budget of
 the power window holds the whole slot (specification, Size and lane count).
 Release 2.1 measured 29,353 cycles.
 
-.. figures of release 3.0 follow the release run
-
-The slot figure of release 3.0 is not yet measured.
+Release 3.0 measures 29,350 cycles.
 
 Power
 -----
@@ -327,9 +321,11 @@ design's period, which the simulator's 1 ps resolution makes a 626 ps cycle,
 and the power check scales their power to 625.0 ps at the same energy a
 cycle (project checks, Power).
 
-.. figures of release 3.0 follow the release run
-
-The power, its ratios and the drop of release 3.0 are not yet measured.
+Release 3.0 draws 56.11 mW at full load (sign-off ``power_mw``, SRAMs
+estimated), 36.06 mW of it in standard cells (project power check, against
+the specification's 31.7 mW, open), with quarter load at 19.3% and idle at
+6.2% of full load; the static drop is 0.99% (VDD) and 0.81% (VSS) at the top
+and 0.27% in a lane.
 
 Spare cells
 -----------
@@ -397,6 +393,5 @@ flops of the solve, the dispatch and the output, so its lengths come from
 its own chain report. Shift runs at 200 MHz on both clocks with ``scan_en``
 and ``scan_mode`` at 1.
 
-.. figures of release 3.0 follow the release run
-
-The chain lengths of release 3.0 are not yet measured.
+Release 3.0's clk chains hold 1,447 to 1,449 flops (118 spare flops
+counted in), the reg_clk chain 354, and each lane's two chains 406 and 407.

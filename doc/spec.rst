@@ -689,9 +689,8 @@ slot figure stays at most 29,720 cycles, and the figure is held to 29,700.
 Every unit may take more cycles only where this and the throughput figures
 hold.
 
-.. figures of release 3.0 follow the release run
-
-Release 3.0's slot figure is not yet measured.
+Release 3.0's workload run measures 29,350 cycles (sign-off's bench, release
+record of 3.0).
 
 Floorplan
 ---------
@@ -713,9 +712,8 @@ measured 62.5%. A netlist beyond the window would need the outline derived
 again at 62% and 2:1, and 3.0 would then no longer drop into a 2.1
 floorplan.
 
-.. figures of release 3.0 follow the release run
-
-The utilization of the release 3.0 netlist is not yet measured.
+The release 3.0 netlist starts at 62.7% (floorplan check, release record of
+3.0), inside the window, so 3.0 keeps the 2.1 outline.
 
 Data flows west to east. From the west edge the regions are the ingest with
 the DMRS pins, the five DMRS buffer columns with the noise store, the solve,
@@ -971,6 +969,5 @@ The lane takes no RTL change, because synthesized at 625.0 ps it meets
 timing. The RTL freeze of release 3.0 is declared in the run records before
 the first full routed run.
 
-.. figures of release 3.0 follow the release run
-
-The freeze of release 3.0 is not yet declared.
+The RTL of release 3.0 was frozen at commit 2b6871c, declared in the release
+record before the first whole sign-off run of the 3.0 layouts.

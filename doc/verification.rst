@@ -678,10 +678,12 @@ are rows of the table above: the test enable inverted (drawn on the
 ingest unit's gate), ``fit_tail``, ``state_q`` and ``pair_span``. The
 basis table gate's enable mutant was not among them.
 
-.. figures of release 3.0 follow the release run
-
-Sign-off's draw on the release 3.0 RTL, whose solve, dispatch and output
-changed, is not yet recorded.
+Sign-off's draw on the release 3.0 RTL caught 28 of 30 mutants at the top
+(19 of 20 in control) and 30 of 30 in the lane. Three survive: bit 0 of
+``fit_tail``'s decrement stuck at 0 in the sequencer, the test enable at
+pin SE of ``u_gate_ingest`` inverted, which the project's gate check
+watches, and ``phase_q == 4'd0`` inverted in the solve's state. No better
+test was written for them in 3.0.
 
 Assertions from a random start
 ------------------------------

@@ -491,6 +491,46 @@ not have.
      - \-
      - 0
      - 77,666 placed
+   * - release 3.0, routed 2.1 top timed at 625.0 ps with sign-off's extraction (endpoint table)
+     - be25bb5
+     - ``chest``
+     - sign-off timing
+     - -44.1
+     - -13,860
+     - +3.2
+     - \-
+     - \-
+     - 77,666
+   * - release 3.0, first layout: the 2.2 RTL synthesized at 625.0 ps
+     - 43fc26b
+     - ``chest``
+     - routed ECO
+     - -3.7
+     - -11
+     - +2.7
+     - \-
+     - \-
+     - \-
+   * - release 3.0, all RTL changes, port registers on ready, setup repair to the ends within reach
+     - b72dc89
+     - ``chest_lane``
+     - sign-off
+     - sign-off +21.8
+     - 0
+     - sign-off +3.7; gatesim fails from random starts (pending)
+     - \-
+     - 0
+     - 5,500
+   * - release 3.0, same build
+     - b72dc89
+     - ``chest``
+     - sign-off
+     - sign-off +10.9 (placed -8.4)
+     - 0
+     - sign-off +3.0; gatesim and levels fail (pending)
+     - \-
+     - 0
+     - 76,518
 
 Records
 -------
