@@ -616,7 +616,7 @@ them. The fixes are given as the design now has them.
        at both levels with this reason, and the release is not signed off
        while it does.
      - sign-off's gate-level runs: every run fails only so, at clock cycle
-       2 from seed2, seed3 and all ones, on the synthesized and the final
+       2 from some of the random starts and from all ones, on the synthesized and the final
        netlist, and passes from the first seed; every run passes on the RTL
 
 Checked and found to hold in the review of the change: the arithmetic of

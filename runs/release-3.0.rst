@@ -242,3 +242,60 @@ the solve's state, for which no better test was written in this release.
 Framing mutants 13 of 13; ``make bench-faults`` catches its fault in
 ``small`` and ``overlap``. Coverage: top 99.85% of lines and 99.37% of
 branches, lane 100%.
+
+The release run
+---------------
+
+A fresh clone of 5b29fbf with an empty build folder ran ``make -j3 signoff
+SIGNOFF_FLAGS=--release THREADS=4`` in 3,596 s, then ``make handoff`` and
+``make handoff-read``. It built both levels from their sources to GDS, and
+its routed DEFs equal the development build's byte for byte (top
+e023f5672985, lane 8f3514531430). 5b29fbf differs from the development
+build's sources only in records, the pending list and the framing mutant
+list. Excerpt in ``chest-3.0-signoff.txt``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL chest_lane (not signed off): 25 passed; failed: gatesim
+   SIGNOFF FAIL chest (not signed off): 27 passed; failed: gatesim, levels
+   make signoff: failed: signoff-chest_lane signoff-chest check-power
+
+Sign-off's ``levels`` item fails because it reads the lane's verdict, which
+the gate-level item fails. Every other group of sign-off passes at both
+levels with the release bars: slack in both modes at SS, TT and FF, clocks
+(port registers within 29.6 ps of the mean), sdc, exceptions, crossings,
+electrical, placement, grid, routing, DRC, LVS, IR, power, goals, record,
+bench, coverage, mutants, equivalence and structure. The project's checks
+in that run: floorplan, insertion, flat timing, cells, scan flush, four
+states, unit clock gates, SRAM clocks, gate levels, both equivalence proofs
+(exit 0), 13 of 13 framing mutants and both bench faults pass; the power
+check fails on the standard-cell bar alone (36.06 mW against 31.7; quarter
+load 19.3% and idle 6.2% pass, every window 36,272 cycles of 626 ps).
+
+Release 3.0 is therefore not signed off. Its one failure that the design can
+still answer is the standard-cell power; the gate-level item rests on the
+locked bench (design review DR41) and stays in the pending list with its
+reason.
+
+Hand-off
+--------
+
+``make handoff`` in the release clone wrote 31 files and ``MANIFEST`` into
+``build/handoff-3.0/``: both levels' GDS, abstract, Liberty at SS, TT and FF,
+netlists, SPEF, both modes' SDC at 625.0 ps and spare lists (1,180 cells at
+the top, 40 in the lane), and the three power reports with their activity.
+``make handoff-read`` read the top's abstract and SS Liberty alone with no
+warning.
+
+Not run or not checked
+----------------------
+
+- No layout was tried to close the standard-cell power; the 2.0 attempts
+  (``power-2.0-attempts.rst``) were not repeated.
+- No better test was written for the three surviving top mutants.
+- No directed test was added for the 2.2 gaps: no run reads
+  ``SLOT_ERROR.DESC`` after a legal descriptor, and no ``n_scid = 1`` slot
+  spans all 273 RBs.
+- The tree stage does not move port registers to the mean: the routed
+  layout, not the tree stage's estimate, is judged (``endpoints-3.0.rst``).
+- Every SRAM figure rests on the kit's single typical view and abstract.

@@ -532,6 +532,16 @@ not have.
      - 0
      - 76,518
 
+   * - release 3.0, release run of ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 5b29fbf; routed DEFs e023f5672985 and 8f3514531430, equal to the development build's
+     - 5b29fbf
+     - ``chest``
+     - sign-off
+     - sign-off +10.9
+     - 0
+     - sign-off +3.0; SIGNOFF FAIL chest_lane (25 passed) and chest (27 passed) on gatesim (and levels at the top); failed steps also check-power (standard-cell bar)
+     - \-
+     - 0
+     - 76,518
 Records
 -------
 

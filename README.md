@@ -20,9 +20,19 @@ from below 10% to above 70%. The supply straps and rails are not drawn
 ## Status
 
 <!-- status -->
-The main line is release 3.0 work in progress. The 2.2 function (`n_scid`)
-is folded into the sources, and the constraints run `clk` at 625.0 ps.
-Sign-off does not pass yet, and the open items stand in `tb/pending`.
+The main line is release 3.0 at commit `5b29fbf`: the 2.2 function, with
+pipeline cuts in the solve, ingest, dispatch and output, a reset
+synchronizer beside each pin edge, laid out again in the 2.1 outline, pins
+and floorplan. A fresh clone's `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels (routed DEFs equal to the development build's) and met
+every timing, clock, layout, power and IR target of sign-off at 625.0 ps,
+but it is **not signed off**: sign-off's gate-level runs fail at both
+levels from random starts, at the second clk edge, before the locked bench
+first asserts `rst_n`, which no design can pass (design review DR41), and
+the standard-cell power, 36.06 mW against 31.7, stays open. Both stand in
+`tb/pending`; the figures and what was not run are in
+`runs/release-3.0.rst`, the endpoint table that ranked the RTL changes in
+`runs/endpoints-3.0.rst`.
 <!-- /status -->
 
 The last signed-off release is 2.2, commit `38a5e48`, with its record in
@@ -33,34 +43,37 @@ commit. Every release is described in `doc/releases.rst`.
 
 Release 3.0 keeps the targets of 2.2 but for the period and what follows
 from it: the port budgets, the port register bound, the power limits and the
-slot figure.
+slot figure. Sign-off figures come from the fresh-clone release run at
+`5b29fbf`; the project checks' figures are the same in that run and in the
+development build, whose routed DEFs it repeats byte for byte (top
+e023f5672985, lane 8f3514531430).
 
 | target | limit | release 3.0 |
 | --- | --- | --- |
-| Setup, both modes at SS, TT and FF | slack >= 0 with `clk` at 625.0 ps, `reg_clk` at 10 ns and scan shift at 5 ns | not yet measured |
-| Hold, both modes at SS and FF | slack >= 0 with 8 ps uncertainty | not yet measured |
-| Port budgets | DMRS 281 ps, estimates 313 ps, descriptor 249 ps, registers 5 ns, in the SDC and met | not yet measured |
-| Port registers against the mean clock arrival | every `dmrs_`, `slot_` and `est_` register within 31.25 ps at SS, TT and FF | not yet measured |
-| Clock insertion delay | <= 380 ps flat, 240 ps to the lane pins, 120 ps inside a lane | not yet measured |
-| Clock gate levels | at most 2 on any clock path | not yet measured |
-| SRAM clock edges | only in read and write cycles | not yet measured |
-| Slot figure, full slot at three lanes | <= 29,700 cycles (sign-off goal 32,450) | not yet measured |
-| Block power at full load, TT (sign-off `power_mw`) | <= 65 mW | not yet measured |
-| Standard-cell power at full load, TT | <= 31.7 mW | not yet measured |
-| Idle and quarter load against full load | <= 15% and <= 40% | not yet measured |
-| Flops behind clock gates | >= 85% | not yet measured |
-| SLVT share | <= 28% of cells | not yet measured |
-| Static IR drop | top 2.0%, lane 1.0% | not yet measured |
-| Floorplan and die area | 2:1 at 62%, <= 68,300 um2 | not yet measured |
-| Hold buffers at the top | <= 1,500 | not yet measured |
-| Spare cells | as 2.1, a group in every tile of standard-cell area and two a lane | not yet measured |
-| Full scan | 16 chains, clk chains within 5% of their mean | not yet measured |
-| Output bit for bit against the model | every bench run on the RTL and at gate level | not yet measured |
-| Mutants | 26 of 30, 14 of 20 in control | not yet measured |
-| Coverage | >= 90% lines and branches | not yet measured |
-| Equivalence, last netlist against RTL | proved at both levels | not yet measured |
-| Sign-off, lane | SIGNOFF PASS | not yet measured |
-| Sign-off, top | SIGNOFF PASS | not yet measured |
+| Setup, both modes at SS, TT and FF | slack >= 0 with `clk` at 625.0 ps, `reg_clk` at 10 ns and scan shift at 5 ns | top +10.9 ps, lane +21.8 ps at SS (top TT +101.7, FF +137.5); shift met |
+| Hold, both modes at SS and FF | slack >= 0 with 8 ps uncertainty | top +3.0 ps at FF, +14.4 ps at SS; lane +3.7 ps; flat +3.1 ps |
+| Port budgets | DMRS 281 ps, estimates 313 ps, descriptor 249 ps, registers 5 ns, in the SDC and met | in the SDC; sign-off sdc, clocks and slack pass |
+| Port registers against the mean clock arrival | every `dmrs_`, `slot_` and `est_` register within 31.25 ps at SS, TT and FF | 29.6 ps at SS, 24.8 TT, 22.9 FF (`u_west_reset_sync` farthest at SS) |
+| Clock insertion delay | <= 380 ps flat, 240 ps to the lane pins, 120 ps inside a lane | 359.4 ps, 230.2 ps, 102.8 ps |
+| Clock gate levels | at most 2 on any clock path | 2 |
+| SRAM clock edges | only in read and write cycles | every bench run: no edge without an access, no access without an edge |
+| Slot figure, full slot at three lanes | <= 29,700 cycles (sign-off goal 32,450) | 29,350 cycles |
+| Block power at full load, TT (sign-off `power_mw`) | <= 65 mW | 56.1 mW (SRAMs estimated) |
+| Standard-cell power at full load, TT | <= 31.7 mW | **36.06 mW, missed** (22.54 pJ a cycle; 2.1 21.56 pJ, which is 34.49 mW at 1.6 GHz); open in `tb/pending` |
+| Idle and quarter load against full load | <= 15% and <= 40% | 6.2% and 19.3% |
+| Flops behind clock gates | >= 85% | 98.1% |
+| SLVT share | <= 28% of cells | 18.5% |
+| Static IR drop | top 2.0%, lane 1.0% | top 0.99% (VDD), 0.81% (VSS); lane 0.27% |
+| Floorplan and die area | 2:1 at 62%, <= 68,300 um2 | 2.1's outline, 362.88 x 181.44 um core, die 68,211 um2, 62.7% at the floorplan |
+| Hold buffers at the top | <= 1,500 | 1,354 |
+| Spare cells | as 2.1, a group in every tile of standard-cell area and two a lane | 59 groups of 20 at the top, 2 in each lane, on the placed and final databases |
+| Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,447 to 1,449 flops), 2 per lane (406, 407) |
+| Output bit for bit against the model | every bench run on the RTL and at gate level | every run on the RTL; **gate level fails** from random starts at the second clk edge, before the locked bench's first reset (pending list); passes from the first seed |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 19 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 |
+| Coverage | >= 90% lines and branches | top 99.85% and 99.37%, lane 100% |
+| Equivalence, last netlist against RTL | proved at both levels | both levels' routed netlists proved equal to the RTL |
+| Sign-off, lane | SIGNOFF PASS | **SIGNOFF FAIL**, 25 passed, gatesim failed (pending list, DR41) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed, gatesim failed and levels, which follows the lane's verdict |
 
 ## Documents
 
