@@ -282,7 +282,9 @@ behaviour and the register port's timing in cycles are those of release 2.2
 (interface specification). Inside the block the solve takes 41 cycles from a
 system's noise read request to its projection, where 2.2 took 45, and the
 evaluation's result count is ready two cycles after the slot's fit starts,
-where it took one. Neither is visible at the ports. The full slot's figure
+where it took one, and the ingest pulses ``ingest_done`` 51 cycles after the
+slot's last accepted DMRS element, one cycle later than 2.2 (measured on
+every slot of every bench run). None is visible at the ports. The full slot's figure
 at three lanes must stay at most 29,700 cycles, below the block's budget of
 32,450 cycles (20.3 us at 1.6 GHz, inside the equalizer's 22 us), so that
 the power window holds the whole slot (specification, Size and lane count).

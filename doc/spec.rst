@@ -417,7 +417,8 @@ generator.
 Sequencer to ingest: ``ingest_start`` (pulse), the slot parameters, held
 until ``ingest_done``, and the working thresholds ``thresh[111:0]`` (``T_i``
 in bits ``16i + 15 : 16i``), which the ingest latches at the first DMRS
-element. Ingest to sequencer: ``ingest_done`` (pulse, after the last
+element. Ingest to sequencer: ``ingest_done`` (pulse, 51 cycles after the
+slot's last accepted element in release 3.0, one more than 2.2, after the last
 DMRS buffer and noise store write), ``class_valid[1:0]`` and
 ``class_value[5:0]`` (port ``p`` in bits ``3p + 2 : 3p``), valid with
 ``ingest_done``. Ingest drives the DMRS ``ready`` towards the top.
@@ -963,11 +964,13 @@ table of endpoints that fail at 625.0 ps on the routed 2.1 layouts
   count;
 * ``1f2a78d``, the output's load enable and the per-edge reset
   synchronizers (design review DR38);
-* ``fd35967``, the solve's products, stage registers and reciprocal.
+* ``fd35967``, the solve's products, stage registers and reciprocal;
+* ``a873826``, the ingest's sums, noise estimate, read data register,
+  pilot flops and classifier products;
+* ``2b6871c``, the ingest's port registers loading on ready, from
+  sign-off's slack on a 3.0 top.
 
 The lane takes no RTL change, because synthesized at 625.0 ps it meets
-timing. The RTL freeze of release 3.0 is declared in the run records before
-the first full routed run.
-
-The RTL of release 3.0 was frozen at commit 2b6871c, declared in the release
-record before the first whole sign-off run of the 3.0 layouts.
+timing. The RTL of release 3.0 was frozen at commit ``2b6871c``, declared
+in the release record before the first whole sign-off run of the 3.0
+layouts.
