@@ -542,6 +542,67 @@ not have.
      - \-
      - 0
      - 76,518
+   * - release 3.0, routed 2.1 lane timed at 625.0 ps with sign-off's extraction (endpoint table)
+     - be25bb5
+     - ``chest_lane``
+     - sign-off timing
+     - -32.4
+     - -1,555
+     - +7.0
+     - \-
+     - \-
+     - \-
+   * - release 3.0, second layout: dispatch, output, per-edge synchronizers, solve
+     - fd35967
+     - ``chest``
+     - routed ECO
+     - -32.2 (placed -77.8)
+     - -8,384
+     - +3.1
+     - \-
+     - \-
+     - \-
+   * - release 3.0, third layout: port gate and bypass multiplexer beside each pin
+     - fa63a77
+     - ``chest``
+     - routed ECO
+     - +0.7 (placed -46.2); sign-off -0.7 at dmrs_valid to a clock gate enable
+     - 0
+     - +3.1
+     - \-
+     - \-
+     - \-
+   * - release 3.0, synthesis margin trial (late derate 1.10, port budgets on a virtual clock, synthesis only; not kept)
+     - fa63a77 and an uncommitted patch
+     - ``chest``
+     - routed ECO
+     - -49.2 (placed -92.4)
+     - -37,546
+     - +3.1
+     - \-
+     - \-
+     - \-
+   * - release 3.0, fourth layout: the ingest
+     - a873826
+     - ``chest``
+     - routed ECO
+     - -60.6 (placed -76.3); ECO repair stopped at a -63.9 ps clock gate enable
+     - -5,962
+     - +2.7
+     - \-
+     - \-
+     - \-
+   * - release 2.2 rebuilt from 38a5e48 by ``make release-build-2.2`` (runs/release-2.2-rebuild.rst): DEFs and failed steps as recorded
+     - 38a5e48
+     - both
+     - sign-off
+     - sign-off +8.8
+     - 0
+     - sign-off +3.2; SIGNOFF PASS chest_lane (26), chest (29), chest_metal (30); 8,862 s
+     - \-
+     - 0
+     - 77,666
+
 Records
 -------
 

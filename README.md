@@ -33,6 +33,19 @@ the standard-cell power, 36.06 mW against 31.7, stays open. Both stand in
 `tb/pending`; the figures and what was not run are in
 `runs/release-3.0.rst`, the endpoint table that ranked the RTL changes in
 `runs/endpoints-3.0.rst`.
+
+Closed at `5b29fbf`: setup and hold at both levels in both modes at SS, TT
+and FF, port budgets, port registers (29.6 ps of 31.25), insertion, gate
+levels, SRAM clocks, slot figure, block power, idle and quarter load, gated
+flops, SLVT, IR drop, the 2.1 outline and die area, hold buffers, spares,
+scan, RTL bench, mutants and coverage bars, equivalence, hand-off. Open, each
+in `tb/pending` with its figure: sign-off's gate-level runs at both levels
+(locked bench, DR41); the standard-cell power (36.06 mW against 31.7) and
+its energy a cycle by unit (+0.98 pJ over 2.1, 0.24 of it in units that
+grew); the tree stage's port-register balancing (not done, port registers
+judged on the routed layout); three surviving top mutants; two bench gaps
+from 2.2 (`SLOT_ERROR.DESC` after a legal descriptor, an `n_scid = 1` slot
+over 273 RBs). Every SRAM figure rests on the kit's single typical view.
 <!-- /status -->
 
 The last signed-off release is 2.2, commit `38a5e48`, with its record in
