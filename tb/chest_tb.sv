@@ -1140,7 +1140,8 @@ module chest_tb;
     bit abandoned;
     realtime start_time;
     realtime ack_time;
-    #1;
+    // assert both resets ahead of the first clk edge, so that no output is judged before a reset has acted
+    #(clk_period / 4.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (2) @(posedge clk);
