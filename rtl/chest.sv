@@ -462,8 +462,15 @@ module chest #(
   logic                     result_last;
   logic                     beat_accepted;
 
+  // Estimate FIFO depth. A beat's credit returns about 20 cycles after its
+  // operation issued, so 16 entries and the output register carry the
+  // LANES / 8 beats a cycle of three to six lanes, and seven or eight lanes,
+  // which need 0.875 and 1 beat a cycle, take 24.
+  localparam int OUTPUT_DEPTH = (LANES > 6) ? 24 : 16;
+
   chest_dispatch #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .OUTPUT_DEPTH (OUTPUT_DEPTH)
   ) u_dispatch (
     .clk            (dispatch_clk),
     .rst_n          (rst_sync_n),
@@ -531,7 +538,9 @@ module chest #(
   // estimate output
   logic est_valid_flop;
 
-  chest_output u_output (
+  chest_output #(
+    .DEPTH (OUTPUT_DEPTH)
+  ) u_output (
     .clk           (output_clk),
     .rst_n         (rst_sync_n),
     .result_valid  (result_valid),
@@ -576,8 +585,8 @@ module chest #(
       .request   (request)
     );
 
-    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({ingest_dmrs_en[b], dispatch_dmrs_en[b]})) !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
-    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({request, dmrs_open})) request |-> dmrs_open);
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({ingest_dmrs_en[b], dispatch_dmrs_en[b]}) && !(ingest_dmrs_en[b] && dispatch_dmrs_en[b]));
+    assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({request, dmrs_open}) && (!request || dmrs_open));
   end
 
   // noise store
@@ -602,8 +611,8 @@ module chest #(
     .request   (noise_request)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({ingest_noise_en, solve_noise_en})) !(ingest_noise_en && solve_noise_en));
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({noise_request, noise_open})) noise_request |-> noise_open);
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({ingest_noise_en, solve_noise_en}) && !(ingest_noise_en && solve_noise_en));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({noise_request, noise_open}) && (!noise_request || noise_open));
 
   // basis table
   logic basis_macro_clk;
@@ -627,8 +636,8 @@ module chest #(
     .request   (basis_request)
   );
 
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({csr_basis_en, solve_basis_en, dispatch_basis_en})) $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
-  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0 || $isunknown({basis_request, basis_open})) basis_request |-> basis_open);
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({csr_basis_en, solve_basis_en, dispatch_basis_en}) && $onehot0({csr_basis_en, solve_basis_en, dispatch_basis_en}));
+  assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || $time == 0) !$isunknown({basis_request, basis_open}) && (!basis_request || basis_open));
 
   // scan chains are inserted by the layout flow
   logic scan_unused;

@@ -343,9 +343,18 @@ module chest_csr #(
     end
   end
 
-  // basis staging, kept only when the even write was taken
+  // basis staging, kept only when the even write was taken, and cleared by
+  // reg_rst_n once no request holds it for the clk side: reg_rst_n drops the
+  // request at its first edge, and the clk side, which samples the staging
+  // word with the request, sees the request fall long before the next
+  // reg_clk edge
   always_ff @(posedge reg_clk) begin
-    if ((port_state == PORT_FINISH) & ~return_busy_q & is_basis & write_q & ~address_q[0]) begin
+    if (!reg_rst_n) begin
+      if (!cross_request) begin
+        staging_q <= 32'd0;
+      end
+    end
+    else if ((port_state == PORT_FINISH) & ~return_busy_q & is_basis & write_q & ~address_q[0]) begin
       staging_q <= wdata_q;
     end
   end

@@ -176,7 +176,7 @@ module chest_output #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($time == 0 || $isunknown({beat_absent, skid_valid, pop}) || (beat_absent == ~(skid_valid | pop)));
+      assert (!$isunknown({beat_absent, skid_valid, pop}) && (beat_absent == ~(skid_valid | pop)));
     end
   end
 
