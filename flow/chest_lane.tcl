@@ -68,8 +68,8 @@ set spare_min_rows 0.25
 # lane keeps that margin at every stage.
 set cts_hold_margin 10
 set route_hold_margin 10
-set eco_hold_margin 0
-set eco_shift_hold_margin 0
+set eco_hold_margin 10
+set eco_shift_hold_margin 10
 
 # ECO on the routed database
 set eco_rounds 2
