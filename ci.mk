@@ -39,11 +39,16 @@ ci-early:
 GATE_STAGE ?= 10_eco
 export GATE_STAGE
 
-ci-layout-gate: ci-gate-chest_lane ci-gate-chest
+ci-layout-gate: $(foreach level,chest_lane chest,$(foreach mode,func shift,ci-gate-$(level)-$(mode)))
 
-ci-gate-%:
-	$(call pnr_recipe,$*,flow/gate.tcl,)
-	python3 scripts/layout_gate.py $(BUILD)/$*/gate.rpt $(BUILD)/$*/$(GATE_STAGE).drc.rpt $* tb/pending
+ci-gate-%: export GATE_MODE = $(lastword $(subst -, ,$*))
+ci-gate-chest_lane-%:
+	$(call pnr_recipe,chest_lane,flow/gate.tcl,$*)
+	python3 scripts/layout_gate.py $(BUILD)/chest_lane/gate_$*.rpt $(BUILD)/chest_lane/$(GATE_STAGE).drc.rpt chest_lane $* tb/pending
+
+ci-gate-chest-%:
+	$(call pnr_recipe,chest,flow/gate.tcl,$*)
+	python3 scripts/layout_gate.py $(BUILD)/chest/gate_$*.rpt $(BUILD)/chest/$(GATE_STAGE).drc.rpt chest $* tb/pending
 
 ci-floorplan:
 	$(MAKE) chest_lane-check

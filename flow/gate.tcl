@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set routed $::env(GATE_STAGE)
+set mode $::env(GATE_MODE)
 read_views {SS FF}
 read_db [stage_file $routed]
-read_constraints
+read_constraints $mode
 read_spef [stage_file $routed spef]
 
-set report [open [stage_file gate rpt] w]
+set report [open [stage_file gate_$mode rpt] w]
 
 # endpoints and constraints
 sta::redirect_string_begin
@@ -24,39 +25,43 @@ foreach line [split [string trim $setup_text] "\n"] {
   puts $report "# $line"
 }
 
-# macros and placement
-set illegal 0
-if {[catch {check_placement -verbose} message]} {
-  set illegal 1
-}
-puts $report "placement_errors $illegal"
+# The layout's facts are the same in both modes, so the shift session
+# judges constraints and timing alone.
+if {$mode eq "func"} {
+  # macros and placement
+  set illegal 0
+  if {[catch {check_placement -verbose} message]} {
+    set illegal 1
+  }
+  puts $report "placement_errors $illegal"
 
-# supplies
-set floating 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      incr floating
+  # supplies
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
     }
   }
-}
-puts $report "unconnected_supply_pins $floating"
+  puts $report "unconnected_supply_pins $floating"
 
-# routing
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+  # routing
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
+  puts $report "unrouted_nets $unrouted"
 }
-puts $report "unrouted_nets $unrouted"
 
 # timing over both corners
 sta::redirect_string_begin

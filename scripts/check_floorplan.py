@@ -29,7 +29,7 @@ TARGETS = {
 SRAM_PREFIX = "fakeram"
 CHANNEL_UM = 15.0
 BLOCKED_STRIP_UM = 14.0
-CHAIN_SPREAD = 0.25
+CHAIN_SPREAD = 0.05
 LANE_PIN_EDGE = "east"
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+\d*)$")
 SCAN_FLOP = "SDFH"
@@ -558,7 +558,7 @@ def main():
         mean = sum(main_chains) / len(main_chains)
         spread = max(abs(length - mean) for length in main_chains) / mean
         check.judge(spread <= CHAIN_SPREAD, "chain lengths",
-                    f"{min(main_chains)} to {max(main_chains)} flops, {100 * spread:.0f}% from the mean, "
+                    f"{min(main_chains)} to {max(main_chains)} flops, {100 * spread:.1f}% from the mean, limit {100 * CHAIN_SPREAD:.0f}%, "
                     f"{spare_flops} spare flops of this level counted in, since they are stitched scan flops")
 
     print(f"{check.misses} misses")
