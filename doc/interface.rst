@@ -150,6 +150,7 @@ Ports
      - ``reg_clk``
      - north
      - read data, valid while ``csr_ack`` is high after a read, else 0
+       (during ``reg_rst_n``, from its first ``reg_clk`` edge)
    * - ``scan_en``
      - in
      - 1
@@ -330,7 +331,8 @@ start once ``csr_ack`` is low.
      - ``SLOT_STATUS``
      - RO, ``clk``
      - 0
-     - [0] a slot is in ingest, [1] a slot is in fit or evaluation, [2] the
+     - [0] a slot is between its descriptor's acceptance and its fit start,
+       [1] a slot is in fit or evaluation, [2] the
        datapath settings are valid
    * - 0x0011
      - ``SLOT_ERROR``
@@ -395,11 +397,16 @@ A write to an odd address writes the entry ``{wdata, staging}`` into the
 table. A read returns the addressed half of the entry.
 
 A ``BASIS`` access while a slot is in progress (from the descriptor's
-acceptance to its last estimate beat) completes without touching the table,
-reads 0 and sets ``ERROR.BASIS_BUSY``. An access to a ``clk`` register or a
+acceptance until its last estimate beat is accepted) completes without
+touching the table or the staging register, reads 0 and sets
+``ERROR.BASIS_BUSY``. An access to a ``clk`` register or a
 setting while the ``clk`` domain is in reset completes without waiting, reads
 0 and sets ``ERROR.CLK_RESET``. A setting written so still takes its new value
-in the ``reg_clk`` domain, and the copy follows at the resend.
+in the ``reg_clk`` domain, and the copy follows at the resend. A ``BASIS``
+write made so changes neither the table nor the staging register. An access
+in flight when ``rst_n`` asserts, or started within two ``reg_clk`` cycles of
+either edge of ``rst_n``, completes either normally or in this way, and a
+``BASIS`` write so caught may or may not reach the table.
 
 Resets
 ------
@@ -419,7 +426,9 @@ Resets
    * - ``reg_rst_n`` alone
      - The ``reg_clk`` registers return to their reset values and an access
        in flight is abandoned (``csr_ack`` drops with the reset and stays low).
-       A slot in flight finishes with the settings that it bound. A basis write
+       A slot in flight finishes with the settings that it bound. A slot whose
+       fit has not started waits for the resend and binds the settings as
+       resent. A basis write
        abandoned so may or may not reach the table.
    * - after either reset
      - Once both domains are out of reset, the ``reg_clk`` side sends every
@@ -458,7 +467,8 @@ Requests that meet
    * - case
      - outcome
    * - ``BASIS`` access during a slot
-     - completes without touching the table, reads 0, sets ``ERROR.BASIS_BUSY``
+     - completes without touching the table or the staging register, reads 0,
+       sets ``ERROR.BASIS_BUSY``
    * - setting written during a slot
      - the copy changes at once; the slot keeps what it bound (thresholds at its
        first DMRS element, classes and noise settings at its fit start)

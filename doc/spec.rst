@@ -193,8 +193,9 @@ Gauss-Jordan elimination then runs four pivot stages, ``k = 0..3``:
    (0 to 14), ``q = p << (14 - e)`` and ``i = (q >> 7) & 127``.
 2. ``T = RECIP[i]`` with ``RECIP[i] = floor(2^29 / (2^14 + 128 i + 64) + 1/2)``,
    a 128-entry table of values from 16416 to 32640. The
-   table is accurate to about 1/256, so a noiseless channel is reproduced
-   within about 0.5% of its magnitude.
+   table is accurate to about 1/256. The error of a noiseless fit also
+   depends on the basis and the DMRS positions, and grows where the basis
+   extrapolates beyond them.
 3. The pivot row is scaled: ``rn[j] = sat16(rnd(M[k][j] * T, 3 + e))`` for
    ``j != k``. Then ``M[k][j] = rn[j]`` and ``M[k][k] = 4096``.
 4. Every other row ``i`` is reduced with ``f = M[i][k]`` (its value before this
