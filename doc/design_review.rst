@@ -622,8 +622,9 @@ them. The fixes are given as the design now has them.
 Checked and found to hold in the review of the change: the arithmetic of
 the period, the port budgets, the slot time and the power limits; 5% of the
 period (31 ps) and the solve's 15-cycle margin; the fit paced by the solve
-(16 operations a system against 24 lane slots in 16 cycles); 17 output
-credits covering a 45-cycle loop; the SRAM inputs' setup margin at the new
+(16 operations a system against 24 lane slots in 16 cycles); the output
+credits (17 at three to six lanes, 25 at seven and eight) against a credit
+loop of about 20 cycles; the SRAM inputs' setup margin at the new
 period; the estimates at 1.6 GHz of block power (about 57.8 mW) and of the
 drop (about 1.41% at the top and 0.26% in a lane) against their limits; the
 power ratios; the reset lengths, which the bench times

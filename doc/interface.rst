@@ -485,7 +485,8 @@ Requests that meet
    * - two overlapped slots with different ``n_scid``
      - each slot's pilots use its own descriptor's ``n_scid`` and ``n_id``
    * - ``est_ready`` low
-     - the evaluation stops issuing so that the 16-beat FIFO never overflows;
+     - the evaluation stops issuing so that the estimate FIFO (16 beats, 24
+       at seven and eight lanes) never overflows;
        no beat is lost or repeated
    * - W1C and a new error in the same cycle
      - the new error stays set

@@ -382,13 +382,16 @@ Units
      - two-flop synchronizers
 
 The output packs four results into a beat and keeps complete beats in a
-16-entry FIFO. Behind the FIFO stand the output register, which drives
-``est_valid``, ``est_data`` and ``est_last``, and a skid register. The FIFO
-pops on registered state only, into the output register while that register
-is empty or being accepted and into the skid register while it is held. The
-dispatch holds 17 credits, one for each FIFO entry and one for the output
-register, and a beat's credit returns only when the beat is accepted at the
-port. A beat in the skid register has left its FIFO entry, so the FIFO
+FIFO of 16 entries, or 24 at seven and eight lanes. Behind the FIFO stand
+the output register, which drives ``est_valid``, ``est_data`` and
+``est_last``, and a skid register. The FIFO pops on registered state only,
+into the output register while that register is empty or being accepted and
+into the skid register while it is held. The dispatch holds a credit for
+each FIFO entry and one for the output register (17, or 25 at seven and
+eight lanes), and a beat's credit returns only when the beat's acceptance at
+the port has been registered, about 20 cycles after its operation issued.
+The evaluation needs ``LANES / 8`` beats a cycle, so 17 credits carry three
+to six lanes and seven or eight lanes need the deeper FIFO. A beat in the skid register has left its FIFO entry, so the FIFO
 cannot overflow.
 
 ``est_ready`` cannot take a register, because it decides in its own cycle
