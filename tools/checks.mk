@@ -155,6 +155,24 @@ check-sram-clocks:
 	@$(check_make) $(CHECK_DIR)/sram_clocks/runs.txt || $(call check_missing,sram_clock_without_access:0 sram_access_without_clock:0)
 	@python3 checks/sram_clocks.py judge $(CHECK_DIR)/sram_clocks/runs.txt --macros 20
 
+# directed runs on the RTL: the basis staging register after reg_rst_n alone,
+# and the evaluation rate and slot figures at every lane count
+CHECK_DIRECTED_TB ?= tb/chest_directed_tb.sv
+CHECK_DIRECTED_RUNS := staging_reset:3 $(foreach lanes,3 4 5 6 7 8,rate:$(lanes))
+
+check-directed: $(CHECK_DIR)/cells/clock_gates.v
+	@mkdir -p $(CHECK_DIR)/directed
+	@status=0; for run in $(CHECK_DIRECTED_RUNS); do \
+	  name=$${run%:*}; lanes=$${run#*:}; log=$(CHECK_DIR)/directed/$$name.$$lanes.log; \
+	  timeout 900 $(check_sim) --top chest_directed_tb -G LANES=$$lanes $(CHECK_DIR)/cells/clock_gates.v \
+	    checks/sram_models.sv $(CHECK_RTL) $(CHECK_DIRECTED_TB) +test=$$name $(check_period) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^DIRECTED PASS $$name " $$log && ! grep -q "^DIRECTED FAIL" $$log; then \
+	    grep "^DIRECTED PASS" $$log; \
+	  else \
+	    echo "DIRECTED FAIL $$name LANES=$$lanes exit $$code ($$log)"; grep "^DIRECTED FAIL" $$log; status=1; \
+	  fi; \
+	done; exit $$status
+
 # clock gate levels from each clock port to every clock pin, across both levels
 CHECK_TOP_NETLIST ?= $(CHECK_DIR)/chest/final.v
 CHECK_LANE_NETLIST ?= $(CHECK_DIR)/chest_lane/final.v
@@ -211,7 +229,7 @@ power-units:
 	@python3 checks/power_units.py $(POWER_UNITS_DIR) $(RUN) --period-ns $(CHECK_SIM_PERIOD) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 .PHONY: check-insertion check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks \
-  check-gate-levels check-power power-units
+  check-gate-levels check-power power-units check-directed
 .PRECIOUS: $(CHECK_DIR)/power/%.rtl.log $(CHECK_DIR)/power/%.window $(CHECK_DIR)/power/%.saif
 
 # power estimate of a top database before routing, with the workload's
