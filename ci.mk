@@ -4,9 +4,9 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults
+.PHONY: ci ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults ci-directed
 
-ci: ci-lock ci-model ci-function ci-gates ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults
+ci: ci-lock ci-model ci-function ci-gates ci-directed ci-flow ci-early ci-layout-gate ci-floorplan ci-equiv ci-bench-faults
 
 ci-lock:
 	signoff lock
@@ -24,6 +24,10 @@ ci-function:
 ci-gates:
 	$(MAKE) check-gates
 	$(MAKE) check-sram-clocks
+
+# the staging register after reg_rst_n and the evaluation rate at every lane count
+ci-directed:
+	$(MAKE) check-directed
 
 ci-flow:
 	$(MAKE) chest_lane-10_eco

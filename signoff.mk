@@ -6,7 +6,7 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-bumps signoff-chest_lane signoff-chest check-floorplan check-insertion \
-  check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks check-gate-levels \
+  check-flat-timing check-cells check-scan check-xprop check-gates check-sram-clocks check-directed check-gate-levels \
   check-power equiv-lane equiv-top framing-mutants bench-faults
 SIGNOFF_CONFIGS := $(LEVELS)
 

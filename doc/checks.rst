@@ -520,11 +520,12 @@ Running
 -------
 
 ``make check-insertion check-flat-timing check-cells check-scan
-check-xprop check-gates check-sram-clocks check-gate-levels check-power``
-runs them all once both levels are final. Until then, ``check-xprop``,
-``check-gates`` and ``check-sram-clocks`` need only the RTL, and the others
-run on earlier stages with the variables above. ``check-gates`` also runs in
-CI.
+check-xprop check-gates check-sram-clocks check-directed check-gate-levels
+check-power`` runs them all once both levels are final. Until then,
+``check-xprop``, ``check-gates``, ``check-sram-clocks`` and
+``check-directed`` (the directed runs of the verification document) need
+only the RTL, and the others run on earlier stages with the variables above.
+``check-gates`` and ``check-directed`` also run in CI.
 
 ``make signoff`` builds both levels to GDS, checks that the committed supply
 sources match the routed top's M9 straps, runs the sign-off command on the

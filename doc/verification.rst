@@ -596,6 +596,96 @@ classes, and its beats differ by a whole class if the last unit of the
 comparison is lost. The generator computes ``C`` and ``E`` from the slot's own
 elements and fails if such a threshold does not exist.
 
+Directed runs
+-------------
+
+The directed bench ``chest_directed_tb`` (``tb/chest_directed_tb.sv``) holds
+two runs beside the locked bench, selected by ``+test=NAME``. It instantiates
+``chest`` with its own ``LANES`` parameter, which the simulator's top-level
+parameter override sets, and checks ``ID`` against it. Neither run compares
+estimate data. Both count each slot's beats, check that ``est_last`` is high
+on the last beat and on no other, that no DMRS element is taken before its
+descriptor, that no valid beat has an unknown bit and that the register port
+keeps its handshake. A run ends with ``DIRECTED PASS`` and the figures it
+judged, or with ``DIRECTED FAIL`` and the reason and a non-zero exit status,
+which its watchdog (50,000 ``clk`` cycles for ``staging_reset``, 400,000 for
+``rate``) also gives. ``make check-directed`` runs ``staging_reset`` at three
+lanes and ``rate`` at three to eight lanes, and fails unless every run passes.
+
+``staging_reset`` waits for ``SLOT_STATUS`` to read 4 after the power-up
+reset and writes 0xDEADBEEF to ``BASIS`` address 0x100A. It then holds
+``reg_rst_n`` alone for its minimum length (40 ns, the four ``reg_clk``
+cycles), checks that ``slot_ready`` is low by the fourth ``clk`` edge, waits
+for ``slot_ready`` to rise again and writes 0x01020304 to 0x100B. Because the
+reset clears the staging register, 0x100A must read 0x00000000 and 0x100B
+0x01020304, and ``ERROR`` must read 0.
+
+``rate`` holds ``est_ready`` high, loads the 14 basis rows of class 0 and
+overrides both ports to class 0. It sends a slot of 100 RBs from RB 10 on
+both ports with DMRS symbols 2 and 11 (1,200 elements, 2,800 beats), waits
+for its last beat, and then sends two full slots (273 RBs, both ports, DMRS
+symbols 2, 5, 8 and 11) back to back, offering every element as soon as the
+block takes it. ``SLOT_ERROR`` and ``ERROR`` must read 0 at the end. With
+``E = 61,152 / LANES`` rounded to a cycle, the run judges three figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - expected cycles
+     - tolerance
+   * - first to last beat of the 100-RB slot
+     - ``14 ceil(1,600 / LANES)``
+     - 36
+   * - last DMRS element to last beat, first full slot
+     - ``8,736 + E``
+     - 580
+   * - last DMRS element to last beat, second full slot
+     - ``2E + 2,184``
+     - 580
+
+The first figure counts 800 operations a symbol at ``LANES`` operations every
+two cycles. Its tolerance allows one issue pair for the short last group of
+each of the 14 symbols and 8 cycles for the packing of the first and last
+beats. The slot tolerance is the 580 cycles by which the three-lane figure
+that the specification holds (29,700) exceeds its formula. That excess is
+fixed latency, so the same number of cycles applies at every lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - beat span
+     - first full slot
+     - second full slot
+   * - 3
+     - 7,472 (7,476)
+     - 29,350 (29,120)
+     - 43,099 (42,952)
+   * - 4
+     - 5,598 (5,600)
+     - 24,251 (24,024)
+     - 32,901 (32,760)
+   * - 5
+     - 4,478 (4,480)
+     - 21,198 (20,966)
+     - 26,795 (26,644)
+   * - 6
+     - 3,736 (3,738)
+     - 19,153 (18,928)
+     - 22,705 (22,568)
+   * - 7
+     - 3,205 (3,206)
+     - 17,696 (17,472)
+     - 19,791 (19,656)
+   * - 8
+     - 2,799 (2,800)
+     - 16,603 (16,380)
+     - 17,605 (17,472)
+
+The table gives the cycles that ``make check-directed`` measured on the RTL of
+cde615a, with the expected figure in parentheses.
+
 Decisions and limits
 --------------------
 

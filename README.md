@@ -115,11 +115,12 @@ The test command, which CI runs from a clean clone, is:
 
 It checks the locked limits, the reference model and its cases, the design
 description and testbench with coverage and mutants at both levels, the unit
-and SRAM clock gates in the bench runs, the layout flow at full size through
-detailed routing at both levels with a gate on its routed reports in both
-modes, the early sign-off checks of constraints and taps, the floorplan and
-scan checks, equivalence of each level's last netlist with its RTL, and the
-bench against its deliberate faults.
+and SRAM clock gates in the bench runs, the directed runs at three to eight
+lanes, the layout flow at full size through detailed routing at both levels
+with a gate on its routed reports in both modes, the early sign-off checks
+of constraints and taps, the floorplan and scan checks, equivalence of each
+level's last netlist with its RTL, and the bench against its deliberate
+faults.
 
 Other targets:
 
