@@ -23,6 +23,66 @@ foreach net [$block getNets] {
 # HB1xp67, whose 181 ps slew cost setup 69 ps.
 read_spef [stage_file 9_final spef]
 set hold_cells {}
+
+# lane clock pins
+# A lane's clock gate can sit at the end of a longer branch than the other
+# lanes' gates. One whose clock pin lies within 5 ps of the lanes' insertion
+# limit (nominal SS) takes the SLVT cell of its size, ahead of the repair
+# below.
+if {[info exists lane_pin_insertion]} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "chest_lane"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set master [get_property $gate ref_name]
+    if {$arrival > $lane_pin_insertion - 5 && [regexp {^(ICGx\d+)_ASAP7_75t_[LR]$} $master -> size]} {
+      replace_cell $gate ${size}_ASAP7_75t_SL
+      puts [format "eco: %s %.1f ps, %s from %s to %s_ASAP7_75t_SL, now %.1f ps" [get_full_name $pin] $arrival \
+        [get_full_name $gate] $master $size [get_property $pin arrival_max_rise]]
+    }
+  }
+  read_constraints
+}
+
+# port registers
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival at SS, TT and FF. A register that the tree left
+# within 5 ps of that bound, late, has the cell that clocks it replaced,
+# ahead of the repair below: a buffer by the SLVT cell of at least BUFx6f, a
+# clock gate by its SLVT cell.
+if {[info exists port_register_ports]} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  set period [get_property [get_clocks clk] period]
+  set bound [expr {0.05 * $period - 5}]
+  set mean [mean_clock_arrival clk SS]
+  foreach pin [port_register_pins $port_register_ports] {
+    set arrival [clock_pin_arrival $pin clk SS]
+    if {$arrival eq "" || $arrival - $mean <= $bound} {
+      continue
+    }
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set master [get_property $leaf ref_name]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R)$} $master -> size]} {
+      set size [expr {max($size, 6)}]
+      set stronger [lindex [get_lib_cells -quiet [list */BUFx${size}f_ASAP7_75t_SL */BUFx${size}_ASAP7_75t_SL]] 0]
+    } elseif {[regexp {^(ICGx\d+)_ASAP7_75t_(L|R)$} $master -> size]} {
+      set stronger [lindex [get_lib_cells -quiet */${size}_ASAP7_75t_SL] 0]
+    } else {
+      puts [format "eco: %s %.1f ps after the mean, clocked by %s, left as it is" [get_full_name $pin] [expr {$arrival - $mean}] $master]
+      continue
+    }
+    set stronger [get_property $stronger name]
+    replace_cell $leaf $stronger
+    puts [format "eco: %s %.1f ps after the mean, %s from %s to %s, now %.1f ps" [get_full_name $pin] \
+      [expr {$arrival - $mean}] [get_full_name $leaf] $master $stronger [expr {[clock_pin_arrival $pin clk SS] - $mean}]]
+  }
+}
+
 global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design

@@ -38,6 +38,11 @@ set clock_max_skew 40
 set sram_hold_target 10
 set sram_setup_floor 100
 
+# The lanes' clock pins may lie at most this far from the clk port (ps,
+# nominal SS), since the lane's own tree takes the rest of the insertion
+# limit.
+set lane_pin_insertion 240
+
 # A tap on the three highest nets of the root tree slowed every sink: six
 # taps on the net below the root buffer and nine on the next took the top's
 # insertion from 345 to 392 ps and the lane pins' from 212 to 272 ps. An
@@ -49,8 +54,9 @@ set sram_top_depth 3
 # synchronizer, a port register while it took a level early for that path,
 # lay 35.2 ps before the mean at SS on the first 3.0 top.
 
-# registers on the budgeted ports, for make port-clocks
-set port_register_ports {dmrs_* slot_* est_*}
+# registers on the ports that have clk budgets, the scan ports among them,
+# for the ECO stage and make port-clocks
+set port_register_ports {dmrs_* slot_* est_* scan_*}
 
 # Each pin edge's reset synchronizer sits beside the port that it masks, so
 # that the clear and the clock-to-output reach the port within the cycle.
