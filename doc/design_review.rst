@@ -603,21 +603,20 @@ them. The fixes are given as the design now has them.
        with the area by unit in
        ``runs/endpoints-3.0.rst``
    * - DR41
-     - The locked bench first asserts ``rst_n`` at 1 ns. At the simulator's
-       626 ps cycle the second ``clk`` edge comes at 0.939 ns, before it
-       (at 677.9 ps it came at 1.017 ns, after it), and the bench judges
-       ``est_valid`` there. Sign-off's gate-level runs start from random
-       states and from all ones, so ``est_valid`` can be high at that edge
-       with ``est_ready`` high ("estimate beat with no slot expecting it").
-       A register is known one edge after power-up only if its input is a
-       constant, so no design passes this from every start.
-     - serious (locked bench)
-     - None in the design. The gate-level item stands in the pending list
-       at both levels with this reason, and the release is not signed off
-       while it does.
-     - sign-off's gate-level runs: every run fails only so, at clock cycle
-       2 from some of the random starts and from all ones, on the synthesized and the final
-       netlist, and passes from the first seed; every run passes on the RTL
+     - No output may be judged before a reset has acted. Sign-off's
+       gate-level runs start from random states and from all ones, and a
+       register is known one edge after power-up only if its input is a
+       constant, so a bench that samples ``est_valid`` at a ``clk`` edge
+       ahead of its first reset fails on any design. At the simulator's
+       626 ps cycle the second edge falls at 0.939 ns.
+     - serious
+     - The locked bench asserts both resets a quarter of a ``clk`` period
+       after time 0, ahead of the first edge. The top's store and
+       SRAM-request assertions and the output's skid assertion are held off
+       only until the reset has acted, and fail on an unknown operand after
+       it.
+     - sign-off's gate-level runs at both levels, on the synthesized and the
+       final netlist, from the first seed, the random starts and all ones
 
 Checked and found to hold in the review of the change: the arithmetic of
 the period, the port budgets, the slot time and the power limits; 5% of the
