@@ -135,7 +135,7 @@ Other targets:
 | `make endpoint-signoff-chest`, `make endpoint-signoff-chest_lane` | sign-off's timing and clock checks on the routed layouts that `make release-build-2.2` rebuilds, signed at the current limits and constraints with no new layout, for the endpoint table (`ENDPOINT_REF`) |
 | `make bench-faults` | the bench against each deliberate fault of the RTL in `tests/faults/*.patch`, where it must fail at the slot that shows the fault |
 | `make eco-bench` | every bench run on a copy of the sources patched by `eco/*.patch`, for a change made by patches; the main line holds none |
-| `make metal`, `make metal-gds` | a metal-only change of the routed top, with the gate-level patch that `METAL_PATCH` names applied to a copy of the final top in `build/metal/`, and its GDS; the main line holds no patch, and release 2.2's lives at its commit |
+| `make metal`, `make metal-gds` | a metal-only change of the routed top, with the gate-level patch that `METAL_PATCH` names applied to a copy of the final top in `build/metal/`, and its GDS; the main line holds no patch, and release 2.2's patch runs at commit `38a5e48` |
 | `make metal-compare`, `make metal-masks`, `make metal-equiv`, `make metal-checks`, `make metal-picture` | the change's nets and spares against the start, the masks to make again, equivalence with the patched RTL, every project check on the changed top, and a picture of the changed wires and used spares |
 | `make metal-handoff` | the changed top's views, mask list and used spares in `build/handoff-R/`, for the release R that `METAL_RELEASE` names |
 | `make spare-trial` | the metal-only trial on a copy of the final top in `build/trial/`, judged by `signoff run signoff/chest_trial.toml` (`runs/spare-trial-2.1.rst`) |
