@@ -602,6 +602,46 @@ not have.
      - \-
      - 0
      - 77,666
+   * - release 3.0 repairs, first layout: staging clear, assertions and the lane's ECO margin (runs/repairs-3.0.rst)
+     - 28e58d3
+     - ``chest_lane``
+     - sign-off
+     - sign-off +21.7
+     - 0
+     - sign-off +9.3 (layout gate +10.31); SIGNOFF FAIL only on the pending row of the gate-level item, which passed
+     - \-
+     - 0
+     - 5,509
+   * - release 3.0 repairs, first layout
+     - 28e58d3
+     - ``chest``
+     - sign-off
+     - sign-off +7.9 (placed -42.7)
+     - 0
+     - sign-off +3.1; SIGNOFF FAIL on port_skew (34.7 ps) and record; insertion to the lane pins 240.3 ps
+     - \-
+     - 0
+     - 75,829
+   * - release 3.0 repairs, second layout: routed ECO pulls lane gates and port registers in (a8f2839)
+     - a8f2839
+     - ``chest``
+     - sign-off
+     - sign-off +9.6
+     - 0
+     - sign-off +3.1; SIGNOFF PASS chest_lane (26) and chest (29) with ``--record``
+     - \-
+     - 0
+     - 75,828
+   * - release 3.0 repairs, release run of ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 1d37670; routed DEFs 80a42323b490 and dd69632abf58, equal to the development build's
+     - 1d37670
+     - both
+     - sign-off
+     - sign-off +9.6 (lane +21.7)
+     - 0
+     - sign-off +3.1 (lane +9.3); SIGNOFF PASS chest_lane (26) and chest (29); failed steps check-power (standard-cell bar); 4,489 s
+     - \-
+     - 0
+     - 75,828
 
 Records
 -------
@@ -655,6 +695,9 @@ Records
 * ``spare-trial-2.1.rst``: the metal-only trial on the 2.1 top and its
   sign-off with the base layers frozen, in parts and as a whole run
   (excerpt ``chest-trial-2.1-signoff.txt``).
+* ``repairs-3.0.rst``: the five repairs of release 3.0, the two layouts and
+  the routed ECO's pull on the lane gates and port registers, and the
+  release run at 1d37670 (excerpt ``chest-3.0-repairs-signoff.txt``).
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane
@@ -664,4 +707,5 @@ Release 1.1 top: ``chest_eco_layout.png``. Release 2.0 top, routed ECO of
 the release run (identical to 609dd81's): ``chest_2.0_layout.png``.
 Release 2.1 top, routed ECO: ``chest_2.1_layout.png``, and its floorplan
 with every spare cell marked, ``chest_2.1_spares.png`` (the lane's,
-``chest_lane_2.1_spares.png``).
+``chest_lane_2.1_spares.png``). Release 3.0 top, routed ECO of the release
+run: ``chest_3.0_layout.png``.
