@@ -7,6 +7,9 @@
 # own make signoff ended with steps failed is judged by that list as well:
 # RELEASE_FAILED_<release> names the steps that its record lists as failed,
 # and the rebuild must end with exactly those (none for 1.0 and 1.1).
+RELEASE_COMMIT_3.0 := 1d37670
+RELEASE_DEFS_3.0 := chest_lane/10_eco.def:dd69632abf58 chest/10_eco.def:80a42323b490
+RELEASE_FAILED_3.0 := check-power
 RELEASE_COMMIT_2.2 := 38a5e48
 RELEASE_DEFS_2.2 := chest_lane/10_eco.def:506645f150cf chest/10_eco.def:fc58d4047f50 \
   metal/chest/11_metal.def:30642893766b
@@ -23,7 +26,7 @@ RELEASE_COMMIT_1.0 := 05b3bda
 RELEASE_DEFS_1.0 := chest_lane/10_eco.def:c087d9277cc9 chest/10_eco.def:0633b71fc6f7
 RELEASE_JOBS ?= 3
 
-RELEASES := 1.0 1.1 2.0 2.1 2.2
+RELEASES := 1.0 1.1 2.0 2.1 2.2 3.0
 $(addprefix release-build-,$(RELEASES)): release-build-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release-build: no release $*"; false; }
 	rm -rf $(BUILD)/release-$*

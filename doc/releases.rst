@@ -7,7 +7,42 @@ record under ``runs/`` names the runs and commits behind its figures.
 ``build/release-N/tree``, runs its own ``make signoff`` there and holds the
 routed DEFs to the checksums of the record, and the failed steps to the
 record's list. Releases 1.0 to 2.2 run ``clk`` at 1.475 GHz (677.9 ps at
-SS). They are given newest first.
+SS), release 3.0 at 1.6 GHz (625.0 ps). They are given newest first.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit ``1d37670``, which ``make release-build-3.0``
+rebuilds. It is the 2.2 function closed at 625.0 ps, laid out again from
+synthesis in the 2.1 outline, pins, pin order, grid, SRAM and lane
+arrangement, scan architecture and spare groups. Its ports and registers
+behave as 2.2's, with one correction: ``reg_rst_n`` now clears the basis
+staging register. Inside, the solve, ingest, dispatch and output take
+pipeline cuts, each pin edge has a reset synchronizer of its own, and the
+estimate FIFO takes 24 entries at seven and eight lanes (16 at the three
+lanes built here). No latency at the ports changed.
+
+A fresh clone's ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS
+for ``chest_lane`` (26 passed) and ``chest`` (29 passed), with routed DEFs
+80a42323b490 (top) and dd69632abf58 (lane), and every project check passed
+but the standard-cell power (35.62 mW against 31.7). The figures, the
+targets and what was not run are in ``runs/repairs-3.0.rst`` and the
+README. The 3.0 layouts before this one, at ``5b29fbf``, failed sign-off's
+gate-level item under a bench that judged an output before its first reset
+(``runs/release-3.0.rst``).
+
+These items are open at release 3.0, each in ``tb/pending``:
+
+* The standard-cell power target (35.62 mW against 31.7), which 2.1's
+  energy a cycle already misses at 1.6 GHz (design review DR36).
+* The lane's hold margin as sign-off reads it, +9.27 ps at FF on the paths
+  from the ``rst_n`` port against the specification's 10 ps.
+* The tree stage does not move port registers to the mean; the routed ECO
+  pulls in those near the bound.
+* Three mutants survive sign-off's draw at the top.
+* No bench run reads ``SLOT_ERROR.DESC`` after a legal descriptor, and no
+  ``n_scid = 1`` slot spans all 273 RBs.
+* Every SRAM figure rests on the kit's single typical view.
 
 Release 2.2
 -----------

@@ -753,6 +753,11 @@ registers of the first 3.0 layout 15 to 65 ps after the mean, where the routed
 stage put them 20 ps before to 5 ps after, so the port registers are judged on
 the routed layout (``make port-clocks``) and by sign-off's clocks check, and
 are not moved on the tree stage's estimate (``runs/endpoints-3.0.rst``).
+Before its repair, the routed ECO pulls in each port register that lies
+more than 26.25 ps (the bound less 5 ps) after the mean, and each lane
+whose clock pin lies more than 235 ps from the port, by giving the cell
+that clocks it its SLVT cell (a buffer at least BUFx6f). The scan ports count here, since the func
+constraints budget them against ``clk``.
 
 The SRAMs need 50 ps of setup and of hold at every corner (their single
 typical view), so each SRAM clock pin is scheduled ahead of the flops that

@@ -6,8 +6,7 @@ despreads the DMRS, classifies the Doppler spread of each port, solves a
 regularized least-squares fit of a four-term basis expansion for every RB and
 port, and emits the channel of every antenna and port at all 14 symbols of the
 slot. It is a hard macro on ASAP7 with 20 SRAMs and three hardened fit lanes
-(`chest_lane`). As release 3.0 the block now targets 1.6 GHz (625.0 ps at SS),
-and it is not yet closed there.
+(`chest_lane`). As release 3.0 the block runs at 1.6 GHz (625.0 ps at SS).
 
 ![routed top of release 3.0](runs/chest_3.0_layout.png)
 
@@ -20,73 +19,75 @@ from below 10% to above 70%. The supply straps and rails are not drawn
 ## Status
 
 <!-- status -->
-The main line is release 3.0 at commit `5b29fbf`: the 2.2 function, with
-pipeline cuts in the solve, ingest, dispatch and output, a reset
-synchronizer beside each pin edge, laid out again in the 2.1 outline, pins
-and floorplan. A fresh clone's `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels (routed DEFs equal to the development build's) and met
-every timing, clock, layout, power and IR target of sign-off at 625.0 ps,
-but it is **not signed off**: sign-off's gate-level runs fail at both
-levels from random starts, at the second clk edge, before the locked bench
-first asserts `rst_n`, which no design can pass (design review DR41), and
-the standard-cell power, 36.06 mW against 31.7, stays open. Both stand in
-`tb/pending`; the figures and what was not run are in
-`runs/release-3.0.rst`, the endpoint table that ranked the RTL changes in
-`runs/endpoints-3.0.rst`.
+Release 3.0 is commit `1d37670` of the main line: the 2.2 function,
+with pipeline cuts in the solve, ingest, dispatch and output and a reset
+synchronizer beside each pin edge, laid out in the 2.1 outline, pins and
+floorplan, with the basis staging register cleared by `reg_rst_n`, an
+estimate FIFO deep enough for seven and eight lanes, shift mode timed in
+CI and the lane's ECO repairing hold to 10 ps. A fresh clone's
+`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for `chest_lane`
+and `chest`, and every project check passed but the standard-cell power
+(35.62 mW against 31.7), so the design is **not signed off in full**. The
+figures and what was not run are in `runs/repairs-3.0.rst`.
 
-Closed at `5b29fbf`: setup and hold at both levels in both modes at SS, TT
-and FF, port budgets, port registers (29.6 ps of 31.25), insertion, gate
+Closed at `1d37670`: setup and hold at both levels in both modes at SS,
+TT and FF, port budgets, port registers (27.0 ps of 31.25), insertion, gate
 levels, SRAM clocks, slot figure, block power, idle and quarter load, gated
 flops, SLVT, IR drop, the 2.1 outline and die area, hold buffers, spares,
-scan, RTL bench, mutants and coverage bars, equivalence, hand-off. Open, each
-in `tb/pending` with its figure: sign-off's gate-level runs at both levels
-(locked bench, DR41); the standard-cell power (36.06 mW against 31.7) and
-its energy a cycle by unit (+0.98 pJ over 2.1, 0.24 of it in units that
-grew); the tree stage's port-register balancing (not done, port registers
-judged on the routed layout); three surviving top mutants; two bench gaps
-from 2.2 (`SLOT_ERROR.DESC` after a legal descriptor, an `n_scid = 1` slot
-over 273 RBs). Every SRAM figure rests on the kit's single typical view.
+scan, RTL bench and gate-level runs from every start, directed runs at three
+to eight lanes, mutants and coverage bars, equivalence, hand-off. Open, each
+in `tb/pending` with its figure: the standard-cell power (35.62 mW against
+31.7) and its energy a cycle by unit; the lane's hold margin as sign-off
+reads it (+9.27 ps at FF on the `rst_n` port paths against the
+specification's 10 ps); the tree stage's port-register balancing (not done,
+port registers judged on the routed layout and pulled in by the routed
+ECO); three surviving top mutants; two bench gaps from 2.2
+(`SLOT_ERROR.DESC` after a legal descriptor, an `n_scid = 1` slot over 273
+RBs). Every SRAM figure rests on the kit's single typical view.
 <!-- /status -->
 
-The last signed-off release is 2.2, commit `38a5e48`, with its record in
-`runs/release-2.2.rst`. `make release-build-2.2` rebuilds it from that
-commit. Every release is described in `doc/releases.rst`.
+The release before it is 2.2 at 1.475 GHz, commit `38a5e48`, with its
+record in `runs/release-2.2.rst`. `make release-build-3.0` and `make
+release-build-2.2` rebuild each from its commit. Every release is described
+in `doc/releases.rst`.
 
 ## Targets of release 3.0
 
 Release 3.0 keeps the targets of 2.2 but for the period and what follows
 from it: the port budgets, the port register bound, the power limits and the
 slot figure. Sign-off figures come from the fresh-clone release run at
-`5b29fbf`; the project checks' figures are the same in that run and in the
-development build, whose routed DEFs it repeats byte for byte (top
-e023f5672985, lane 8f3514531430).
+`1d37670`; the project checks' figures come from the development build at
+`a8f2839`, whose routed DEFs the release run repeats byte for byte (top
+80a42323b490, lane dd69632abf58).
 
 | target | limit | release 3.0 |
 | --- | --- | --- |
-| Setup, both modes at SS, TT and FF | slack >= 0 with `clk` at 625.0 ps, `reg_clk` at 10 ns and scan shift at 5 ns | top +10.9 ps, lane +21.8 ps at SS (top TT +101.7, FF +137.5); shift met |
-| Hold, both modes at SS and FF | slack >= 0 with 8 ps uncertainty | top +3.0 ps at FF, +14.4 ps at SS; lane +3.7 ps; flat +3.1 ps |
+| Setup, both modes at SS, TT and FF | slack >= 0 with `clk` at 625.0 ps, `reg_clk` at 10 ns and scan shift at 5 ns | top +9.6 ps, lane +21.7 ps at SS (top TT +92.6, FF +135.6); shift met |
+| Hold, both modes at SS and FF | slack >= 0 with 8 ps uncertainty | top +3.1 ps at FF, +11.5 ps at SS; lane +9.3 ps; flat +2.5 ps |
+| Lane hold margin | 10 ps at every stage | the ECO repairs to 10 ps (layout gate +10.31 ps func, +10.32 shift); **sign-off reads +9.27 ps** at FF on the `rst_n` port paths; open in `tb/pending` |
 | Port budgets | DMRS 281 ps, estimates 313 ps, descriptor 249 ps, registers 5 ns, in the SDC and met | in the SDC; sign-off sdc, clocks and slack pass |
-| Port registers against the mean clock arrival | every `dmrs_`, `slot_` and `est_` register within 31.25 ps at SS, TT and FF | 29.6 ps at SS, 24.8 TT, 22.9 FF (`u_west_reset_sync` farthest at SS) |
-| Clock insertion delay | <= 380 ps flat, 240 ps to the lane pins, 120 ps inside a lane | 359.4 ps, 230.2 ps, 102.8 ps |
+| Port registers against the mean clock arrival | every register on a `clk` port path within 31.25 ps at SS, TT and FF | 27.0 ps at SS, 22.5 TT, 21.1 FF |
+| Clock insertion delay | <= 380 ps flat, 240 ps to the lane pins, 120 ps inside a lane | 378.4 ps, 236.4 ps, 102.8 ps |
 | Clock gate levels | at most 2 on any clock path | 2 |
 | SRAM clock edges | only in read and write cycles | every bench run: no edge without an access, no access without an edge |
 | Slot figure, full slot at three lanes | <= 29,700 cycles (sign-off goal 32,450) | 29,350 cycles |
-| Block power at full load, TT (sign-off `power_mw`) | <= 65 mW | 56.1 mW (SRAMs estimated) |
-| Standard-cell power at full load, TT | <= 31.7 mW | **36.06 mW, missed** (22.54 pJ a cycle; 2.1 21.56 pJ, which is 34.49 mW at 1.6 GHz); open in `tb/pending` |
-| Idle and quarter load against full load | <= 15% and <= 40% | 6.2% and 19.3% |
-| Flops behind clock gates | >= 85% | 98.1% |
-| SLVT share | <= 28% of cells | 18.5% |
-| Static IR drop | top 2.0%, lane 1.0% | top 0.99% (VDD), 0.81% (VSS); lane 0.27% |
-| Floorplan and die area | 2:1 at 62%, <= 68,300 um2 | 2.1's outline, 362.88 x 181.44 um core, die 68,211 um2, 62.7% at the floorplan |
-| Hold buffers at the top | <= 1,500 | 1,354 |
+| Evaluation rate at three to eight lanes | `LANES/2` operations a cycle, full slot about 8,736 + 61,152/`LANES` cycles | directed runs within tolerance at every lane count (eight lanes: 2,800 beats in 2,799 cycles, full slot 16,603) |
+| Block power at full load, TT (sign-off `power_mw`) | <= 65 mW | 55.8 mW (SRAMs estimated) |
+| Standard-cell power at full load, TT | <= 31.7 mW | **35.62 mW, missed** (22.26 pJ a cycle; 2.1 21.56 pJ, which is 34.49 mW at 1.6 GHz); open in `tb/pending` |
+| Idle and quarter load against full load | <= 15% and <= 40% | 6.4% and 19.7% |
+| Flops behind clock gates | >= 85% | 97.9% |
+| SLVT share | <= 28% of cells | 24.1% |
+| Static IR drop | top 2.0%, lane 1.0% | top 1.43% (VDD), 1.29% (VSS); lane 0.27% |
+| Floorplan and die area | 2:1 at 62%, <= 68,300 um2 | 2.1's outline, 362.88 x 181.44 um core, die 68,211 um2 |
+| Hold buffers at the top | <= 1,500 | 669 |
 | Spare cells | as 2.1, a group in every tile of standard-cell area and two a lane | 59 groups of 20 at the top, 2 in each lane, on the placed and final databases |
 | Full scan | 16 chains, clk chains within 5% of their mean | 16 chains flushed at the top (1,447 to 1,449 flops), 2 per lane (406, 407) |
-| Output bit for bit against the model | every bench run on the RTL and at gate level | every run on the RTL; **gate level fails** from random starts at the second clk edge, before the locked bench's first reset (pending list); passes from the first seed |
+| Output bit for bit against the model | every bench run on the RTL and at gate level | every run on the RTL, and sign-off's gate-level runs at both levels from every start |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 19 of 20; lane 30 of 30, 20 of 20; framing 13 of 13 |
 | Coverage | >= 90% lines and branches | top 99.85% and 99.37%, lane 100% |
 | Equivalence, last netlist against RTL | proved at both levels | both levels' routed netlists proved equal to the RTL |
-| Sign-off, lane | SIGNOFF PASS | **SIGNOFF FAIL**, 25 passed, gatesim failed (pending list, DR41) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed, gatesim failed and levels, which follows the lane's verdict |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 26 passed |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed |
 
 ## Documents
 
@@ -98,7 +99,7 @@ e023f5672985, lane 8f3514531430).
 | `doc/verification.rst` | testbench runs, what each checks, mutants that no test reaches |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `doc/integration.rst` | views, clocks, budgets, power and test for chip integration |
-| `doc/releases.rst` | releases 1.0 to 2.2: commits, changes, sign-off, open items and the targets of 2.1 and 2.2 |
+| `doc/releases.rst` | releases 1.0 to 3.0: commits, changes, sign-off, open items and the targets of 2.1 and 2.2 |
 | `runs/` | run table, run records (each release's record is named in `doc/releases.rst`), layout pictures, sign-off excerpts and power reports |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
@@ -131,7 +132,7 @@ Other targets:
 | `make handoff` | the main line's views for chip integration in `build/handoff-3.0/`, with their checksums, the spare-cell lists and the power reports (integration notes, Views) |
 | `make mean-arrival` | the mean clock arrival inside the top at SS, TT and FF, one corner a session, from which the port budgets count |
 | `make handoff-read` | the top's LEF and SS Liberty read alone under a wrapper |
-| `make release-build-2.2`, `make release-build-2.1`, `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (2.2: check-power and metal-checks, 2.1 and 2.0: check-power) |
+| `make release-build-3.0`, `make release-build-2.2`, `make release-build-2.1`, `make release-build-2.0`, `make release-build-1.1`, `make release-build-1.0` | an earlier release's commit checked out under `build/release-N/tree`, its own `make signoff` run there, and `make release-check-N`, which holds its routed DEFs to the release record's checksums and its failed steps to the record's list (3.0, 2.1 and 2.0: check-power, 2.2: check-power and metal-checks) |
 | `make endpoint-signoff-chest`, `make endpoint-signoff-chest_lane` | sign-off's timing and clock checks on the routed layouts that `make release-build-2.2` rebuilds, signed at the current limits and constraints with no new layout, for the endpoint table (`ENDPOINT_REF`) |
 | `make bench-faults` | the bench against each deliberate fault of the RTL in `tests/faults/*.patch`, where it must fail at the slot that shows the fault |
 | `make eco-bench` | every bench run on a copy of the sources patched by `eco/*.patch`, for a change made by patches; the main line holds none |
