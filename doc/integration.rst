@@ -192,7 +192,9 @@ east pin edges for its ready or valid output. ``scan_mode`` must be 0 in
 mission mode.
 
 The figures below are at SS, from ``make check-insertion`` and sign-off's
-clock check. The 2.1 figures come from the release run of 2.1 (release
+clock check. The 3.0 figures come from the release run at 1d37670 and the
+project's checks on the same layouts (``runs/repairs-3.0.rst``). The 2.1
+figures come from the release run of 2.1 (release
 record), whose skew is sign-off's ``clock_skew_ns``. Its mean arrival is
 that of ``make mean-arrival``: the mean clock arrival over the top's
 registers, as the mission-mode SDC counts it for the port budgets, one
@@ -212,11 +214,11 @@ releases are in their records.
      - limit
    * - latest arrival at any flop or macro clock pin, flat
      - 353.8 ps
-     - 359.4 ps
+     - 378.4 ps
      - 380 ps
    * - latest arrival at a lane's ``clk`` pin
      - 225.0 ps
-     - 230.2 ps
+     - 236.4 ps
      - 240 ps
    * - latest arrival inside a lane, from its pin
      - 101.8 ps
@@ -224,15 +226,15 @@ releases are in their records.
      - 120 ps
    * - mean arrival inside the block, ``clk`` and ``reg_clk``
      - 305.0 ps and 113.2 ps
-     - 317.9 ps and 114.5 ps (sign-off, SS)
+     - 327.8 ps and 112.2 ps (sign-off, SS)
      - \-
    * - skew at the registers of ``clk``
      - 65.3 ps
-     - 50.5 ps
+     - 72.5 ps
      - \-
    * - port register farthest from the mean (``port_skew_ns``)
      - 30.4 ps
-     - 29.6 ps (SS), 24.8 ps (TT), 22.9 ps (FF)
+     - 27.0 ps (SS), 22.5 ps (TT), 21.1 ps (FF)
      - 31.25 ps at SS, TT and FF
 
 The SRAM clock pins arrive ahead of the flops that drive them, by design
@@ -248,9 +250,9 @@ their share of the cycle. Every input drives one flop and every output comes
 from one (ready and valid outputs through one AND gate with the reset of
 their pin edge). ``est_ready`` also drives, through one gate, the load
 enable of the output flops. Every register on a
-``dmrs_``, ``slot_`` or ``est_`` port path must lie within 31.25 ps of the
-mean arrival at SS, TT and FF, which ``make port-clocks`` reports on the
-final top.
+``dmrs_``, ``slot_``, ``est_`` or clk-domain ``scan_`` port path must lie
+within 31.25 ps of the mean arrival at SS, TT and FF, which ``make
+port-clocks`` reports on the final top.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +325,10 @@ design's period, which the simulator's 1 ps resolution makes a 626 ps cycle,
 and the power check scales their power to 625.0 ps at the same energy a
 cycle (project checks, Power).
 
-Release 3.0 draws 56.11 mW at full load (sign-off ``power_mw``, SRAMs
-estimated), 36.06 mW of it in standard cells (project power check, against
-the specification's 31.7 mW, open), with quarter load at 19.3% and idle at
-6.2% of full load; the static drop is 0.99% (VDD) and 0.81% (VSS) at the top
+Release 3.0 draws 55.81 mW at full load (sign-off ``power_mw``, SRAMs
+estimated), 35.62 mW of it in standard cells (project power check, against
+the specification's 31.7 mW, open), with quarter load at 19.7% and idle at
+6.4% of full load; the static drop is 1.43% (VDD) and 1.29% (VSS) at the top
 and 0.27% in a lane.
 
 Spare cells
