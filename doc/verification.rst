@@ -183,8 +183,8 @@ watchdog limit, so each makes the checks of a run of its own. This lets
 ``reset_clk`` and ``reset_reg`` share a run. At release 1.1 the twelve runs
 took about 5 s of wall-clock time together.
 
-The bench is locked as release 2.2's, together with its gate check, its
-SRAM model and its cases, and release 3.0 runs it unchanged. Beyond the
+The bench is locked, together with its gate check, its SRAM model and its
+cases. Beyond the
 data ports it fixes a few counts that the design must keep:
 
 * ``slot_ready`` low by the fourth ``clk`` edge after ``reg_rst_n`` asserts,
@@ -783,7 +783,7 @@ clock gate whose latch starts open then gives its branch a rising edge at
 time 0, before any reset has acted, and an assertion evaluated there would
 judge a random state. Every assertion in the RTL is therefore skipped at
 time 0, and concurrent ones also while their domain's reset is asserted.
-The top's assertions on shared stores and SRAM requests also wait until
-their operands are known. At the 626 ps cycle two ``clk`` edges can release
-the reset synchronizer from its random state before the bench first asserts
-``rst_n``, and the operands are still unknown then.
+The bench asserts both resets a quarter of a ``clk`` period after time 0,
+ahead of the first edge. The top's assertions on shared stores and SRAM
+requests and the output's skid assertion are held off only until the reset
+has acted, and an unknown operand after it fails them.
