@@ -198,8 +198,12 @@ Not run or not checked
 ----------------------
 
 - The lane's hold margin as sign-off reads it (+9.27 ps on the ``rst_n``
-  port paths) was not raised, since a new lane view would mean a new top
-  layout; it stays in the pending list.
+  port paths) was not raised in the release. A trial of the lane's ECO at
+  11 ps on the same final stage (``flow/chest_lane.tcl`` changed in a
+  scratch clone) read +10.60 ps at FF in both modes in sign-off's slack
+  item alone (``--only slack``), with setup +19.7 ps. Taking it in changes
+  the lane's views, so the top must be laid out and signed off again; it
+  stays in the pending list until then.
 - No layout was tried to close the standard-cell power.
 - No better test was written for the three surviving top mutants, and the
   two bench gaps from 2.2 stay open.
