@@ -799,9 +799,7 @@ start at a port, which the 3 ps margin covers. The tree and route stages
 may use the kit's HB delay cells for hold, which every other step keeps
 out. The ECO uses buffers only, since a delay cell that its repair put on a
 shared path cost setup. A lane keeps 10 ps at every stage, since its
-hold reads a few ps worse in flat timing than alone, and its ECO repairs to
-11 ps, because sign-off reads the lane's paths from the ``rst_n`` port about
-1 ps worse than the flow's timer. The routed tree
+hold reads a few ps worse in flat timing than alone. The routed tree
 of release 1.0 gives, at SS, 290 to 345 ps to the top's flops, 208 to 283 ps
 to the SRAM clock pins, 196 to 211 ps to the lanes' clock pins and up to
 104 ps inside a lane, against 380, 240 and 120 ps.

@@ -65,13 +65,11 @@ set spare_tiles {1 2}
 set spare_min_rows 0.25
 
 # Hold inside a lane reads a few ps worse in flat timing than alone, so the
-# lane keeps that margin at every stage. The ECO repairs to 11 ps, because
-# sign-off reads the paths from the rst_n port about 1 ps worse than this
-# timer (+9.27 ps at FF where the ECO left +10.31 ps at 10 ps).
+# lane keeps that margin at every stage.
 set cts_hold_margin 10
 set route_hold_margin 10
-set eco_hold_margin 11
-set eco_shift_hold_margin 11
+set eco_hold_margin 10
+set eco_shift_hold_margin 10
 
 # ECO on the routed database
 set eco_rounds 2

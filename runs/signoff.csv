@@ -2,19 +2,19 @@ name,figure,value
 chest,bench_power_from_ns,50817.7
 chest,bench_power_to_ns,73487.7
 chest,bench_slot_cycles,29350
-chest,cell_area_um2,13578.3
+chest,cell_area_um2,13779.2
 chest,core_area_um2,65840.9
 chest,die_area_um2,68211.1
 chest,excepted_endpoints,2146
 chest,exceptions,17
-chest,hold_slack_ns,0.002161
+chest,hold_slack_ns,0.003053
 chest,max_delays_ns,11.225
 chest,period_ns,0.625
-chest,power_mw,55.4662
-chest,setup_slack_ns,0.014473
-chest,synth_cells,68941
+chest,power_mw,55.8074
+chest,setup_slack_ns,0.009633
+chest,synth_cells,69130
 chest,timed_endpoints,89803
-chest,wire_length_um,775933
+chest,wire_length_um,780380
 chest_eco,bench_power_from_ns,52693.1
 chest_eco,bench_power_to_ns,77281.9
 chest_eco,bench_slot_cycles,29353
@@ -34,18 +34,18 @@ chest_eco,wire_length_um,782518
 chest_lane,bench_power_from_ns,50817.7
 chest_lane,bench_power_to_ns,73487.7
 chest_lane,bench_slot_cycles,29350
-chest_lane,cell_area_um2,834.778
+chest_lane,cell_area_um2,833.932
 chest_lane,core_area_um2,1109.54
 chest_lane,die_area_um2,1184.25
 chest_lane,excepted_endpoints,0
 chest_lane,exceptions,3
-chest_lane,hold_slack_ns,0.010595
+chest_lane,hold_slack_ns,0.00927
 chest_lane,period_ns,0.625
-chest_lane,power_mw,3.08176
-chest_lane,setup_slack_ns,0.019661
+chest_lane,power_mw,3.0801
+chest_lane,setup_slack_ns,0.021672
 chest_lane,synth_cells,4967
 chest_lane,timed_endpoints,3526
-chest_lane,wire_length_um,18706.5
+chest_lane,wire_length_um,18684.7
 chest_metal,bench_power_from_ns,52693.1
 chest_metal,bench_power_to_ns,77281.9
 chest_metal,bench_slot_cycles,29353
