@@ -198,12 +198,16 @@ Not run or not checked
 ----------------------
 
 - The lane's hold margin as sign-off reads it (+9.27 ps on the ``rst_n``
-  port paths) was not raised in the release. A trial of the lane's ECO at
-  11 ps on the same final stage (``flow/chest_lane.tcl`` changed in a
-  scratch clone) read +10.60 ps at FF in both modes in sign-off's slack
-  item alone (``--only slack``), with setup +19.7 ps. Taking it in changes
-  the lane's views, so the top must be laid out and signed off again; it
-  stays in the pending list until then.
+  port paths) was not raised in the release. With the lane's ECO at 11 ps
+  (d92bcf2), both levels laid out again in a scratch clone read SIGNOFF
+  PASS: lane hold +10.60 ps at FF in both modes, top setup +14.5 ps, hold
+  +2.2 ps, port registers 17.0 ps, insertion 360.7, 231.4 and 102.7 ps
+  (routed DEFs 031d5aa9356e and b00f77f0aad1). That top took 1,509 hold
+  buffers (569 at scan inputs, 940 at data inputs) against the limit of
+  1,500, where the released top takes 669, so it was not taken (9fb6263)
+  and the margin stays in the pending list. On it the floorplan, scan,
+  gate-level and lane equivalence checks passed; the top's equivalence
+  proof was stopped and the power check not run.
 - No layout was tried to close the standard-cell power.
 - No better test was written for the three surviving top mutants, and the
   two bench gaps from 2.2 stay open.
