@@ -632,6 +632,26 @@ not have.
      - \-
      - 0
      - 75,828
+   * - release 3.0 repairs, trial: lane's ECO at 11 ps and the top laid out against it, in a scratch clone (d92bcf2, not taken, 9fb6263)
+     - d92bcf2
+     - ``chest_lane``
+     - sign-off
+     - sign-off +19.7
+     - 0
+     - sign-off +10.6 in both modes; SIGNOFF PASS
+     - \-
+     - 0
+     - 5,521
+   * - release 3.0 repairs, trial (same)
+     - d92bcf2
+     - ``chest``
+     - sign-off
+     - sign-off +14.5
+     - 0
+     - sign-off +2.2; SIGNOFF PASS; 1,509 hold buffers against 1,500, so not taken
+     - \-
+     - 0
+     - 76,548
    * - release 3.0 repairs, release run of ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 1d37670; routed DEFs 80a42323b490 and dd69632abf58, equal to the development build's
      - 1d37670
      - both
@@ -696,8 +716,9 @@ Records
   sign-off with the base layers frozen, in parts and as a whole run
   (excerpt ``chest-trial-2.1-signoff.txt``).
 * ``repairs-3.0.rst``: the five repairs of release 3.0, the two layouts and
-  the routed ECO's pull on the lane gates and port registers, and the
-  release run at 1d37670 (excerpt ``chest-3.0-repairs-signoff.txt``).
+  the routed ECO's pull on the lane gates and port registers, the release
+  run at 1d37670, and the trial of the lane's ECO at 11 ps that was not
+  taken (excerpt ``chest-3.0-repairs-signoff.txt``).
 
 Pictures: ``chest_layout.png`` (top after the ECO, supply grid hidden),
 ``chest_floorplan.png`` (top placed), ``chest_lane_layout.png`` (lane

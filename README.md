@@ -39,7 +39,8 @@ to eight lanes, mutants and coverage bars, equivalence, hand-off. Open, each
 in `tb/pending` with its figure: the standard-cell power (35.62 mW against
 31.7) and its energy a cycle by unit; the lane's hold margin as sign-off
 reads it (+9.27 ps at FF on the `rst_n` port paths against the
-specification's 10 ps); the tree stage's port-register balancing (not done,
+specification's 10 ps; a layout with the ECO at 11 ps read +10.60 ps but
+took 1,509 hold buffers against 1,500 and was not taken); the tree stage's port-register balancing (not done,
 port registers judged on the routed layout and pulled in by the routed
 ECO); three surviving top mutants; two bench gaps from 2.2
 (`SLOT_ERROR.DESC` after a legal descriptor, an `n_scid = 1` slot over 273
@@ -64,7 +65,7 @@ slot figure. Sign-off figures come from the fresh-clone release run at
 | --- | --- | --- |
 | Setup, both modes at SS, TT and FF | slack >= 0 with `clk` at 625.0 ps, `reg_clk` at 10 ns and scan shift at 5 ns | top +9.6 ps, lane +21.7 ps at SS (top TT +92.6, FF +135.6); shift met |
 | Hold, both modes at SS and FF | slack >= 0 with 8 ps uncertainty | top +3.1 ps at FF, +11.5 ps at SS; lane +9.3 ps; flat +2.5 ps |
-| Lane hold margin | 10 ps at every stage | the ECO repairs to 10 ps (layout gate +10.31 ps func, +10.32 shift); **sign-off reads +9.27 ps** at FF on the `rst_n` port paths; open in `tb/pending` |
+| Lane hold margin | 10 ps at every stage | the ECO repairs to 10 ps (layout gate +10.31 ps func, +10.32 shift); **sign-off reads +9.27 ps** at FF on the `rst_n` port paths; open in `tb/pending` (an 11 ps ECO read +10.60 ps, but its top took 1,509 hold buffers and was not taken) |
 | Port budgets | DMRS 281 ps, estimates 313 ps, descriptor 249 ps, registers 5 ns, in the SDC and met | in the SDC; sign-off sdc, clocks and slack pass |
 | Port registers against the mean clock arrival | every register on a `clk` port path within 31.25 ps at SS, TT and FF | 27.0 ps at SS, 22.5 TT, 21.1 FF |
 | Clock insertion delay | <= 380 ps flat, 240 ps to the lane pins, 120 ps inside a lane | 378.4 ps, 236.4 ps, 102.8 ps |
